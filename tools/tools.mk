@@ -5,6 +5,10 @@ ROUTER := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
+# Gate-level run of a netlist with untimed cell models, every register starting unknown
+# Words after it: the top module, then the source files.
+SIMULATOR_GATES_RUN = $(SIMULATOR) sim -nospecify --threads 4 --timescale 1ns/1ps --top
+
 # Synthesis script: words are the output folder, the RTL file list and the constraints
 SYNTHESIS_RUN = $(SYNTHESIS) tools/synth.tcl
 
