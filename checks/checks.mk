@@ -1,0 +1,45 @@
+# Design checks beside sign-off
+
+.PHONY: checks checks-bad check-scan check-scan-bad
+
+CHECKS := build/checks
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+export SIMULATOR_GATES_RUN
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Inputs, by default from the latest stage that exists
+CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW)/7_place.v $(FLOW)/8_cts.v $(FLOW)/final/cancan_tre.v))
+CHECK_SCAN_REPORT ?= $(FLOW)/scan_chains.rpt
+
+# Kit cell models in every flavour
+# The kit ships RVT models only; the other flavours have the same functions under their own names.
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+$(CELL_MODELS): $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+	@mkdir -p $(dir $@)
+	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.part
+	mv $@.part $@
+
+checks: check-scan
+checks-bad: check-scan-bad
+
+# Scan: trace every chain in the netlist, then shift a flush and a pattern through all of them
+SCAN_CHAIN_COUNT := $(shell awk '$$2 == "scan_chain_count" {print $$3}' flow/settings.tcl)
+SCAN_CHECK = checks/scan_check.sh $(1) $(CHECK_SCAN_REPORT) $(SCAN_CHAIN_COUNT) $(2) $(CELL_MODELS) $(SRAM_MODELS)
+
+check-scan: $(CELL_MODELS)
+	$(call SCAN_CHECK,$(CHECK_NETLIST),$(CHECKS)/scan)
+
+# Each bad case plants its fault in a copy of the netlist, where the check must fail
+SCAN_BAD_CASES := scan_reordered scan_unhooked
+check-scan-bad: $(CELL_MODELS)
+	@for case in $(SCAN_BAD_CASES); do \
+	  mkdir -p $(CHECKS)/$$case; \
+	  python3 checks/scan_fault.py --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) \
+	    --fault tests/cases/$$case/fault.txt --output $(CHECKS)/$$case/netlist.v || exit 1; \
+	  if $(call SCAN_CHECK,$(CHECKS)/$$case/netlist.v,$(CHECKS)/$$case) > $(CHECKS)/$$case/check.log 2>&1; then \
+	    tail -5 $(CHECKS)/$$case/check.log; echo "check-scan-bad: the check passed $$case"; exit 1; \
+	  fi; \
+	  grep -E 'FAIL' $(CHECKS)/$$case/check.log | head -4; \
+	  echo "check-scan-bad: the check failed $$case, as it must"; \
+	done
