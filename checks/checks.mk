@@ -1,10 +1,11 @@
 # Design checks beside sign-off
 
-.PHONY: checks checks-bad check-scan check-scan-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad
 
 CHECKS := build/checks
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+KIT_LEFS = $(shell tclsh flow/kit_list.tcl lef)
 export SIMULATOR_GATES_RUN
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -20,8 +21,8 @@ $(CELL_MODELS): $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.part
 	mv $@.part $@
 
-checks: check-scan
-checks-bad: check-scan-bad
+checks: check-scan check-reset
+checks-bad: check-scan-bad check-reset-bad
 
 # Scan: trace every chain in the netlist, then shift a flush and a pattern through all of them
 SCAN_CHAIN_COUNT := $(shell awk '$$2 == "scan_chain_count" {print $$3}' flow/settings.tcl)
@@ -35,7 +36,7 @@ SCAN_BAD_CASES := scan_reordered scan_unhooked
 check-scan-bad: $(CELL_MODELS)
 	@for case in $(SCAN_BAD_CASES); do \
 	  mkdir -p $(CHECKS)/$$case; \
-	  python3 checks/scan_fault.py --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) \
+	  python3 checks/netlist_fault.py --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) \
 	    --fault tests/cases/$$case/fault.txt --output $(CHECKS)/$$case/netlist.v || exit 1; \
 	  if $(call SCAN_CHECK,$(CHECKS)/$$case/netlist.v,$(CHECKS)/$$case) > $(CHECKS)/$$case/check.log 2>&1; then \
 	    tail -5 $(CHECKS)/$$case/check.log; echo "check-scan-bad: the check passed $$case"; exit 1; \
@@ -43,3 +44,23 @@ check-scan-bad: $(CELL_MODELS)
 	  grep -E 'FAIL' $(CHECKS)/$$case/check.log | head -4; \
 	  echo "check-scan-bad: the check failed $$case, as it must"; \
 	done
+
+# Reset: both resets for their minimum lengths from unknown state, then every control output must be known
+RESET_CHECK = checks/run_logged.sh $(2)/reset.log "reset: PASS" \
+  $(SIMULATOR_GATES_RUN) reset_tb checks/reset_tb.sv $(CELL_MODELS) $(SRAM_MODELS) $(1)
+
+check-reset: $(CELL_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "check-reset: no netlist '$(CHECK_NETLIST)'"; exit 1; }
+	$(call RESET_CHECK,$(CHECK_NETLIST),$(CHECKS)/reset)
+
+# The bad case cuts the register behind one control output off from reset
+RESET_BAD := reset_unreached
+check-reset-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/$(RESET_BAD)
+	@python3 checks/netlist_fault.py --netlist $(CHECK_NETLIST) --fault tests/cases/$(RESET_BAD)/fault.txt \
+	  --output $(CHECKS)/$(RESET_BAD)/netlist.v $(KIT_LEFS)
+	@if $(call RESET_CHECK,$(CHECKS)/$(RESET_BAD)/netlist.v,$(CHECKS)/$(RESET_BAD)) > $(CHECKS)/$(RESET_BAD)/check.log 2>&1; then \
+	  tail -5 $(CHECKS)/$(RESET_BAD)/check.log; echo "check-reset-bad: the check passed $(RESET_BAD)"; exit 1; \
+	fi; \
+	grep -E 'FAIL' $(CHECKS)/$(RESET_BAD)/check.log | head -4; \
+	echo "check-reset-bad: the check failed $(RESET_BAD), as it must"
