@@ -1,6 +1,6 @@
 # Design checks beside sign-off
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad
 
 CHECKS := build/checks
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -21,8 +21,8 @@ $(CELL_MODELS): $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.part
 	mv $@.part $@
 
-checks: check-scan check-reset
-checks-bad: check-scan-bad check-reset-bad
+checks: check-scan check-reset check-slvt
+checks-bad: check-scan-bad check-reset-bad check-slvt-bad
 
 # Scan: trace every chain in the netlist, then shift a flush and a pattern through all of them
 SCAN_CHAIN_COUNT := $(shell awk '$$2 == "scan_chain_count" {print $$3}' flow/settings.tcl)
@@ -64,3 +64,17 @@ check-reset-bad: $(CELL_MODELS)
 	fi; \
 	grep -E 'FAIL' $(CHECKS)/$(RESET_BAD)/check.log | head -4; \
 	echo "check-reset-bad: the check failed $(RESET_BAD), as it must"
+
+# SLVT share of the standard cells, ties counted, with taps, fill, decap and macros set aside
+SLVT_LIMIT_PCT := 32
+SLVT_CHECK = python3 checks/slvt_share.py --netlist $(1) --limit $(SLVT_LIMIT_PCT) $(KIT_LEFS)
+
+check-slvt:
+	@test -f "$(CHECK_NETLIST)" || { echo "check-slvt: no netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@$(call SLVT_CHECK,$(CHECK_NETLIST))
+
+SLVT_BAD := tests/cases/slvt_over/netlist.v
+check-slvt-bad:
+	@if $(call SLVT_CHECK,$(SLVT_BAD)); then \
+	  echo "check-slvt-bad: the check passed $(SLVT_BAD)"; exit 1; \
+	else echo "check-slvt-bad: the check failed $(SLVT_BAD), as it must"; fi
