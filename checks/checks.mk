@@ -1,6 +1,6 @@
 # Design checks beside sign-off
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad check-clocks check-clocks-bad
 
 CHECKS := build/checks
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -10,8 +10,10 @@ export SIMULATOR_GATES_RUN
 export PYTHONDONTWRITEBYTECODE := 1
 
 # Inputs, by default from the latest stage that exists
-CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW)/7_place.v $(FLOW)/8_cts.v $(FLOW)/final/cancan_tre.v))
+CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW)/7_place.v $(FLOW)/8_cts.v $(FLOW)/10_route.v $(FLOW)/final/cancan_tre.v))
 CHECK_SCAN_REPORT ?= $(FLOW)/scan_chains.rpt
+CHECK_DATABASE ?= $(lastword $(wildcard $(FLOW)/8_cts.odb $(FLOW)/9_groute.odb $(FLOW)/10_route.odb))
+CHECK_SPEF ?=
 
 # Kit cell models in every flavour
 # The kit ships RVT models only; the other flavours have the same functions under their own names.
@@ -21,8 +23,8 @@ $(CELL_MODELS): $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.part
 	mv $@.part $@
 
-checks: check-scan check-reset check-slvt
-checks-bad: check-scan-bad check-reset-bad check-slvt-bad
+checks: check-scan check-reset check-slvt check-clocks
+checks-bad: check-scan-bad check-reset-bad check-slvt-bad check-clocks-bad
 
 # Scan: trace every chain in the netlist, then shift a flush and a pattern through all of them
 SCAN_CHAIN_COUNT := $(shell awk '$$2 == "scan_chain_count" {print $$3}' flow/settings.tcl)
@@ -78,3 +80,31 @@ check-slvt-bad:
 	@if $(call SLVT_CHECK,$(SLVT_BAD)); then \
 	  echo "check-slvt-bad: the check passed $(SLVT_BAD)"; exit 1; \
 	else echo "check-slvt-bad: the check failed $(SLVT_BAD), as it must"; fi
+
+# Clock trees: arrival at every register and memory clock pin at each corner, port registers on the north and
+# south edges near their mean, and the axil_clk tree against the clk tree at the control registers.
+# The SDC sets no slew limit on clock paths, so no clock slew check is made here.
+CLOCK_LIMIT_PS := 30
+CLOCK_CORNERS := SS FF
+CLOCK_CHECK = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(2) \
+  CHECK_SKEW_LIMIT=$(CLOCK_LIMIT_PS) CHECK_OUTPUT=$(1)/$(2).txt CHECK_FAULT='$(3)' \
+  checks/run_logged.sh $(1)/$(2).log "clock tree: PASS" $(ROUTER_RUN) checks/clock_tree.tcl
+
+check-clocks:
+	@test -f "$(CHECK_DATABASE)" || { echo "check-clocks: no clock tree database (8_cts.odb or later) in $(FLOW)"; exit 1; }
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  $(call CLOCK_CHECK,$(CHECKS)/clock,$$corner) | grep -E '^(clock tree|run )'; \
+	  test "$$(cat $(CHECKS)/clock/$$corner.log.status)" = 0 && grep -q '^clock tree: PASS' $(CHECKS)/clock/$$corner.log \
+	    || failed=1; \
+	done; exit $$failed
+
+# The bad case clocks one north port register through a chain of extra buffers
+CLOCK_BAD := clock_late_register
+check-clocks-bad:
+	@test -f "$(CHECK_DATABASE)" || { echo "check-clocks-bad: no clock tree database (8_cts.odb or later) in $(FLOW)"; exit 1; }
+	@for corner in $(CLOCK_CORNERS); do \
+	  $(call CLOCK_CHECK,$(CHECKS)/$(CLOCK_BAD),$$corner,$(shell grep -v '^#' tests/cases/$(CLOCK_BAD)/fault.txt)) > /dev/null; \
+	  if grep -E '^clock tree: north ports .* FAIL$$' $(CHECKS)/$(CLOCK_BAD)/$$corner.log; then \
+	    echo "check-clocks-bad: the check failed $(CLOCK_BAD) at $$corner, as it must"; \
+	  else tail -12 $(CHECKS)/$(CLOCK_BAD)/$$corner.log; echo "check-clocks-bad: the check passed $(CLOCK_BAD) at $$corner"; exit 1; fi; \
+	done
