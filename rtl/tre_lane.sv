@@ -229,6 +229,8 @@ module tre_lane
   assign span_open_window = open_window_end[12:6] - p0_seq[12:6] + 7'd1;
 
   // Stage 1 registers hold until the decision has been taken, so cycles 1 and 2 both read them
+  // The interval compares, the position adders, the window select and the decision record each have
+  // their own copy of the release point, class or sequence number, to keep the fan-out of each small.
   logic [1:0]   p1_kind;
   logic [9:0]   p1_session;
   logic [31:0]  p1_seq;
@@ -243,10 +245,17 @@ module tre_lane
   logic         p1_cmd_policy;
   context_t     p1_ctx;
   interval_t [7:0] p1_ivl;
+  logic [12:0]  p1_rp_compare;
+  logic [5:0]   p1_rp_position;
+  logic [1:0]   p1_class_window;
+  logic [31:5]  p1_seq_decision;
 
   logic [127:0] ctx_rdata;
   logic [127:0] ivl_lo_rdata;
   logic [127:0] ivl_hi_rdata;
+  context_t     ctx_word;
+
+  assign ctx_word = context_t'(ctx_rdata[84:0]);
 
   always_ff @(posedge clk) begin
     if (stage0) begin
@@ -262,8 +271,12 @@ module tre_lane
       p1_close <= p0_close;
       p1_cmd_class <= p0_cmd_class;
       p1_cmd_policy <= p0_cmd_policy;
-      p1_ctx <= context_t'(ctx_rdata[84:0]);
+      p1_ctx <= ctx_word;
       p1_ivl <= {ivl_hi_rdata, ivl_lo_rdata};
+      p1_rp_compare <= ctx_word.release_point[12:0];
+      p1_rp_position <= ctx_word.release_point[5:0];
+      p1_class_window <= ctx_word.limit_class;
+      p1_seq_decision <= p0_seq[31:5];
     end
   end
 
@@ -299,8 +312,8 @@ module tre_lane
   assign pend_eff = (p1_ctx.close_pending && !p1_open) || p1_close;
   assign close_eff = p1_close ? p1_end : p1_ctx.close_point;
   assign window = cfg_window[class_eff];
-  assign window_old = cfg_window[p1_ctx.limit_class];
-  assign window_old_m1 = cfg_window_m1[p1_ctx.limit_class];
+  assign window_old = cfg_window[p1_class_window];
+  assign window_old_m1 = cfg_window_m1[p1_class_window];
   assign byte_limit = cfg_byte_limit[class_eff];
   assign interval_limit = cfg_intervals[class_eff];
 
@@ -314,15 +327,19 @@ module tre_lane
   // Offsets of the segment from the release point
   logic [31:0]  a_full;
   logic [31:0]  em1_full;
+  logic [12:0]  a_rel;
   logic [12:0]  am1;
   logic [12:0]  e_rel;
+  logic [12:0]  em1_rel;
   logic [6:0]   seq_position_rel;
 
   assign a_full = p1_seq - rp_old;
   assign em1_full = p1_end + ~rp_old;
-  assign am1 = p1_seq[12:0] + ~rp_old[12:0];
-  assign e_rel = p1_end[12:0] - rp_old[12:0];
-  assign seq_position_rel = p1_seq[12:6] - rp_old[12:6];
+  assign a_rel = p1_seq[12:0] - p1_rp_compare;
+  assign am1 = p1_seq[12:0] + ~p1_rp_compare;
+  assign e_rel = p1_end[12:0] - p1_rp_compare;
+  assign em1_rel = p1_end[12:0] + ~p1_rp_compare;
+  assign seq_position_rel = p1_seq[12:6] - p1_rp_compare[12:6];
 
   // Trim against the release point and the window
   logic         a_neg;
@@ -397,6 +414,7 @@ module tre_lane
   // Compare the kept range with every held interval
   logic [7:0]   join_mask;
   logic [7:0]   below_mask;
+  logic [7:0]   above_mask;
   logic [7:0]   start_le_lo;
   logic [7:0]   last_ge_hi;
   logic [7:0]   same_position;
@@ -422,11 +440,12 @@ module tre_lane
       cond_lo = lo_gap[12];
       join_mask[i] = valid_eff[i] && cond_hi && cond_lo;
       below_mask[i] = valid_eff[i] && !cond_lo;
-      start_le_lo[i] = !negative13(a_full[12:0], s);
-      last_ge_hi[i] = (l >= 13'(window_old_m1)) || !negative13(l, em1_full[12:0]);
+      above_mask[i] = valid_eff[i] && !cond_hi;
+      start_le_lo[i] = !negative13(a_rel, s);
+      last_ge_hi[i] = (l >= 13'(window_old_m1)) || !negative13(l, em1_rel);
       // Take each 64-byte position relative to that of the release point
-      start_carry = 7'(rp_old[5:0]) + 7'(p1_ivl[i].start[5:0]);
-      last_carry = 7'(rp_old[5:0]) + 7'(p1_ivl[i].last[5:0]);
+      start_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].start[5:0]);
+      last_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].last[5:0]);
       start_position = 6'(p1_ivl[i].start[10:6]) + 6'(start_carry[6]);
       last_position = 6'(p1_ivl[i].last[10:6]) + 6'(last_carry[6]);
       same_position[i] = a_full[31] ? (start_position == 6'd0) : (7'(start_position) == seq_position_rel);
@@ -483,8 +502,6 @@ module tre_lane
   // Shift of the list: old interval k + shift - 1 lands in slot k
   logic [8:0]   join_count;
   logic [9:0]   shift_select;
-  logic         intervals_ok;
-  logic [3:0]   count_new;
 
   always_comb begin
     join_count = 9'd0;
@@ -497,18 +514,39 @@ module tre_lane
       end
     end
     shift_select = lo_zero ? {join_count, 1'b0} : {1'b0, join_count};
-    intervals_ok = 1'b0;
-    count_new = 4'd0;
-    for (int n = 0; n < 10; n++) begin
-      if (shift_select[n]) begin
-        intervals_ok = intervals_ok | ((5'(count_eff) + 5'd1) <= (5'(interval_limit) + 5'(n)));
-        count_new = count_new | 4'(5'(count_eff) + 5'd1 - 5'(n));
-      end
-    end
   end
 
-  // Held bytes less those of the joined intervals, carry-save form
-  logic [13:0]  byte_terms [9];
+  // Interval limit of an out-of-order join
+  // The list after the join holds the intervals below and above the kept range and the joined one, so
+  // the limit is reached when some m intervals lie below and the limit less m above. The masks are
+  // thermometer codes, so each case is one pair of mask bits, picked by the early count less the limit.
+  logic         intervals_full;
+  logic         intervals_ok;
+
+  always_comb begin
+    logic [8:0] below_least;
+    logic [4:0] limit_gap;
+    logic       pair_hit;
+    below_least = {below_mask, 1'b1};
+    limit_gap = 5'(count_eff) - 5'(interval_limit);
+    intervals_full = (interval_limit == 4'd0);
+    for (int m = 1; m <= 8; m++) begin
+      intervals_full = intervals_full | ((interval_limit == 4'(m)) && below_least[m]);
+    end
+    for (int k = -7; k <= 7; k++) begin
+      pair_hit = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        if (m + k >= 0 && m + k < 8) begin
+          pair_hit = pair_hit | (below_least[m] && above_mask[m + k]);
+        end
+      end
+      intervals_full = intervals_full | ((limit_gap == 5'(k)) && pair_hit);
+    end
+    intervals_ok = !intervals_full;
+  end
+
+  // Bytes of the joined intervals, negative, in carry-save form
+  logic [13:0]  byte_terms [8];
   logic [13:0]  tree_sum;
   logic [13:0]  tree_carry;
   logic [13:0]  tree_rest;
@@ -516,31 +554,33 @@ module tre_lane
   always_comb begin
     logic [27:0] level_a;
     logic [27:0] level_b;
-    logic [27:0] level_c;
     logic [27:0] level_d;
     logic [27:0] level_e;
     logic [27:0] level_f;
     for (int i = 0; i < 8; i++) begin
       byte_terms[i] = join_mask[i] ? (14'(p1_ivl[i].start) + ~14'(p1_ivl[i].last)) : 14'd0;
     end
-    byte_terms[8] = 14'(held_eff);
     level_a = csa14(byte_terms[0], byte_terms[1], byte_terms[2]);
     level_b = csa14(byte_terms[3], byte_terms[4], byte_terms[5]);
-    level_c = csa14(byte_terms[6], byte_terms[7], byte_terms[8]);
     level_d = csa14(level_a[27:14], level_a[13:0], level_b[27:14]);
-    level_e = csa14(level_b[13:0], level_c[27:14], level_c[13:0]);
+    level_e = csa14(level_b[13:0], byte_terms[6], byte_terms[7]);
     level_f = csa14(level_d[27:14], level_d[13:0], level_e[27:14]);
     tree_sum = level_f[27:14];
     tree_carry = level_f[13:0];
     tree_rest = level_e[13:0];
   end
 
+  // Room under the byte limit before the join, plus one
+  logic [13:0]  byte_room;
+
+  assign byte_room = 14'(held_eff) - 14'(byte_limit) + 14'd1;
+
   // Chunk need of the kept range, chosen from candidates
   logic [6:0]   window_carry;
   logic [6:0]   span_window;
   logic [6:0]   kept_positions;
 
-  assign window_carry = 7'(rp_old[5:0]) + 7'(window_old_m1[5:0]);
+  assign window_carry = 7'(p1_rp_position) + 7'(window_old_m1[5:0]);
   assign span_window = 7'(window_old_m1[11:6]) + 7'(window_carry[6]) + 7'd1;
 
   always_comb begin
@@ -602,11 +642,11 @@ module tre_lane
   logic         p2_keep_head;
   logic [9:0]   p2_shift_select;
   logic         p2_intervals_ok;
-  logic [3:0]   p2_count_new;
   logic [13:0]  p2_tree_sum;
   logic [13:0]  p2_tree_carry;
   logic [13:0]  p2_tree_rest;
-  logic [11:0]  p2_byte_limit;
+  logic [11:0]  p2_held;
+  logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
   logic [11:0]  p2_close_low;
   logic         p2_close_sign_low;
@@ -633,11 +673,11 @@ module tre_lane
     p2_keep_head <= keep_head;
     p2_shift_select <= shift_select;
     p2_intervals_ok <= intervals_ok;
-    p2_count_new <= count_new;
     p2_tree_sum <= tree_sum;
     p2_tree_carry <= tree_carry;
     p2_tree_rest <= tree_rest;
-    p2_byte_limit <= byte_limit;
+    p2_held <= held_eff;
+    p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
     p2_close_low <= close_diff[11:0];
     p2_close_sign_low <= close_sign_low;
@@ -696,6 +736,18 @@ module tre_lane
 
   assign merged_end = p2_merged_last + 12'd1;
 
+  // Count the intervals after the join: the joined ones leave, and the merged one stays unless released
+  logic [3:0]   count_new;
+
+  always_comb begin
+    logic [3:0] joined;
+    joined = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      joined = joined + 4'(p2_join_mask[i]);
+    end
+    count_new = p2_count - joined + 4'(p2_out_order);
+  end
+
   // Add the chunks in flight last, since they arrive late from the other lanes
   always_comb begin
     logic [27:0] chunk_csa_a;
@@ -707,32 +759,41 @@ module tre_lane
     chunk_ok = !chunk_total[13];
   end
 
-  // Held bytes after an out-of-order join, and the same less the byte limit
+  // Held bytes after the join, and the room left under the byte limit
+  // The byte check counts the merged interval unconditionally, since an in-order segment is never refused.
   always_comb begin
     logic [13:0] up_end;
     logic [13:0] up_start;
+    logic [27:0] tree_csa;
     logic [27:0] held_csa_a;
     logic [27:0] held_csa_b;
     logic [27:0] held_csa_c;
-    logic [27:0] byte_csa;
+    logic [27:0] byte_csa_a;
+    logic [27:0] byte_csa_b;
+    logic [27:0] byte_csa_c;
     logic [13:0] held_total;
     logic [13:0] byte_total;
     up_end = p2_out_order ? 14'(p2_merged_last) : 14'd0;
     up_start = p2_out_order ? ~14'(p2_merged_start) : 14'd0;
-    held_csa_a = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
-    held_csa_b = csa14(held_csa_a[27:14], held_csa_a[13:0], up_end);
-    held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], up_start);
+    tree_csa = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
+    held_csa_a = csa14(up_end, up_start, 14'(p2_held));
+    held_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], held_csa_a[27:14]);
+    held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], held_csa_a[13:0]);
     // Add two for an out-of-order join through the empty low carry bit and the carry in
     held_total = held_csa_c[27:14] + (held_csa_c[13:0] | 14'(p2_out_order)) + 14'(p2_out_order);
     held_new = held_total[11:0];
-    byte_csa = csa14(held_csa_c[27:14], held_csa_c[13:0], ~14'(p2_byte_limit));
-    byte_total = byte_csa[27:14] + (byte_csa[13:0] | 14'd1) + 14'd1;
+    byte_csa_a = csa14(14'(p2_merged_last), ~14'(p2_merged_start), p2_byte_room);
+    byte_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], byte_csa_a[27:14]);
+    byte_csa_c = csa14(byte_csa_b[27:14], byte_csa_b[13:0], byte_csa_a[13:0]);
+    byte_total = byte_csa_c[27:14] + byte_csa_c[13:0];
     bytes_ok = byte_total[13];
   end
 
   assign accept = p2_in_order || (p2_out_order && p2_intervals_ok && chunk_ok && bytes_ok);
   assign need_head = accept && !p2_keep_head;
-  assign stall = stage2 && c1_segment && need_head && !head_valid;
+  // Wait for a head chunk whenever the kept range may need one, so that the write enables and the
+  // stage flags do not wait for the limit checks. A refused segment waits too, but only for a chunk.
+  assign stall = stage2 && (p2_in_order || p2_out_order) && !p2_keep_head && !head_valid;
   assign fire = stage2 && !stall;
   assign head_take = stage2 && c1_segment && need_head && head_valid;
 
@@ -799,7 +860,7 @@ module tre_lane
     if (c1_live) begin
       new_ctx.release_point = rp_new;
       if (accept) begin
-        new_ctx.count = p2_count_new;
+        new_ctx.count = count_new;
         new_ctx.held = held_new;
       end
       if (close_now) begin
@@ -917,7 +978,7 @@ module tre_lane
     decision.session = p1_session;
     decision.policy = p2_policy;
     decision.release_point = p2_rp;
-    decision.seq = p1_seq;
+    decision.seq = {p1_seq_decision, p1_seq[4:0]};
     decision.keep_lo = p2_keep_lo;
     decision.keep_hi = p2_keep_hi;
     decision.count = p2_count;
