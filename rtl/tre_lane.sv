@@ -601,26 +601,37 @@ module tre_lane
   end
 
   // Close point relative to the release point, with the sign one position up
-  logic [31:0]  close_diff;
+  // The low 12 bits and the high 20 are subtracted apart, so that no carry runs over all 32. The sign of
+  // the high part less one or plus one follows from its own sign and two equalities of its low 19 bits.
+  logic [11:0]  close_low;
   logic         close_sign_low;
   logic         close_sign_high;
 
-  // Subtract before choosing, so that the open and close flags do not lead the subtractor
   always_comb begin
-    logic [31:0] diff_end;
-    logic [31:0] diff_point;
-    diff_end = rp_old - p1_end;
-    diff_point = rp_old - p1_ctx.close_point;
+    logic [31:0] close_ref;
+    logic [12:0] low_diff;
+    logic [19:0] high_diff;
+    logic        high_zero;
+    logic        high_ones;
+    close_ref = p1_close ? p1_end : p1_ctx.close_point;
+    low_diff = {1'b0, rp_old[11:0]} - {1'b0, close_ref[11:0]};
+    high_diff = rp_old[31:12] - close_ref[31:12];
+    high_zero = (close_ref[30:12] == rp_old[30:12]);
+    high_ones = (close_ref[30:12] == rp_old[30:12] + 19'd1);
     if (p1_open) begin
-      close_diff = 32'd0 - 32'(p1_len);
-    end else if (p1_close) begin
-      close_diff = diff_end;
+      close_low = 12'd0 - p1_len;
+      close_sign_low = (p1_len != 12'd0);
+      close_sign_high = 1'b0;
+    end else if (low_diff[12]) begin
+      close_low = low_diff[11:0];
+      close_sign_low = high_diff[19] ^ high_zero;
+      close_sign_high = high_diff[19];
     end else begin
-      close_diff = diff_point;
+      close_low = low_diff[11:0];
+      close_sign_low = high_diff[19];
+      close_sign_high = high_diff[19] ^ high_ones;
     end
   end
-  assign close_sign_low = close_diff[31];
-  assign close_sign_high = (close_diff[31:12] == 20'h7ffff) || (close_diff[31] && (close_diff[31:12] != 20'hfffff));
 
   // Stage 2 registers, reloaded in every cycle
   logic [31:0]  p2_rp;
@@ -679,7 +690,7 @@ module tre_lane
     p2_held <= held_eff;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
-    p2_close_low <= close_diff[11:0];
+    p2_close_low <= close_low;
     p2_close_sign_low <= close_sign_low;
     p2_close_sign_high <= close_sign_high;
     p2_positions <= interval_positions;
