@@ -181,7 +181,7 @@ module tre_lane
     end
   end
 
-  // Stage 0: header or command captured at the read edge
+  // Stage 0: header or command captured at the read edge, length clamped on the way in
   logic [1:0]  p0_kind;
   logic [9:0]  p0_session;
   logic [31:0] p0_seq;
@@ -197,7 +197,7 @@ module tre_lane
         p0_kind <= hdr.error_close ? KIND_ERROR : KIND_SEGMENT;
         p0_session <= hdr.session;
         p0_seq <= hdr.seq;
-        p0_len <= hdr.len;
+        p0_len <= (hdr.len > 12'd2048) ? 12'd2048 : hdr.len;
         p0_open <= hdr.open && !hdr.error_close;
         p0_close <= hdr.close && !hdr.error_close;
       end else begin
@@ -214,16 +214,14 @@ module tre_lane
   end
 
   // Cycle 0: header arithmetic that needs no memory data
-  logic [11:0] len_clamped;
   logic [31:0] seg_end;
   logic [12:0] last_byte;
   logic [12:0] open_window_end;
   logic [6:0]  span_end;
   logic [6:0]  span_open_window;
 
-  assign len_clamped = (p0_len > 12'd2048) ? 12'd2048 : p0_len;
-  assign seg_end = p0_seq + 32'(len_clamped);
-  assign last_byte = p0_seq[12:0] + 13'(len_clamped) - 13'd1;
+  assign seg_end = p0_seq + 32'(p0_len);
+  assign last_byte = p0_seq[12:0] + 13'(p0_len) - 13'd1;
   assign open_window_end = p0_seq[12:0] + 13'(cfg_window_m1[cfg_default_class]);
   assign span_end = last_byte[12:6] - p0_seq[12:6] + 7'd1;
   assign span_open_window = open_window_end[12:6] - p0_seq[12:6] + 7'd1;
@@ -262,11 +260,11 @@ module tre_lane
       p1_kind <= p0_kind;
       p1_session <= p0_session;
       p1_seq <= p0_seq;
-      p1_len <= len_clamped;
+      p1_len <= p0_len;
       p1_end <= seg_end;
       p1_span_end <= span_end;
       p1_span_open_window <= span_open_window;
-      p1_open_beyond <= len_clamped > cfg_window[cfg_default_class];
+      p1_open_beyond <= p0_len > cfg_window[cfg_default_class];
       p1_open <= p0_open;
       p1_close <= p0_close;
       p1_cmd_class <= p0_cmd_class;
