@@ -65,6 +65,20 @@ module tre_lane
     negative13 = difference[12];
   endfunction
 
+  // Unsigned x < y over 31 bits, as three narrow compares joined by equalities
+  function automatic logic below31(input logic [30:0] x, input logic [30:0] y);
+    logic low;
+    logic middle;
+    low = x[9:0] < y[9:0];
+    middle = (x[20:10] < y[20:10]) || ((x[20:10] == y[20:10]) && low);
+    below31 = (x[30:21] < y[30:21]) || ((x[30:21] == y[30:21]) && middle);
+  endfunction
+
+  // Sign of x - y modulo 2^32, with no carry over all 32 bits
+  function automatic logic negative32(input logic [31:0] x, input logic [31:0] y);
+    negative32 = x[31] ^ y[31] ^ below31(x[30:0], y[30:0]);
+  endfunction
+
   // Carry-save step: three operands in, sum and shifted carry out
   function automatic logic [27:0] csa14(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
     logic [13:0] sum;
@@ -247,6 +261,7 @@ module tre_lane
   logic [5:0]   p1_rp_position;
   logic [1:0]   p1_class_window;
   logic [31:5]  p1_seq_decision;
+  logic [31:12] p1_seq_high_less;
 
   logic [127:0] ctx_rdata;
   logic [127:0] ivl_lo_rdata;
@@ -275,6 +290,7 @@ module tre_lane
       p1_rp_position <= ctx_word.release_point[5:0];
       p1_class_window <= ctx_word.limit_class;
       p1_seq_decision <= p0_seq[31:5];
+      p1_seq_high_less <= p0_seq[31:12] - 20'd1;
     end
   end
 
@@ -323,16 +339,20 @@ module tre_lane
   end
 
   // Offsets of the segment from the release point
-  logic [31:0]  a_full;
-  logic [31:0]  em1_full;
+  // Only the low 13 bits are formed. The signs and the test for an offset below 4,096 come from compares
+  // and equalities, because a 32-bit carry did not fit into cycle 1.
+  logic         a_sign;
+  logic         em1_sign;
+  logic         a_high_zero;
   logic [12:0]  a_rel;
   logic [12:0]  am1;
   logic [12:0]  e_rel;
   logic [12:0]  em1_rel;
   logic [6:0]   seq_position_rel;
 
-  assign a_full = p1_seq - rp_old;
-  assign em1_full = p1_end + ~rp_old;
+  assign a_sign = negative32(p1_seq, rp_old);
+  assign em1_sign = p1_end[31] ^ rp_old[31] ^ !below31(rp_old[30:0], p1_end[30:0]);
+  assign a_high_zero = (p1_seq[11:0] < rp_old[11:0]) ? (p1_seq_high_less == rp_old[31:12]) : (p1_seq[31:12] == rp_old[31:12]);
   assign a_rel = p1_seq[12:0] - p1_rp_compare;
   assign am1 = p1_seq[12:0] + ~p1_rp_compare;
   assign e_rel = p1_end[12:0] - p1_rp_compare;
@@ -355,15 +375,15 @@ module tre_lane
   logic [11:0]  keep_hi;
   logic [11:0]  hi_m1;
 
-  assign a_neg = !p1_open && a_full[31];
-  assign a_ge_w = !p1_open && !a_full[31] && ((|a_full[30:12]) || !negative13(a_full[12:0], 13'(window_old)));
-  assign e_le0 = p1_open ? (p1_len == 12'd0) : em1_full[31];
+  assign a_neg = !p1_open && a_sign;
+  assign a_ge_w = !p1_open && !a_sign && (!a_high_zero || !negative13(a_rel, 13'(window_old)));
+  assign e_le0 = p1_open ? (p1_len == 12'd0) : em1_sign;
   assign e_gt_w = p1_open ? p1_open_beyond : negative13(13'(window_old), e_rel);
-  assign a_low = p1_open ? 12'd0 : a_full[11:0];
+  assign a_low = p1_open ? 12'd0 : a_rel[11:0];
   assign e_low = p1_open ? p1_len : e_rel[11:0];
-  assign em1_low = p1_open ? (p1_len - 12'd1) : em1_full[11:0];
+  assign em1_low = p1_open ? (p1_len - 12'd1) : em1_rel[11:0];
   assign nonempty = c1_live && !a_ge_w && !e_le0 && (p1_len != 12'd0);
-  assign lo_zero = p1_open || a_full[31] || (p1_seq == rp_old);
+  assign lo_zero = p1_open || a_sign || (p1_seq == rp_old);
   assign in_order = nonempty && lo_zero;
   assign out_order = nonempty && !lo_zero;
 
@@ -446,7 +466,7 @@ module tre_lane
       last_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].last[5:0]);
       start_position = 6'(p1_ivl[i].start[10:6]) + 6'(start_carry[6]);
       last_position = 6'(p1_ivl[i].last[10:6]) + 6'(last_carry[6]);
-      same_position[i] = a_full[31] ? (start_position == 6'd0) : (7'(start_position) == seq_position_rel);
+      same_position[i] = a_sign ? (start_position == 6'd0) : (7'(start_position) == seq_position_rel);
       interval_positions[i] = last_position - start_position + 6'd1;
     end
   end
@@ -582,7 +602,7 @@ module tre_lane
   assign span_window = 7'(window_old_m1[11:6]) + 7'(window_carry[6]) + 7'd1;
 
   always_comb begin
-    case ({e_gt_w, a_full[12] && !p1_open})
+    case ({e_gt_w, a_rel[12] && !p1_open})
       2'b00: begin
         kept_positions = p1_span_end;
       end
@@ -599,8 +619,9 @@ module tre_lane
   end
 
   // Close point relative to the release point, with the sign one position up
-  // The low 12 bits and the high 20 are subtracted apart, so that no carry runs over all 32. The sign of
-  // the high part less one or plus one follows from its own sign and two equalities of its low 19 bits.
+  // The low 12 bits are subtracted alone and the sign of the high 20 comes from narrow compares, so that
+  // no carry runs over all 32. The sign of the high part less or plus one follows from that sign and two
+  // equalities of its low 19 bits.
   logic [11:0]  close_low;
   logic         close_sign_low;
   logic         close_sign_high;
@@ -608,12 +629,12 @@ module tre_lane
   always_comb begin
     logic [31:0] close_ref;
     logic [12:0] low_diff;
-    logic [19:0] high_diff;
+    logic        high_sign;
     logic        high_zero;
     logic        high_ones;
     close_ref = p1_close ? p1_end : p1_ctx.close_point;
     low_diff = {1'b0, rp_old[11:0]} - {1'b0, close_ref[11:0]};
-    high_diff = rp_old[31:12] - close_ref[31:12];
+    high_sign = negative32({rp_old[31:12], 12'd0}, {close_ref[31:12], 12'd0});
     high_zero = (close_ref[30:12] == rp_old[30:12]);
     high_ones = (close_ref[30:12] == rp_old[30:12] + 19'd1);
     if (p1_open) begin
@@ -622,12 +643,12 @@ module tre_lane
       close_sign_high = 1'b0;
     end else if (low_diff[12]) begin
       close_low = low_diff[11:0];
-      close_sign_low = high_diff[19] ^ high_zero;
-      close_sign_high = high_diff[19];
+      close_sign_low = high_sign ^ high_zero;
+      close_sign_high = high_sign;
     end else begin
       close_low = low_diff[11:0];
-      close_sign_low = high_diff[19];
-      close_sign_high = high_diff[19] ^ high_ones;
+      close_sign_low = high_sign;
+      close_sign_high = high_sign ^ high_ones;
     end
   end
 
