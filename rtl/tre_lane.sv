@@ -654,6 +654,8 @@ module tre_lane
 
   // Stage 2 registers, reloaded in every cycle
   logic [31:0]  p2_rp;
+  logic [31:12] p2_rp_high_next;
+  logic [10:0]  p2_rebase;
   logic         p2_policy;
   logic [3:0]   p2_count;
   logic         p2_in_order;
@@ -685,6 +687,8 @@ module tre_lane
 
   always_ff @(posedge clk) begin
     p2_rp <= c1_live ? rp_eff : rp_old;
+    p2_rp_high_next <= rp_eff[31:12] + 20'd1;
+    p2_rebase <= in_order ? ~merged_last[10:0] : 11'd0;
     p2_policy <= c1_live ? policy_eff : p1_ctx.policy;
     p2_count <= c1_live ? count_eff : p1_ctx.count;
     p2_in_order <= in_order;
@@ -833,9 +837,9 @@ module tre_lane
   logic [31:0]  rp_new;
   logic         close_now;
 
-  assign release_low = 13'(p2_rp[11:0]) + 13'(merged_end);
-  assign close_low_sum = 13'(p2_close_low) + 13'(merged_end);
-  assign rp_new = p2_in_order ? {release_low[12] ? (p2_rp[31:12] + 20'd1) : p2_rp[31:12], release_low[11:0]} : p2_rp;
+  assign release_low = 13'(p2_rp[11:0]) + 13'(p2_merged_last) + 13'd1;
+  assign close_low_sum = 13'(p2_close_low) + 13'(p2_merged_last) + 13'd1;
+  assign rp_new = p2_in_order ? {release_low[12] ? p2_rp_high_next : p2_rp[31:12], release_low[11:0]} : p2_rp;
 
   always_comb begin
     logic carry;
@@ -851,7 +855,7 @@ module tre_lane
   logic [10:0]  rebase;
   logic [7:0]   insert_slot;
 
-  assign rebase = p2_in_order ? ~p2_merged_last[10:0] : 11'd0;
+  assign rebase = p2_rebase;
   assign merged_entry.start = p2_merged_start[10:0];
   assign merged_entry.last = p2_merged_last[10:0];
   assign merged_entry.head = p2_keep_head ? p2_first_head : head_chunk;
@@ -955,6 +959,7 @@ module tre_lane
   logic         d_accept;
   logic [9:0]   d_merged_head;
   logic [11:0]  d_release_len;
+  logic [5:0]   d_reserve_add;
   logic [7:0]   d_reclaim_valid;
   logic         d_refused;
   logic [11:0]  limit_kept;
@@ -989,6 +994,7 @@ module tre_lane
     d_accept <= c1_live && accept;
     d_merged_head <= merged_entry.head;
     d_release_len <= p2_in_order ? merged_end : 12'd0;
+    d_reserve_add <= p2_kept_positions[5:0];
     d_reclaim_valid <= reclaim_fixed | (close_now ? (valid_eff & ~(p2_in_order ? p2_join_mask : 8'd0)) : 8'd0);
     d_refused <= p2_out_order && !accept;
     limit_kept <= p2_keep_hi - p2_keep_lo;
@@ -1021,7 +1027,7 @@ module tre_lane
     decision.merged_head = d_accept ? d_merged_head : 10'd0;
     decision.merged_head_new = d_accept && !p2_keep_head;
     decision.release_len = d_release_len;
-    decision.reserved = (d_accept && p2_out_order) ? p2_kept_positions : 6'd0;
+    decision.reserved = (d_accept && p2_out_order) ? d_reserve_add : 6'd0;
     decision.reclaim_valid = d_reclaim_valid;
     for (int i = 0; i < 8; i++) begin
       decision.reclaim[i].head = p1_ivl[i].head;
@@ -1029,7 +1035,7 @@ module tre_lane
     end
   end
 
-  assign reserve_add = p2_kept_positions;
+  assign reserve_add = d_reserve_add;
   assign trim_below = p2_below_bytes;
   assign trim_window = p2_window_bytes;
   assign closed_drop = p1_len;
