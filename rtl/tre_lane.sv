@@ -79,6 +79,16 @@ module tre_lane
     negative32 = x[31] ^ y[31] ^ below31(x[30:0], y[30:0]);
   endfunction
 
+  // Unsigned x < y over 13 bits, as two narrow compares joined by an equality
+  function automatic logic below13(input logic [12:0] x, input logic [12:0] y);
+    below13 = (x[12:6] < y[12:6]) || ((x[12:6] == y[12:6]) && (x[5:0] < y[5:0]));
+  endfunction
+
+  // Sign of the sum of a carry-save pair, from the carry into the top bit as a compare
+  function automatic logic sum_negative14(input logic [13:0] x, input logic [13:0] y);
+    sum_negative14 = x[13] ^ y[13] ^ below13(~y[12:0], x[12:0]);
+  endfunction
+
   // Carry-save step: three operands in, sum and shifted carry out
   function automatic logic [27:0] csa14(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
     logic [13:0] sum;
@@ -454,13 +464,13 @@ module tre_lane
       s = 13'(p1_ivl[i].start);
       l = 13'(p1_ivl[i].last);
       lo_gap = am1 + ~l;
-      cond_hi = (s <= 13'(window_old)) && !negative13(e_rel, s);
+      cond_hi = !below13(13'(window_old), s) && !negative13(e_rel, s);
       cond_lo = lo_gap[12];
       join_mask[i] = valid_eff[i] && cond_hi && cond_lo;
       below_mask[i] = valid_eff[i] && !cond_lo;
       above_mask[i] = valid_eff[i] && !cond_hi;
       start_le_lo[i] = !negative13(a_rel, s);
-      last_ge_hi[i] = (l >= 13'(window_old_m1)) || !negative13(l, em1_rel);
+      last_ge_hi[i] = !below13(l, 13'(window_old_m1)) || !negative13(l, em1_rel);
       // Take each 64-byte position relative to that of the release point
       start_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].start[5:0]);
       last_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].last[5:0]);
@@ -786,11 +796,11 @@ module tre_lane
   always_comb begin
     logic [27:0] chunk_csa_a;
     logic [27:0] chunk_csa_b;
-    logic [13:0] chunk_total;
+    logic [27:0] chunk_csa_c;
     chunk_csa_a = csa14(14'(avail_chunks), ~14'(p2_kept_positions), ~14'(cfg_reserve));
     chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], ~14'(reserve_inflight));
-    chunk_total = chunk_csa_b[27:14] + chunk_csa_b[13:0] + 14'd3;
-    chunk_ok = !chunk_total[13];
+    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], 14'd3);
+    chunk_ok = !sum_negative14(chunk_csa_c[27:14], chunk_csa_c[13:0]);
   end
 
   // Held bytes after the join, and the room left under the byte limit
@@ -805,8 +815,9 @@ module tre_lane
     logic [27:0] byte_csa_a;
     logic [27:0] byte_csa_b;
     logic [27:0] byte_csa_c;
-    logic [13:0] held_total;
-    logic [13:0] byte_total;
+    logic [6:0]  held_low;
+    logic [5:0]  held_high;
+    logic [5:0]  held_high_carry;
     up_end = p2_out_order ? 14'(p2_merged_last) : 14'd0;
     up_start = p2_out_order ? ~14'(p2_merged_start) : 14'd0;
     tree_csa = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
@@ -814,13 +825,15 @@ module tre_lane
     held_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], held_csa_a[27:14]);
     held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], held_csa_a[13:0]);
     // Add two for an out-of-order join through the empty low carry bit and the carry in
-    held_total = held_csa_c[27:14] + (held_csa_c[13:0] | 14'(p2_out_order)) + 14'(p2_out_order);
-    held_new = held_total[11:0];
+    // Add in two halves, choosing the high half by the carry out of the low one
+    held_low = 7'(held_csa_c[19:14]) + 7'(held_csa_c[5:0] | 6'(p2_out_order)) + 7'(p2_out_order);
+    held_high = held_csa_c[25:20] + held_csa_c[11:6];
+    held_high_carry = held_csa_c[25:20] + held_csa_c[11:6] + 6'd1;
+    held_new = {held_low[6] ? held_high_carry : held_high, held_low[5:0]};
     byte_csa_a = csa14(14'(p2_merged_last), ~14'(p2_merged_start), p2_byte_room);
     byte_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], byte_csa_a[27:14]);
     byte_csa_c = csa14(byte_csa_b[27:14], byte_csa_b[13:0], byte_csa_a[13:0]);
-    byte_total = byte_csa_c[27:14] + byte_csa_c[13:0];
-    bytes_ok = byte_total[13];
+    bytes_ok = sum_negative14(byte_csa_c[27:14], byte_csa_c[13:0]);
   end
 
   assign accept = p2_in_order || (p2_out_order && p2_intervals_ok && chunk_ok && bytes_ok);
