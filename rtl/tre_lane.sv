@@ -65,6 +65,30 @@ module tre_lane
     negative13 = difference[12];
   endfunction
 
+  // Unsigned x < y over 31 bits, as three narrow compares joined by equalities
+  function automatic logic below31(input logic [30:0] x, input logic [30:0] y);
+    logic low;
+    logic middle;
+    low = x[9:0] < y[9:0];
+    middle = (x[20:10] < y[20:10]) || ((x[20:10] == y[20:10]) && low);
+    below31 = (x[30:21] < y[30:21]) || ((x[30:21] == y[30:21]) && middle);
+  endfunction
+
+  // Sign of x - y modulo 2^32, with no carry over all 32 bits
+  function automatic logic negative32(input logic [31:0] x, input logic [31:0] y);
+    negative32 = x[31] ^ y[31] ^ below31(x[30:0], y[30:0]);
+  endfunction
+
+  // Unsigned x < y over 13 bits, as two narrow compares joined by an equality
+  function automatic logic below13(input logic [12:0] x, input logic [12:0] y);
+    below13 = (x[12:6] < y[12:6]) || ((x[12:6] == y[12:6]) && (x[5:0] < y[5:0]));
+  endfunction
+
+  // Sign of the sum of a carry-save pair, from the carry into the top bit as a compare
+  function automatic logic sum_negative14(input logic [13:0] x, input logic [13:0] y);
+    sum_negative14 = x[13] ^ y[13] ^ below13(~y[12:0], x[12:0]);
+  endfunction
+
   // Carry-save step: three operands in, sum and shifted carry out
   function automatic logic [27:0] csa14(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
     logic [13:0] sum;
@@ -181,7 +205,7 @@ module tre_lane
     end
   end
 
-  // Stage 0: header or command captured at the read edge
+  // Stage 0: header or command captured at the read edge, length clamped on the way in
   logic [1:0]  p0_kind;
   logic [9:0]  p0_session;
   logic [31:0] p0_seq;
@@ -197,7 +221,7 @@ module tre_lane
         p0_kind <= hdr.error_close ? KIND_ERROR : KIND_SEGMENT;
         p0_session <= hdr.session;
         p0_seq <= hdr.seq;
-        p0_len <= hdr.len;
+        p0_len <= (hdr.len > 12'd2048) ? 12'd2048 : hdr.len;
         p0_open <= hdr.open && !hdr.error_close;
         p0_close <= hdr.close && !hdr.error_close;
       end else begin
@@ -214,21 +238,21 @@ module tre_lane
   end
 
   // Cycle 0: header arithmetic that needs no memory data
-  logic [11:0] len_clamped;
   logic [31:0] seg_end;
   logic [12:0] last_byte;
   logic [12:0] open_window_end;
   logic [6:0]  span_end;
   logic [6:0]  span_open_window;
 
-  assign len_clamped = (p0_len > 12'd2048) ? 12'd2048 : p0_len;
-  assign seg_end = p0_seq + 32'(len_clamped);
-  assign last_byte = p0_seq[12:0] + 13'(len_clamped) - 13'd1;
+  assign seg_end = p0_seq + 32'(p0_len);
+  assign last_byte = p0_seq[12:0] + 13'(p0_len) - 13'd1;
   assign open_window_end = p0_seq[12:0] + 13'(cfg_window_m1[cfg_default_class]);
   assign span_end = last_byte[12:6] - p0_seq[12:6] + 7'd1;
   assign span_open_window = open_window_end[12:6] - p0_seq[12:6] + 7'd1;
 
   // Stage 1 registers hold until the decision has been taken, so cycles 1 and 2 both read them
+  // The interval compares, the position adders, the window select and the decision record each have
+  // their own copy of the release point, class or sequence number, to keep the fan-out of each small.
   logic [1:0]   p1_kind;
   logic [9:0]   p1_session;
   logic [31:0]  p1_seq;
@@ -243,27 +267,40 @@ module tre_lane
   logic         p1_cmd_policy;
   context_t     p1_ctx;
   interval_t [7:0] p1_ivl;
+  logic [12:0]  p1_rp_compare;
+  logic [5:0]   p1_rp_position;
+  logic [1:0]   p1_class_window;
+  logic [31:5]  p1_seq_decision;
+  logic [31:12] p1_seq_high_less;
 
   logic [127:0] ctx_rdata;
   logic [127:0] ivl_lo_rdata;
   logic [127:0] ivl_hi_rdata;
+  context_t     ctx_word;
+
+  assign ctx_word = context_t'(ctx_rdata[84:0]);
 
   always_ff @(posedge clk) begin
     if (stage0) begin
       p1_kind <= p0_kind;
       p1_session <= p0_session;
       p1_seq <= p0_seq;
-      p1_len <= len_clamped;
+      p1_len <= p0_len;
       p1_end <= seg_end;
       p1_span_end <= span_end;
       p1_span_open_window <= span_open_window;
-      p1_open_beyond <= len_clamped > cfg_window[cfg_default_class];
+      p1_open_beyond <= p0_len > cfg_window[cfg_default_class];
       p1_open <= p0_open;
       p1_close <= p0_close;
       p1_cmd_class <= p0_cmd_class;
       p1_cmd_policy <= p0_cmd_policy;
-      p1_ctx <= context_t'(ctx_rdata[84:0]);
+      p1_ctx <= ctx_word;
       p1_ivl <= {ivl_hi_rdata, ivl_lo_rdata};
+      p1_rp_compare <= ctx_word.release_point[12:0];
+      p1_rp_position <= ctx_word.release_point[5:0];
+      p1_class_window <= ctx_word.limit_class;
+      p1_seq_decision <= p0_seq[31:5];
+      p1_seq_high_less <= p0_seq[31:12] - 20'd1;
     end
   end
 
@@ -299,8 +336,8 @@ module tre_lane
   assign pend_eff = (p1_ctx.close_pending && !p1_open) || p1_close;
   assign close_eff = p1_close ? p1_end : p1_ctx.close_point;
   assign window = cfg_window[class_eff];
-  assign window_old = cfg_window[p1_ctx.limit_class];
-  assign window_old_m1 = cfg_window_m1[p1_ctx.limit_class];
+  assign window_old = cfg_window[p1_class_window];
+  assign window_old_m1 = cfg_window_m1[p1_class_window];
   assign byte_limit = cfg_byte_limit[class_eff];
   assign interval_limit = cfg_intervals[class_eff];
 
@@ -312,17 +349,25 @@ module tre_lane
   end
 
   // Offsets of the segment from the release point
-  logic [31:0]  a_full;
-  logic [31:0]  em1_full;
+  // Only the low 13 bits are formed. The signs and the test for an offset below 4,096 come from compares
+  // and equalities, because a 32-bit carry did not fit into cycle 1.
+  logic         a_sign;
+  logic         em1_sign;
+  logic         a_high_zero;
+  logic [12:0]  a_rel;
   logic [12:0]  am1;
   logic [12:0]  e_rel;
+  logic [12:0]  em1_rel;
   logic [6:0]   seq_position_rel;
 
-  assign a_full = p1_seq - rp_old;
-  assign em1_full = p1_end + ~rp_old;
-  assign am1 = p1_seq[12:0] + ~rp_old[12:0];
-  assign e_rel = p1_end[12:0] - rp_old[12:0];
-  assign seq_position_rel = p1_seq[12:6] - rp_old[12:6];
+  assign a_sign = negative32(p1_seq, rp_old);
+  assign em1_sign = p1_end[31] ^ rp_old[31] ^ !below31(rp_old[30:0], p1_end[30:0]);
+  assign a_high_zero = (p1_seq[11:0] < rp_old[11:0]) ? (p1_seq_high_less == rp_old[31:12]) : (p1_seq[31:12] == rp_old[31:12]);
+  assign a_rel = p1_seq[12:0] - p1_rp_compare;
+  assign am1 = p1_seq[12:0] + ~p1_rp_compare;
+  assign e_rel = p1_end[12:0] - p1_rp_compare;
+  assign em1_rel = p1_end[12:0] + ~p1_rp_compare;
+  assign seq_position_rel = p1_seq[12:6] - p1_rp_compare[12:6];
 
   // Trim against the release point and the window
   logic         a_neg;
@@ -340,15 +385,15 @@ module tre_lane
   logic [11:0]  keep_hi;
   logic [11:0]  hi_m1;
 
-  assign a_neg = !p1_open && a_full[31];
-  assign a_ge_w = !p1_open && !a_full[31] && ((|a_full[30:12]) || !negative13(a_full[12:0], 13'(window_old)));
-  assign e_le0 = p1_open ? (p1_len == 12'd0) : em1_full[31];
+  assign a_neg = !p1_open && a_sign;
+  assign a_ge_w = !p1_open && !a_sign && (!a_high_zero || !negative13(a_rel, 13'(window_old)));
+  assign e_le0 = p1_open ? (p1_len == 12'd0) : em1_sign;
   assign e_gt_w = p1_open ? p1_open_beyond : negative13(13'(window_old), e_rel);
-  assign a_low = p1_open ? 12'd0 : a_full[11:0];
+  assign a_low = p1_open ? 12'd0 : a_rel[11:0];
   assign e_low = p1_open ? p1_len : e_rel[11:0];
-  assign em1_low = p1_open ? (p1_len - 12'd1) : em1_full[11:0];
+  assign em1_low = p1_open ? (p1_len - 12'd1) : em1_rel[11:0];
   assign nonempty = c1_live && !a_ge_w && !e_le0 && (p1_len != 12'd0);
-  assign lo_zero = p1_open || a_full[31] || (p1_seq == rp_old);
+  assign lo_zero = p1_open || a_sign || (p1_seq == rp_old);
   assign in_order = nonempty && lo_zero;
   assign out_order = nonempty && !lo_zero;
 
@@ -397,6 +442,7 @@ module tre_lane
   // Compare the kept range with every held interval
   logic [7:0]   join_mask;
   logic [7:0]   below_mask;
+  logic [7:0]   above_mask;
   logic [7:0]   start_le_lo;
   logic [7:0]   last_ge_hi;
   logic [7:0]   same_position;
@@ -418,18 +464,19 @@ module tre_lane
       s = 13'(p1_ivl[i].start);
       l = 13'(p1_ivl[i].last);
       lo_gap = am1 + ~l;
-      cond_hi = (s <= 13'(window_old)) && !negative13(e_rel, s);
+      cond_hi = !below13(13'(window_old), s) && !negative13(e_rel, s);
       cond_lo = lo_gap[12];
       join_mask[i] = valid_eff[i] && cond_hi && cond_lo;
       below_mask[i] = valid_eff[i] && !cond_lo;
-      start_le_lo[i] = !negative13(a_full[12:0], s);
-      last_ge_hi[i] = (l >= 13'(window_old_m1)) || !negative13(l, em1_full[12:0]);
+      above_mask[i] = valid_eff[i] && !cond_hi;
+      start_le_lo[i] = !negative13(a_rel, s);
+      last_ge_hi[i] = !below13(l, 13'(window_old_m1)) || !negative13(l, em1_rel);
       // Take each 64-byte position relative to that of the release point
-      start_carry = 7'(rp_old[5:0]) + 7'(p1_ivl[i].start[5:0]);
-      last_carry = 7'(rp_old[5:0]) + 7'(p1_ivl[i].last[5:0]);
+      start_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].start[5:0]);
+      last_carry = 7'(p1_rp_position) + 7'(p1_ivl[i].last[5:0]);
       start_position = 6'(p1_ivl[i].start[10:6]) + 6'(start_carry[6]);
       last_position = 6'(p1_ivl[i].last[10:6]) + 6'(last_carry[6]);
-      same_position[i] = a_full[31] ? (start_position == 6'd0) : (7'(start_position) == seq_position_rel);
+      same_position[i] = a_sign ? (start_position == 6'd0) : (7'(start_position) == seq_position_rel);
       interval_positions[i] = last_position - start_position + 6'd1;
     end
   end
@@ -483,8 +530,6 @@ module tre_lane
   // Shift of the list: old interval k + shift - 1 lands in slot k
   logic [8:0]   join_count;
   logic [9:0]   shift_select;
-  logic         intervals_ok;
-  logic [3:0]   count_new;
 
   always_comb begin
     join_count = 9'd0;
@@ -497,18 +542,39 @@ module tre_lane
       end
     end
     shift_select = lo_zero ? {join_count, 1'b0} : {1'b0, join_count};
-    intervals_ok = 1'b0;
-    count_new = 4'd0;
-    for (int n = 0; n < 10; n++) begin
-      if (shift_select[n]) begin
-        intervals_ok = intervals_ok | ((5'(count_eff) + 5'd1) <= (5'(interval_limit) + 5'(n)));
-        count_new = count_new | 4'(5'(count_eff) + 5'd1 - 5'(n));
-      end
-    end
   end
 
-  // Held bytes less those of the joined intervals, carry-save form
-  logic [13:0]  byte_terms [9];
+  // Interval limit of an out-of-order join
+  // The list after the join holds the intervals below and above the kept range and the joined one, so
+  // the limit is reached when some m intervals lie below and the limit less m above. The masks are
+  // thermometer codes, so each case is one pair of mask bits, picked by the early count less the limit.
+  logic         intervals_full;
+  logic         intervals_ok;
+
+  always_comb begin
+    logic [8:0] below_least;
+    logic [4:0] limit_gap;
+    logic       pair_hit;
+    below_least = {below_mask, 1'b1};
+    limit_gap = 5'(count_eff) - 5'(interval_limit);
+    intervals_full = (interval_limit == 4'd0);
+    for (int m = 1; m <= 8; m++) begin
+      intervals_full = intervals_full | ((interval_limit == 4'(m)) && below_least[m]);
+    end
+    for (int k = -7; k <= 7; k++) begin
+      pair_hit = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        if (m + k >= 0 && m + k < 8) begin
+          pair_hit = pair_hit | (below_least[m] && above_mask[m + k]);
+        end
+      end
+      intervals_full = intervals_full | ((limit_gap == 5'(k)) && pair_hit);
+    end
+    intervals_ok = !intervals_full;
+  end
+
+  // Bytes of the joined intervals, negative, in carry-save form
+  logic [13:0]  byte_terms [8];
   logic [13:0]  tree_sum;
   logic [13:0]  tree_carry;
   logic [13:0]  tree_rest;
@@ -516,35 +582,37 @@ module tre_lane
   always_comb begin
     logic [27:0] level_a;
     logic [27:0] level_b;
-    logic [27:0] level_c;
     logic [27:0] level_d;
     logic [27:0] level_e;
     logic [27:0] level_f;
     for (int i = 0; i < 8; i++) begin
       byte_terms[i] = join_mask[i] ? (14'(p1_ivl[i].start) + ~14'(p1_ivl[i].last)) : 14'd0;
     end
-    byte_terms[8] = 14'(held_eff);
     level_a = csa14(byte_terms[0], byte_terms[1], byte_terms[2]);
     level_b = csa14(byte_terms[3], byte_terms[4], byte_terms[5]);
-    level_c = csa14(byte_terms[6], byte_terms[7], byte_terms[8]);
     level_d = csa14(level_a[27:14], level_a[13:0], level_b[27:14]);
-    level_e = csa14(level_b[13:0], level_c[27:14], level_c[13:0]);
+    level_e = csa14(level_b[13:0], byte_terms[6], byte_terms[7]);
     level_f = csa14(level_d[27:14], level_d[13:0], level_e[27:14]);
     tree_sum = level_f[27:14];
     tree_carry = level_f[13:0];
     tree_rest = level_e[13:0];
   end
 
+  // Room under the byte limit before the join, plus one
+  logic [13:0]  byte_room;
+
+  assign byte_room = 14'(held_eff) - 14'(byte_limit) + 14'd1;
+
   // Chunk need of the kept range, chosen from candidates
   logic [6:0]   window_carry;
   logic [6:0]   span_window;
   logic [6:0]   kept_positions;
 
-  assign window_carry = 7'(rp_old[5:0]) + 7'(window_old_m1[5:0]);
+  assign window_carry = 7'(p1_rp_position) + 7'(window_old_m1[5:0]);
   assign span_window = 7'(window_old_m1[11:6]) + 7'(window_carry[6]) + 7'd1;
 
   always_comb begin
-    case ({e_gt_w, a_full[12] && !p1_open})
+    case ({e_gt_w, a_rel[12] && !p1_open})
       2'b00: begin
         kept_positions = p1_span_end;
       end
@@ -561,29 +629,43 @@ module tre_lane
   end
 
   // Close point relative to the release point, with the sign one position up
-  logic [31:0]  close_diff;
+  // The low 12 bits are subtracted alone and the sign of the high 20 comes from narrow compares, so that
+  // no carry runs over all 32. The sign of the high part less or plus one follows from that sign and two
+  // equalities of its low 19 bits.
+  logic [11:0]  close_low;
   logic         close_sign_low;
   logic         close_sign_high;
 
-  // Subtract before choosing, so that the open and close flags do not lead the subtractor
   always_comb begin
-    logic [31:0] diff_end;
-    logic [31:0] diff_point;
-    diff_end = rp_old - p1_end;
-    diff_point = rp_old - p1_ctx.close_point;
+    logic [31:0] close_ref;
+    logic [12:0] low_diff;
+    logic        high_sign;
+    logic        high_zero;
+    logic        high_ones;
+    close_ref = p1_close ? p1_end : p1_ctx.close_point;
+    low_diff = {1'b0, rp_old[11:0]} - {1'b0, close_ref[11:0]};
+    high_sign = negative32({rp_old[31:12], 12'd0}, {close_ref[31:12], 12'd0});
+    high_zero = (close_ref[30:12] == rp_old[30:12]);
+    high_ones = (close_ref[30:12] == rp_old[30:12] + 19'd1);
     if (p1_open) begin
-      close_diff = 32'd0 - 32'(p1_len);
-    end else if (p1_close) begin
-      close_diff = diff_end;
+      close_low = 12'd0 - p1_len;
+      close_sign_low = (p1_len != 12'd0);
+      close_sign_high = 1'b0;
+    end else if (low_diff[12]) begin
+      close_low = low_diff[11:0];
+      close_sign_low = high_sign ^ high_zero;
+      close_sign_high = high_sign;
     end else begin
-      close_diff = diff_point;
+      close_low = low_diff[11:0];
+      close_sign_low = high_sign;
+      close_sign_high = high_sign ^ high_ones;
     end
   end
-  assign close_sign_low = close_diff[31];
-  assign close_sign_high = (close_diff[31:12] == 20'h7ffff) || (close_diff[31] && (close_diff[31:12] != 20'hfffff));
 
   // Stage 2 registers, reloaded in every cycle
   logic [31:0]  p2_rp;
+  logic [31:12] p2_rp_high_next;
+  logic [10:0]  p2_rebase;
   logic         p2_policy;
   logic [3:0]   p2_count;
   logic         p2_in_order;
@@ -602,11 +684,11 @@ module tre_lane
   logic         p2_keep_head;
   logic [9:0]   p2_shift_select;
   logic         p2_intervals_ok;
-  logic [3:0]   p2_count_new;
   logic [13:0]  p2_tree_sum;
   logic [13:0]  p2_tree_carry;
   logic [13:0]  p2_tree_rest;
-  logic [11:0]  p2_byte_limit;
+  logic [11:0]  p2_held;
+  logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
   logic [11:0]  p2_close_low;
   logic         p2_close_sign_low;
@@ -615,6 +697,8 @@ module tre_lane
 
   always_ff @(posedge clk) begin
     p2_rp <= c1_live ? rp_eff : rp_old;
+    p2_rp_high_next <= rp_eff[31:12] + 20'd1;
+    p2_rebase <= in_order ? ~merged_last[10:0] : 11'd0;
     p2_policy <= c1_live ? policy_eff : p1_ctx.policy;
     p2_count <= c1_live ? count_eff : p1_ctx.count;
     p2_in_order <= in_order;
@@ -633,13 +717,13 @@ module tre_lane
     p2_keep_head <= keep_head;
     p2_shift_select <= shift_select;
     p2_intervals_ok <= intervals_ok;
-    p2_count_new <= count_new;
     p2_tree_sum <= tree_sum;
     p2_tree_carry <= tree_carry;
     p2_tree_rest <= tree_rest;
-    p2_byte_limit <= byte_limit;
+    p2_held <= held_eff;
+    p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
-    p2_close_low <= close_diff[11:0];
+    p2_close_low <= close_low;
     p2_close_sign_low <= close_sign_low;
     p2_close_sign_high <= close_sign_high;
     p2_positions <= interval_positions;
@@ -696,43 +780,67 @@ module tre_lane
 
   assign merged_end = p2_merged_last + 12'd1;
 
+  // Count the intervals after the join: the joined ones leave, and the merged one stays unless released
+  logic [3:0]   count_new;
+
+  always_comb begin
+    logic [3:0] joined;
+    joined = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      joined = joined + 4'(p2_join_mask[i]);
+    end
+    count_new = p2_count - joined + 4'(p2_out_order);
+  end
+
   // Add the chunks in flight last, since they arrive late from the other lanes
   always_comb begin
     logic [27:0] chunk_csa_a;
     logic [27:0] chunk_csa_b;
-    logic [13:0] chunk_total;
+    logic [27:0] chunk_csa_c;
     chunk_csa_a = csa14(14'(avail_chunks), ~14'(p2_kept_positions), ~14'(cfg_reserve));
     chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], ~14'(reserve_inflight));
-    chunk_total = chunk_csa_b[27:14] + chunk_csa_b[13:0] + 14'd3;
-    chunk_ok = !chunk_total[13];
+    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], 14'd3);
+    chunk_ok = !sum_negative14(chunk_csa_c[27:14], chunk_csa_c[13:0]);
   end
 
-  // Held bytes after an out-of-order join, and the same less the byte limit
+  // Held bytes after the join, and the room left under the byte limit
+  // The byte check counts the merged interval unconditionally, since an in-order segment is never refused.
   always_comb begin
     logic [13:0] up_end;
     logic [13:0] up_start;
+    logic [27:0] tree_csa;
     logic [27:0] held_csa_a;
     logic [27:0] held_csa_b;
     logic [27:0] held_csa_c;
-    logic [27:0] byte_csa;
-    logic [13:0] held_total;
-    logic [13:0] byte_total;
+    logic [27:0] byte_csa_a;
+    logic [27:0] byte_csa_b;
+    logic [27:0] byte_csa_c;
+    logic [6:0]  held_low;
+    logic [5:0]  held_high;
+    logic [5:0]  held_high_carry;
     up_end = p2_out_order ? 14'(p2_merged_last) : 14'd0;
     up_start = p2_out_order ? ~14'(p2_merged_start) : 14'd0;
-    held_csa_a = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
-    held_csa_b = csa14(held_csa_a[27:14], held_csa_a[13:0], up_end);
-    held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], up_start);
+    tree_csa = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
+    held_csa_a = csa14(up_end, up_start, 14'(p2_held));
+    held_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], held_csa_a[27:14]);
+    held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], held_csa_a[13:0]);
     // Add two for an out-of-order join through the empty low carry bit and the carry in
-    held_total = held_csa_c[27:14] + (held_csa_c[13:0] | 14'(p2_out_order)) + 14'(p2_out_order);
-    held_new = held_total[11:0];
-    byte_csa = csa14(held_csa_c[27:14], held_csa_c[13:0], ~14'(p2_byte_limit));
-    byte_total = byte_csa[27:14] + (byte_csa[13:0] | 14'd1) + 14'd1;
-    bytes_ok = byte_total[13];
+    // Add in two halves, choosing the high half by the carry out of the low one
+    held_low = 7'(held_csa_c[19:14]) + 7'(held_csa_c[5:0] | 6'(p2_out_order)) + 7'(p2_out_order);
+    held_high = held_csa_c[25:20] + held_csa_c[11:6];
+    held_high_carry = held_csa_c[25:20] + held_csa_c[11:6] + 6'd1;
+    held_new = {held_low[6] ? held_high_carry : held_high, held_low[5:0]};
+    byte_csa_a = csa14(14'(p2_merged_last), ~14'(p2_merged_start), p2_byte_room);
+    byte_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], byte_csa_a[27:14]);
+    byte_csa_c = csa14(byte_csa_b[27:14], byte_csa_b[13:0], byte_csa_a[13:0]);
+    bytes_ok = sum_negative14(byte_csa_c[27:14], byte_csa_c[13:0]);
   end
 
   assign accept = p2_in_order || (p2_out_order && p2_intervals_ok && chunk_ok && bytes_ok);
   assign need_head = accept && !p2_keep_head;
-  assign stall = stage2 && c1_segment && need_head && !head_valid;
+  // Wait for a head chunk whenever the kept range may need one, so that the write enables and the
+  // stage flags do not wait for the limit checks. A refused segment waits too, but only for a chunk.
+  assign stall = stage2 && (p2_in_order || p2_out_order) && !p2_keep_head && !head_valid;
   assign fire = stage2 && !stall;
   assign head_take = stage2 && c1_segment && need_head && head_valid;
 
@@ -742,9 +850,9 @@ module tre_lane
   logic [31:0]  rp_new;
   logic         close_now;
 
-  assign release_low = 13'(p2_rp[11:0]) + 13'(merged_end);
-  assign close_low_sum = 13'(p2_close_low) + 13'(merged_end);
-  assign rp_new = p2_in_order ? {release_low[12] ? (p2_rp[31:12] + 20'd1) : p2_rp[31:12], release_low[11:0]} : p2_rp;
+  assign release_low = 13'(p2_rp[11:0]) + 13'(p2_merged_last) + 13'd1;
+  assign close_low_sum = 13'(p2_close_low) + 13'(p2_merged_last) + 13'd1;
+  assign rp_new = p2_in_order ? {release_low[12] ? p2_rp_high_next : p2_rp[31:12], release_low[11:0]} : p2_rp;
 
   always_comb begin
     logic carry;
@@ -760,7 +868,7 @@ module tre_lane
   logic [10:0]  rebase;
   logic [7:0]   insert_slot;
 
-  assign rebase = p2_in_order ? ~p2_merged_last[10:0] : 11'd0;
+  assign rebase = p2_rebase;
   assign merged_entry.start = p2_merged_start[10:0];
   assign merged_entry.last = p2_merged_last[10:0];
   assign merged_entry.head = p2_keep_head ? p2_first_head : head_chunk;
@@ -799,7 +907,7 @@ module tre_lane
     if (c1_live) begin
       new_ctx.release_point = rp_new;
       if (accept) begin
-        new_ctx.count = p2_count_new;
+        new_ctx.count = count_new;
         new_ctx.held = held_new;
       end
       if (close_now) begin
@@ -864,6 +972,7 @@ module tre_lane
   logic         d_accept;
   logic [9:0]   d_merged_head;
   logic [11:0]  d_release_len;
+  logic [5:0]   d_reserve_add;
   logic [7:0]   d_reclaim_valid;
   logic         d_refused;
   logic [11:0]  limit_kept;
@@ -898,6 +1007,7 @@ module tre_lane
     d_accept <= c1_live && accept;
     d_merged_head <= merged_entry.head;
     d_release_len <= p2_in_order ? merged_end : 12'd0;
+    d_reserve_add <= p2_kept_positions[5:0];
     d_reclaim_valid <= reclaim_fixed | (close_now ? (valid_eff & ~(p2_in_order ? p2_join_mask : 8'd0)) : 8'd0);
     d_refused <= p2_out_order && !accept;
     limit_kept <= p2_keep_hi - p2_keep_lo;
@@ -917,7 +1027,7 @@ module tre_lane
     decision.session = p1_session;
     decision.policy = p2_policy;
     decision.release_point = p2_rp;
-    decision.seq = p1_seq;
+    decision.seq = {p1_seq_decision, p1_seq[4:0]};
     decision.keep_lo = p2_keep_lo;
     decision.keep_hi = p2_keep_hi;
     decision.count = p2_count;
@@ -930,7 +1040,7 @@ module tre_lane
     decision.merged_head = d_accept ? d_merged_head : 10'd0;
     decision.merged_head_new = d_accept && !p2_keep_head;
     decision.release_len = d_release_len;
-    decision.reserved = (d_accept && p2_out_order) ? p2_kept_positions : 6'd0;
+    decision.reserved = (d_accept && p2_out_order) ? d_reserve_add : 6'd0;
     decision.reclaim_valid = d_reclaim_valid;
     for (int i = 0; i < 8; i++) begin
       decision.reclaim[i].head = p1_ivl[i].head;
@@ -938,7 +1048,7 @@ module tre_lane
     end
   end
 
-  assign reserve_add = p2_kept_positions;
+  assign reserve_add = d_reserve_add;
   assign trim_below = p2_below_bytes;
   assign trim_window = p2_window_bytes;
   assign closed_drop = p1_len;
