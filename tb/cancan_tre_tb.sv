@@ -1610,6 +1610,112 @@ module cancan_tre_tb;
     reg_check(12'h148);
   endtask
 
+  // Joins that meet a held interval exactly at a 64-byte position boundary, from either side and
+  // across, with intervals of one position and of several
+  task automatic boundary_joins(int first_session, int rounds);
+    note($sformatf("overlap: %0d rounds of joins at position boundaries on sessions %0d to %0d",
+                   rounds, first_session, first_session + 3));
+    for (int round = 0; round < rounds; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int s = first_session + lane;
+        int shape = (round + lane) % 5;
+        int left = chance(40) ? urange(1, 63) : urange(65, 300);
+        int right = chance(40) ? urange(1, 63) : urange(65, 300);
+        int span = 64 * urange(1, 4);
+        int boundary;
+        open_session(s, rand32(), 0, round % 2);
+        boundary = 64 * urange(7, 20) - int'(rp_of(s) % 64);
+        if (chance(50)) send_at(s, boundary - left - urange(2, 40), urange(1, 20));
+        case (shape)
+          0: begin
+            send_at(s, boundary - left, left);
+            send_at(s, boundary, right, 1100 + round);
+          end
+          1: begin
+            send_at(s, boundary, right);
+            send_at(s, boundary - left, left, 1100 + round);
+          end
+          2: begin
+            send_at(s, boundary - left, left);
+            send_at(s, boundary + span, right);
+            send_at(s, boundary, span, 1100 + round);
+          end
+          3: begin
+            send_at(s, boundary, right);
+            send_at(s, 0, boundary, 1100 + round);
+          end
+          default: begin
+            send_at(s, boundary - left, left);
+            send_at(s, boundary + span, right);
+            send_at(s, boundary - urange(0, left - 1), span + urange(1, right), 1100 + round);
+          end
+        endcase
+      end
+      wait_idle(20);
+      context_check(first_session + round % 4);
+      if (round % 2 == 1) for (int lane = 0; lane < 4; lane++) send_at(first_session + lane, 0, 2048);
+    end
+    quiet_context(first_session);
+  endtask
+
+  // Joins on three lanes while the fourth sends a long held chain. Its walk takes every second cycle
+  // of the link banks and pauses while the slow egress has no room, so that it resumes in either
+  // cycle. The joins start deep inside a long interval, absorb an interval that shares a position
+  // with the one before it, or end in that shared position.
+  task automatic joins_during_walks(int first_session, int rounds);
+    note($sformatf("overlap: %0d rounds of joins while a chain of 32 positions is walked", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      int walker = first_session + round % 4;
+      int joins[$];
+      int join_lo[$];
+      int join_hi[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int j = 0; j < 4; j++) begin
+          int s = first_session + 4 * j + lane;
+          int shape = (round + j) % 4 == 3 ? 1 : (round + j) % 4;
+          int at;
+          int gap;
+          if (s - 4 * j == walker) begin
+            if (j == 0) begin
+              open_session(s, rand32(), 0, round % 2);
+              send_at(s, 1, 2040);
+            end
+            continue;
+          end
+          open_session(s, rand32(), 0, round % 2);
+          at = 64 * urange(1, 3) + urange(0, 20) - int'(rp_of(s) % 64);
+          if (at < 1) at += 64;
+          gap = urange(2, 12);
+          if (shape == 0) begin
+            send_at(s, at, urange(1300, 1600));
+            join_lo.push_back(at + urange(900, 1250));
+            join_hi.push_back(join_lo[$] + urange(1, 300));
+          end else begin
+            send_at(s, at, urange(30, 100));
+            send_at(s, at + 101 + gap, urange(500, 900));
+            join_lo.push_back(at + urange(10, 29));
+            join_hi.push_back(shape == 1 ? at + urange(400, 600) : at + 101 + gap + urange(1, 10));
+          end
+          joins.push_back(s);
+        end
+      end
+      wait_idle(20);
+
+      // release the chain behind a slow egress, then join
+      egress_ready_percent = 20 + 20 * (round % 4);
+      send_at(walker, 0, 1);
+      foreach (joins[i]) begin
+        tick(urange(0, 12));
+        send_at(joins[i], join_lo[i], join_hi[i] - join_lo[i], chance(50) ? 1200 + round : -1);
+      end
+      egress_ready_percent = 100;
+      wait_idle(20);
+      context_check(joins[round % joins.size()]);
+    end
+    for (int s = first_session; s < first_session + 16; s++) send_at(s, 0, 0, -1, 1);
+    quiet_context(first_session);
+  endtask
+
   task automatic test_overlap();
     egress_ready_percent = 100;
     case_release_before_overlap();
@@ -1637,6 +1743,8 @@ module cancan_tre_tb;
     egress_ready_percent = 100;
     join_sweep(64, 24);
     indexed_joins(68);
+    boundary_joins(800, 20);
+    joins_during_walks(804, 28);
   endtask
 
   // Intervals on both sides of a window lowered under them, or across it, at each index of the list
@@ -1719,6 +1827,77 @@ module cancan_tre_tb;
     set_class(2, 2048, 2048, 8);
   endtask
 
+  // Out-of-order joins of exactly 0 to 8 held intervals on every lane. Each interval limit takes
+  // the held counts whose join just fits and those one interval over it, held under a limit of 8
+  // and then lowered.
+  task automatic interval_limit_joins(int first_session);
+    int sent[2] = '{0, 0};
+    note("limits: joins of 0 to 8 held intervals at each interval limit");
+    for (int limit = 1; limit <= 8; limit++) begin
+      int held[$];
+      int joined[$];
+      for (int n = 0; n <= 8; n++) begin
+        if (n + limit - 1 <= 8) begin
+          held.push_back(n + limit - 1);
+          joined.push_back(n);
+        end
+        if (n + limit <= 8) begin
+          held.push_back(n + limit);
+          joined.push_back(n);
+        end
+      end
+
+      // hold the intervals, 200 bytes apart
+      set_class(3, 2048, 2048, 8);
+      set_defaults(3, limit % 2);
+      foreach (held[i]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int s = first_session + 4 * i + lane;
+          open_session(s, rand32(), 3, limit % 2);
+          for (int k = 0; k < held[i]; k++) send_at(s, 120 + 200 * k, urange(1, 70));
+        end
+      end
+      set_class(3, 2048, 2048, limit);
+
+      // join intervals first to first + n - 1, from inside, ahead or adjacent
+      foreach (held[i]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int s = first_session + 4 * i + lane;
+          tre_session ctx = model.session[s];
+          int n = joined[i];
+          int first = urange(0, held[i] - n);
+          int lo;
+          int hi;
+          if (n == 0) begin
+            lo = 120 + 200 * first - urange(40, 110);
+            hi = lo + urange(1, 30);
+          end else begin
+            lo = ctx.ivl_lo[first] - urange(0, 100);
+            if (chance(25)) lo = ctx.ivl_hi[first];
+            hi = ctx.ivl_hi[first + n - 1] + urange(0, 100);
+            if (chance(25)) hi = ctx.ivl_lo[first + n - 1];
+            if (hi <= lo) hi = lo + urange(1, 100);
+          end
+          ctx.join_range(lo, hi);
+          sent[ctx.join_lo.size() > limit]++;
+          send_at(s, lo, hi - lo, 900 + limit);
+        end
+      end
+      wait_idle(20);
+      for (int i = 0; i < held.size(); i += 3) context_check(first_session + 4 * i);
+      reg_check(12'h130);
+      reg_check(12'h134);
+
+      // empty every session for the next limit
+      for (int s = first_session; s < first_session + 4 * held.size(); s++) send_at(s, 0, 0, -1, 1);
+    end
+    note($sformatf("limits: %0d joins within the interval limit and %0d over it", sent[0], sent[1]));
+    set_class(3, 2048, 2048, 8);
+    set_defaults(0, 0);
+    wait_idle(20);
+    reg_check(12'h004);
+  endtask
+
   // Window, byte and interval limits, reserve and free list
   task automatic test_limits();
     bit [31:0] base;
@@ -1787,6 +1966,7 @@ module cancan_tre_tb;
     reg_check(12'h01C);
     set_class(3, 2048, 2048, 15);
     reg_check(12'h01C);
+    interval_limit_joins(600);
 
     // held bytes above a lowered limit refuse even a pure retransmission
     note("limits: class lowered under held bytes");
@@ -2205,6 +2385,38 @@ module cancan_tre_tb;
     reg_check(12'h02C);
   endtask
 
+  // Long held chains joined by in-order segments while the egress is stalled: a short segment sends
+  // one beat and frees the rest of the chain, a whole one sends the chain
+  task automatic chains_behind_stalled_egress(int first_session);
+    note("close: long chains joined and freed behind a stalled egress");
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int s = first_session + lane;
+        open_session(s, rand32(), 0, lane % 2);
+        send_at(s, urange(1, 100), urange(1500, 1900));
+      end
+      wait_idle(20);
+      egress_ready_percent = round < 2 ? 0 : 30;
+      for (int lane = 0; lane < 4; lane++) begin
+        int s = first_session + lane;
+        if ((lane + round) % 2 == 0) begin
+          segment_t g = stim.segment(s, rp_of(s), urange(200, 1000));
+          g.beats = urange(1, 3);
+          g.early_last = chance(50);
+          emit(g);
+        end else begin
+          send_at(s, 0, urange(1, 300), -1, chance(50));
+        end
+      end
+      tick(400);
+      egress_ready_percent = 100;
+      wait_idle(20);
+      reg_check(12'h004);
+      reg_check(12'h148);
+    end
+    for (int lane = 0; lane < 4; lane++) context_check(first_session + lane);
+  endtask
+
   // Closes ahead of data, reopen and closed sessions
   task automatic test_close();
     bit [31:0] base;
@@ -2291,6 +2503,7 @@ module cancan_tre_tb;
     reg_check(12'h148);
     reg_check(12'h14C);
     for (int s = 320; s < 336; s += 5) context_check(s);
+    chains_behind_stalled_egress(340);
 
     note("close: open and close in one segment, closed sessions");
     stim.stream_epoch[308]++;
