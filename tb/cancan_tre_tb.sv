@@ -1898,6 +1898,59 @@ module cancan_tre_tb;
     reg_check(12'h004);
   endtask
 
+  // In-order segments behind a stalled egress, with the buffer held down to the reserve or a few
+  // chunks over it, so that the free lists run dry while the runs wait to be sent. With 42 chunks
+  // free the second run finds four, so that it stops right after the held word of position 4.
+  // The second step leaves three chunks before runs of one position on fresh sessions.
+  task automatic free_list_drain(int first_session, int free);
+    int s = first_session;
+    note($sformatf("limits: free lists drained by in-order runs behind a stalled egress, %0d chunks free",
+                   free > 0 ? free : model.free_chunks()));
+    configure(12'h00C, 10);
+    if (free > 0) fill_chunks(first_session, free);
+    while (model.session[s].open) s++;
+
+    // small held intervals in the second word of positions 4 and 9, which the runs merge
+    for (int lane = 0; lane < 4; lane++) begin
+      open_session(s + lane, 32'(lane) << 20, 0, lane % 2);
+      for (int k = 0; k < 2; k++) emit(stim.segment(s + lane, (32'(lane) << 20) + 32'(64 * (4 + 5 * k) + 40), 8), 1);
+    end
+    wait_idle(20);
+    reg_check(12'h004);
+
+    // two runs of the largest size a lane, back to back
+    egress_ready_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) send_at(s + lane, 0, 2048, 1000 + round);
+    end
+    tick(600);
+    reg_check(12'h004, 32'h0000_FFFF);
+    egress_ready_percent = 100;
+    wait_idle(20);
+    reg_check(12'h004);
+
+    // runs that leave three chunks, then runs of one position that each need a first chunk
+    for (int lane = 0; lane < 4; lane++) open_session(s + 4 + lane, (32'(lane) << 20) + 32'h0008_0000);
+    wait_idle(20);
+    egress_ready_percent = 0;
+    for (int left = model.free_chunks() - 3, lane = 0; left > 0; lane = (lane + 1) % 4) begin
+      int count = left > 32 ? 32 : left;
+      send_at(s + lane, 0, 64 * count, 1002);
+      left -= count;
+    end
+    for (int k = 0; k < 6; k++) send_at(s + 4 + k % 4, 0, urange(1, 64 - int'(rp_of(s + 4 + k % 4) % 64)));
+    tick(600);
+    reg_check(12'h004, 32'h0000_FFFF);
+    egress_ready_percent = 100;
+    wait_idle(20);
+    reg_check(12'h004);
+
+    // empty what this step filled
+    for (int t = first_session; t < s + 8; t++) if (model.session[t].open) send_at(t, 0, 0, -1, 1);
+    wait_idle(20);
+    reg_check(12'h004);
+  endtask
+
   // Window, byte and interval limits, reserve and free list
   task automatic test_limits();
     bit [31:0] base;
@@ -2048,6 +2101,7 @@ module cancan_tre_tb;
     emit(stim.segment(145, 32'h0060_0020, 2048, 1));
     wait_idle();
     reg_check(12'h004);
+    free_list_drain(700, 0);
 
     // close everything held
     for (int s = 0; s < 256; s++) begin
@@ -2055,6 +2109,7 @@ module cancan_tre_tb;
     end
     wait_idle();
     reg_check(12'h004);
+    free_list_drain(700, 42);
     configure(12'h00C, 64);
   endtask
 
