@@ -2,7 +2,7 @@
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equivalence picture clean FORCE
+.PHONY: synth floorplan place cts groute route gds early check-floorplan check-floorplan-bad equivalence picture clean FORCE
 
 include tools/tools.mk
 
@@ -54,9 +54,34 @@ $(eval $(call stage,4_pins,pins,$(FLOW)/3_taps.odb))
 $(eval $(call stage,5_grid,grid,$(FLOW)/4_pins.odb))
 $(eval $(call stage,6_scan,scan_swap,$(FLOW)/5_grid.odb))
 $(eval $(call stage,7_place,place,$(FLOW)/6_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb))
+$(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb))
+$(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb))
 
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
+cts: $(FLOW)/8_cts.odb
+groute: $(FLOW)/9_groute.odb
+route: $(FLOW)/10_route.odb
+
+# GDS: the routed DEF merged with the cells' layouts
+# The memories have no layout in the kit, so their cells stay empty. The technology file's LEF paths count from
+# the DEF's folder, so it is written there.
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+$(FLOW)/final/cancan_tre.gds: $(FLOW)/10_route.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(FLOW)/final/cancan_tre.lyt --reference-dir $(FLOW)/final \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x32.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cancan_tre -rd in_def=$(FLOW)/final/cancan_tre.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FLOW)/final/cancan_tre.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; exit 1)
+	mv $@.part $@
+
+gds: $(FLOW)/final/cancan_tre.gds
 
 # Checks of the floorplan and scan targets, on the placed design and on a bad case that must fail
 PICTURE = openroad -no_splash -exit -threads 4 flow/picture.tcl
@@ -79,11 +104,11 @@ early: $(FLOW)/7_place.odb
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_DIR := $(FLOW)/equivalence
-equivalence: $(FLOW)/7_place.odb
+equivalence: $(FLOW)/9_groute.odb
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	tclsh flow/kit_list.tcl liberty SS > $(EQUIVALENCE_DIR)/in/liberty.txt
 	$(EQUIVALENCE_REFERENCE) $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_DIR)/in/liberty.txt $(RTL_FILES)
-	$(EQUIVALENCE_NETLIST) scan_out $(FLOW)/7_place.v $(EQUIVALENCE_DIR)/in/netlist.v
+	$(EQUIVALENCE_NETLIST) scan_out $(FLOW)/9_groute.v $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(FLOW)/synth/stages $(EQUIVALENCE_DIR)/in/stages
 	$(EQUIVALENCE_RUN) $(EQUIVALENCE_DIR)
 
@@ -116,19 +141,55 @@ eco-trial: $(FLOW)/7_place.odb
 include tb/tb.mk
 include model/model.mk
 
-# Continuous integration: sign-off's function checks, then the flow at full size as far as it goes
+# The project's own checks beside sign-off, each with the bad case that it must fail
+include checks/checks.mk
+.PHONY: own-checks
+own-checks: checks checks-bad check-floorplan check-floorplan-bad
+
+# Sign-off: the whole command on the routed design, then the project's own scripts
+# Both parts always run, and the target fails if either does.
+SIGNOFF_OUT := build/signoff/cancan_tre
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-command
+signoff-command: $(FLOW)/final/cancan_tre.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+signoff: $(FLOW)/final/cancan_tre.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Continuous integration: sign-off's function checks, then the flow at full size through detailed routing
 SIGNOFF_PENDING := signoff/pending
-.PHONY: ci ci-function ci-flow check-slack check-slack-bad
+LAYOUT_CHECKS := placement,macros,grid,routing,constrained,sdc,exceptions,slack
+.PHONY: ci ci-function ci-flow ci-layout check-slack check-slack-bad
 
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/cancan_tre.function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/cancan_tre.function
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-slack check-slack-bad
-	$(MAKE) --no-print-directory early equivalence
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-slack check-slack-bad early
+	$(MAKE) --no-print-directory groute
+	$(MAKE) --no-print-directory check-groute check-overflow-bad equivalence
+
+# The routed design against sign-off's layout and timing checks; misses pass only while signoff/pending lists them
+ci-layout: $(FLOW)/10_route.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out build/signoff/cancan_tre.layout
+
+# Global route overflow and slack, each passing only while signoff/pending lists its miss
+.PHONY: check-groute check-overflow-bad
+check-groute: $(FLOW)/9_groute.odb
+	tclsh flow/check_overflow.tcl $(FLOW)/reports/groute_congestion_final.rpt $(SIGNOFF_PENDING) groute_overflow
+	tclsh flow/check_slack.tcl $(FLOW)/reports/groute_wns.rpt $(SIGNOFF_PENDING) groute_setup_slack
+
+check-overflow-bad:
+	@if tclsh flow/check_overflow.tcl tests/cases/overflow_bad/congestion.rpt tests/cases/overflow_bad/pending groute_overflow; then \
+	  echo "check-overflow-bad: the check passed an unlisted overflow"; exit 1; \
+	else echo "check-overflow-bad: the check failed the unlisted overflow, as it must"; fi
 
 # Placed setup slack passes only while signoff/pending lists it
 check-slack: $(FLOW)/7_place.odb

@@ -1,0 +1,116 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 7_place
+unset_case_analysis [get_ports scan_en]
+
+# Estimate clock wires on M5, the lowest layer of the trunk and upper tree
+set_wire_rc -clock -layer M5
+
+# Build both trees from LVT buffers, since the kit update and the leakage budget keep clocks off SLVT
+# The skew bound (ps) keeps the port registers on the long edges near their mean, which the port budgets count from.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 25 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr root_only
+
+# Keep the trunk on M6 and M7
+# The trunk is the chain of single buffers from the clock port to the first net that branches.
+proc trunk_nets {port} {
+  set nets {}
+  set net [[ord::get_db_block] findNet $port]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set next "NULL"
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set next [$term getNet]
+      }
+    }
+    set net $next
+  }
+  return $nets
+}
+foreach port {clk axil_clk} {
+  set nets [trunk_nets $port]
+  foreach net $nets {
+    set_net_routing -layers M6-M7 [$net getName]
+  }
+  set last [lindex $nets end]
+  puts "Clock $port: trunk of [llength $nets] nets, branching at [$last getName] with [llength [$last getITerms]] pins"
+}
+
+# Delay the axil_clk tree to the clk insertion at the control registers
+# The two clocks are synchronous and every path between them is timed, so their trees must end together.
+# Buffers go in at the root, beside the clock pin, until the means at the slow corner are within 8 ps.
+proc control_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical u_csr.*/CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+estimate_parasitics -placement
+set pin_box [[[[ord::get_db_block] findBTerm axil_clk] getBPins] getBBox]
+set delay_location [list [expr {([$pin_box xMax] / 1000.0) + 3.0}] [expr {[$pin_box yMin] / 1000.0}]]
+set delay_cells {}
+set gap [expr {[control_arrival clk] - [control_arrival axil_clk]}]
+puts [format "Clock axil_clk: %.1f ps behind clk at the control registers" $gap]
+while {$gap > 8.0 && [llength $delay_cells] < 80} {
+  lappend delay_cells [insert_buffer -net axil_clk -buffer_cell BUFx4_ASAP7_75t_L -location $delay_location \
+    -buffer_name axil_clk_delay -net_name axil_clk_delay]
+  estimate_parasitics -placement
+  set gap [expr {[control_arrival clk] - [control_arrival axil_clk]}]
+}
+set_dont_touch $delay_cells
+puts [format "Clock axil_clk: %d delay buffers, %.1f ps behind clk at the control registers" [llength $delay_cells] $gap]
+if {$gap > 30.0 || $gap < -30.0} {
+  error "axil_clk insertion is $gap ps from clk at the control registers"
+}
+
+# Read the constraints again, so that port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair setup, then hold at the fast corner with a margin for the routed wires
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+save_stage 8_cts
+
+# Report the tree and the timing as the functional mode sees it
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold.rpt
+report_wns -digits 1 > $reports/cts_wns.rpt
+report_tns -digits 1 >> $reports/cts_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_wns.rpt
+report_design_area > $reports/cts_area.rpt
+puts "Slow corner setup: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
+puts "Fast corner hold: [sta::format_time [sta::worst_slack_cmd min] 1] ps worst"
