@@ -228,6 +228,7 @@ module cancan_tre
   end
 
   // Merge the lanes' outputs, since at most one lane decides in a cycle
+  // A lane drives its decision and reservation at zero unless it has one, so those need no gating here.
   logic               head_take;
   logic               reserve_add_valid;
   logic [5:0]         reserve_add;
@@ -265,9 +266,9 @@ module cancan_tre
     for (int i = 0; i < LANES; i++) begin
       head_take = head_take | lane_head_take[i];
       reserve_add_valid = reserve_add_valid | lane_reserve_add_valid[i];
-      reserve_add = reserve_add | (lane_reserve_add_valid[i] ? lane_reserve_add[i] : '0);
+      reserve_add = reserve_add | lane_reserve_add[i];
       decision_valid = decision_valid | lane_decision_valid[i];
-      decision = decision | (lane_decision_valid[i] ? lane_decision[i] : '0);
+      decision = decision | lane_decision[i];
       trim_below_valid = trim_below_valid | lane_trim_below_valid[i];
       trim_below_bytes = trim_below_bytes | (lane_trim_below_valid[i] ? lane_trim_below[i] : '0);
       trim_window_valid = trim_window_valid | lane_trim_window_valid[i];

@@ -251,8 +251,8 @@ module tre_lane
   assign span_open_window = open_window_end[12:6] - p0_seq[12:6] + 7'd1;
 
   // Stage 1 registers hold until the decision has been taken, so cycles 1 and 2 both read them
-  // The interval compares, the position adders, the window select and the decision record each have
-  // their own copy of the release point, class or sequence number, to keep the fan-out of each small.
+  // The interval compares, the position adders and the window select each have their own copy of the
+  // release point or class, to keep the fan-out of each small.
   logic [1:0]   p1_kind;
   logic [9:0]   p1_session;
   logic [31:0]  p1_seq;
@@ -270,7 +270,6 @@ module tre_lane
   logic [12:0]  p1_rp_compare;
   logic [5:0]   p1_rp_position;
   logic [1:0]   p1_class_window;
-  logic [31:5]  p1_seq_decision;
   logic [31:12] p1_seq_high_less;
 
   logic [127:0] ctx_rdata;
@@ -299,7 +298,6 @@ module tre_lane
       p1_rp_compare <= ctx_word.release_point[12:0];
       p1_rp_position <= ctx_word.release_point[5:0];
       p1_class_window <= ctx_word.limit_class;
-      p1_seq_decision <= p0_seq[31:5];
       p1_seq_high_less <= p0_seq[31:12] - 20'd1;
     end
   end
@@ -666,7 +664,6 @@ module tre_lane
   logic [31:0]  p2_rp;
   logic [31:12] p2_rp_high_next;
   logic [10:0]  p2_rebase;
-  logic         p2_policy;
   logic [3:0]   p2_count;
   logic         p2_in_order;
   logic         p2_out_order;
@@ -699,7 +696,6 @@ module tre_lane
     p2_rp <= c1_live ? rp_eff : rp_old;
     p2_rp_high_next <= rp_eff[31:12] + 20'd1;
     p2_rebase <= in_order ? ~merged_last[10:0] : 11'd0;
-    p2_policy <= c1_live ? policy_eff : p1_ctx.policy;
     p2_count <= c1_live ? count_eff : p1_ctx.count;
     p2_in_order <= in_order;
     p2_out_order <= out_order;
@@ -798,8 +794,8 @@ module tre_lane
     logic [27:0] chunk_csa_b;
     logic [27:0] chunk_csa_c;
     chunk_csa_a = csa14(14'(avail_chunks), ~14'(p2_kept_positions), ~14'(cfg_reserve));
-    chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], ~14'(reserve_inflight));
-    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], 14'd3);
+    chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], 14'd3);
+    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], ~14'(reserve_inflight));
     chunk_ok = !sum_negative14(chunk_csa_c[27:14], chunk_csa_c[13:0]);
   end
 
@@ -968,21 +964,41 @@ module tre_lane
   );
 
   // Decision and counters at the write edge
+  // Every decision field is zero in a cycle without a decision, so the top joins the lanes with a plain
+  // OR. The fields that the resolver adds on arrival come from registers cleared at the write edge. The
+  // rest are gated by copies of the decision valid, one per field group, to keep each fan-out small.
   logic         decide;
+  logic         decide_accept;
+  logic         reserve_next;
   logic         d_accept;
+  logic         d_accept_merged;
+  logic         d_accept_head;
+  logic         d_policy;
+  logic [31:0]  d_release_point;
+  logic [31:0]  d_seq;
+  logic [11:0]  d_keep_lo;
+  logic [11:0]  d_keep_hi;
   logic [9:0]   d_merged_head;
   logic [11:0]  d_release_len;
   logic [5:0]   d_reserve_add;
   logic [7:0]   d_reclaim_valid;
   logic         d_refused;
   logic [11:0]  limit_kept;
+  logic [3:0]   decision_valid_intervals;
+  logic [1:0]   decision_valid_reclaim;
+  logic         decision_valid_record;
 
   assign cmd_done_next = (p1_kind == KIND_SET) || (p1_kind == KIND_READ);
   assign decide = fire && ((p1_kind == KIND_SEGMENT) || (p1_kind == KIND_ERROR));
+  assign decide_accept = decide && c1_live && accept;
+  assign reserve_next = decide && c1_segment && p2_out_order && accept;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       decision_valid <= 1'b0;
+      decision_valid_intervals <= 4'd0;
+      decision_valid_reclaim <= 2'd0;
+      decision_valid_record <= 1'b0;
       cmd_done <= 1'b0;
       reserve_add_valid <= 1'b0;
       trim_below_valid <= 1'b0;
@@ -992,8 +1008,11 @@ module tre_lane
       reclaim_bytes_valid <= 1'b0;
     end else begin
       decision_valid <= decide;
+      decision_valid_intervals <= {4{decide}};
+      decision_valid_reclaim <= {2{decide}};
+      decision_valid_record <= decide;
       cmd_done <= fire && cmd_done_next;
-      reserve_add_valid <= decide && c1_segment && p2_out_order && accept;
+      reserve_add_valid <= reserve_next;
       trim_below_valid <= decide && c1_live;
       trim_window_valid <= decide && c1_live;
       limit_drop_valid <= decide && c1_live;
@@ -1003,12 +1022,20 @@ module tre_lane
   end
 
   // Values of the firing cycle, read in the cycle after it
+  // Stage 0 holds from the read edge until the decision, so the sequence number is taken from there.
   always_ff @(posedge clk) begin
-    d_accept <= c1_live && accept;
+    d_accept <= decide_accept;
+    d_accept_merged <= decide_accept;
+    d_accept_head <= decide_accept;
+    d_policy <= decide && (c1_live ? policy_eff : p1_ctx.policy);
+    d_release_point <= decide ? p2_rp : 32'd0;
+    d_seq <= decide ? p0_seq : 32'd0;
+    d_keep_lo <= decide ? p2_keep_lo : 12'd0;
+    d_keep_hi <= decide ? p2_keep_hi : 12'd0;
     d_merged_head <= merged_entry.head;
-    d_release_len <= p2_in_order ? merged_end : 12'd0;
-    d_reserve_add <= p2_kept_positions[5:0];
-    d_reclaim_valid <= reclaim_fixed | (close_now ? (valid_eff & ~(p2_in_order ? p2_join_mask : 8'd0)) : 8'd0);
+    d_release_len <= (decide && p2_in_order) ? merged_end : 12'd0;
+    d_reserve_add <= reserve_next ? p2_kept_positions[5:0] : 6'd0;
+    d_reclaim_valid <= decide ? (reclaim_fixed | (close_now ? (valid_eff & ~(p2_in_order ? p2_join_mask : 8'd0)) : 8'd0)) : 8'd0;
     d_refused <= p2_out_order && !accept;
     limit_kept <= p2_keep_hi - p2_keep_lo;
     if (reclaim_old) begin
@@ -1022,29 +1049,29 @@ module tre_lane
 
   // Decision record
   always_comb begin
-    decision.has_words = c1_segment;
+    decision.has_words = decision_valid_record && c1_segment;
     decision.accept = d_accept;
-    decision.session = p1_session;
-    decision.policy = p2_policy;
-    decision.release_point = p2_rp;
-    decision.seq = {p1_seq_decision, p1_seq[4:0]};
-    decision.keep_lo = p2_keep_lo;
-    decision.keep_hi = p2_keep_hi;
-    decision.count = p2_count;
-    decision.intervals = p1_ivl;
+    decision.session = decision_valid_record ? p1_session : 10'd0;
+    decision.policy = d_policy;
+    decision.release_point = d_release_point;
+    decision.seq = d_seq;
+    decision.keep_lo = d_keep_lo;
+    decision.keep_hi = d_keep_hi;
+    decision.count = decision_valid_record ? p2_count : 4'd0;
     decision.join_valid = d_accept && (|p2_join_mask);
     decision.join_first = d_accept ? p2_join_first : 3'd0;
     decision.join_last = d_accept ? p2_join_last : 3'd0;
-    decision.merged_start = d_accept ? p2_merged_start : 12'd0;
-    decision.merged_last = d_accept ? p2_merged_last : 12'd0;
-    decision.merged_head = d_accept ? d_merged_head : 10'd0;
+    decision.merged_start = d_accept_merged ? p2_merged_start : 12'd0;
+    decision.merged_last = d_accept_merged ? p2_merged_last : 12'd0;
+    decision.merged_head = d_accept_head ? d_merged_head : 10'd0;
     decision.merged_head_new = d_accept && !p2_keep_head;
     decision.release_len = d_release_len;
-    decision.reserved = (d_accept && p2_out_order) ? d_reserve_add : 6'd0;
+    decision.reserved = d_reserve_add;
     decision.reclaim_valid = d_reclaim_valid;
     for (int i = 0; i < 8; i++) begin
-      decision.reclaim[i].head = p1_ivl[i].head;
-      decision.reclaim[i].positions = p2_positions[i];
+      decision.intervals[i] = decision_valid_intervals[i / 2] ? p1_ivl[i] : '0;
+      decision.reclaim[i].head = decision_valid_reclaim[i / 4] ? p1_ivl[i].head : 10'd0;
+      decision.reclaim[i].positions = decision_valid_reclaim[i / 4] ? p2_positions[i] : 6'd0;
     end
   end
 
