@@ -664,6 +664,7 @@ module tre_lane
   logic [31:0]  p2_rp;
   logic [31:12] p2_rp_high_next;
   logic [10:0]  p2_rebase;
+  logic [3:0]   p2_rebase_in_order;
   logic [3:0]   p2_count;
   logic         p2_in_order;
   logic         p2_out_order;
@@ -695,7 +696,8 @@ module tre_lane
   always_ff @(posedge clk) begin
     p2_rp <= c1_live ? rp_eff : rp_old;
     p2_rp_high_next <= rp_eff[31:12] + 20'd1;
-    p2_rebase <= in_order ? ~merged_last[10:0] : 11'd0;
+    p2_rebase <= ~merged_last[10:0];
+    p2_rebase_in_order <= {4{in_order}};
     p2_count <= c1_live ? count_eff : p1_ctx.count;
     p2_in_order <= in_order;
     p2_out_order <= out_order;
@@ -861,10 +863,17 @@ module tre_lane
   // New interval list
   interval_t [7:0] new_list;
   interval_t    merged_entry;
-  logic [10:0]  rebase;
+  logic [10:0]  rebase [4];
   logic [7:0]   insert_slot;
 
-  assign rebase = p2_rebase;
+  // Gate the rebase in cycle 2 by its own copies of the in-order flag, one per pair of intervals
+  // This keeps the in-order test out of the cycle 1 path and gives each gated bit only four adders.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      rebase[g] = p2_rebase_in_order[g] ? p2_rebase : 11'd0;
+    end
+  end
+
   assign merged_entry.start = p2_merged_start[10:0];
   assign merged_entry.last = p2_merged_last[10:0];
   assign merged_entry.head = p2_keep_head ? p2_first_head : head_chunk;
@@ -873,8 +882,8 @@ module tre_lane
     interval_t [7:0] rebased;
     interval_t shifted;
     for (int j = 0; j < 8; j++) begin
-      rebased[j].start = p1_ivl[j].start + rebase;
-      rebased[j].last = p1_ivl[j].last + rebase;
+      rebased[j].start = p1_ivl[j].start + rebase[j / 2];
+      rebased[j].last = p1_ivl[j].last + rebase[j / 2];
       rebased[j].head = p1_ivl[j].head;
     end
     for (int k = 0; k < 8; k++) begin
