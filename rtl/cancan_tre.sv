@@ -153,6 +153,8 @@ module cancan_tre
   logic [LANES-1:0]   lane_cmd_done;
   context_t           lane_cmd_context [LANES];
   logic [LANES-1:0]   lane_head_take;
+  logic [LANES-1:0]   lane_hold;
+  logic [LANES-1:0]   lane_deciding;
   logic [LANES-1:0]   lane_reserve_add_valid;
   logic [5:0]         lane_reserve_add [LANES];
   logic [LANES-1:0]   lane_decision_valid;
@@ -208,6 +210,8 @@ module cancan_tre
       .head_valid          (head_valid),
       .head_chunk          (head_chunk),
       .head_take           (lane_head_take[i]),
+      .hold                (lane_hold[i]),
+      .deciding            (lane_deciding[i]),
       .avail_chunks        (avail_chunks),
       .reserve_inflight    (reserve_inflight),
       .reserve_add_valid   (lane_reserve_add_valid[i]),
@@ -225,6 +229,29 @@ module cancan_tre
       .reclaim_bytes_valid (lane_reclaim_valid[i]),
       .reclaim_bytes       (lane_reclaim[i])
     );
+  end
+
+  // Order the lanes' decision stages
+  // A lane that reaches its decision stage while others wait there holds until they have decided. At most one
+  // header starts a loop in a cycle, so the lanes met there are exactly the older ones.
+  logic [LANES-1:0]   lane_older [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (core_rst) begin
+        lane_older[i] <= '0;
+      end else if (lane_deciding[i]) begin
+        lane_older[i] <= lane_older[i] & lane_deciding;
+      end else begin
+        lane_older[i] <= lane_deciding;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_hold[i] = |(lane_older[i] & lane_deciding);
+    end
   end
 
   // Merge the lanes' outputs, since at most one lane decides in a cycle

@@ -29,6 +29,8 @@ module tre_lane
   input  logic                   head_valid,
   input  logic [9:0]             head_chunk,
   output logic                   head_take,
+  input  logic                   hold,
+  output logic                   deciding,
   input  logic [10:0]            avail_chunks,
   input  logic [5:0]             reserve_inflight,
   output logic                   reserve_add_valid,
@@ -838,9 +840,12 @@ module tre_lane
   assign need_head = accept && !p2_keep_head;
   // Wait for a head chunk whenever the kept range may need one, so that the write enables and the
   // stage flags do not wait for the limit checks. A refused segment waits too, but only for a chunk.
-  assign stall = stage2 && (p2_in_order || p2_out_order) && !p2_keep_head && !head_valid;
+  // Wait also while an older lane waits in its decision stage, so that the lanes decide one at a time and in
+  // the order of their headers, and never take one head chunk twice.
+  assign stall = stage2 && (hold || ((p2_in_order || p2_out_order) && !p2_keep_head && !head_valid));
   assign fire = stage2 && !stall;
-  assign head_take = stage2 && c1_segment && need_head && head_valid;
+  assign head_take = stage2 && !hold && c1_segment && need_head && head_valid;
+  assign deciding = stage2;
 
   // Release point and close check
   logic [12:0]  release_low;
