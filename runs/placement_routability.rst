@@ -75,17 +75,47 @@ Each trial placed the netlist of ``714b55b`` from the same scan stage at 4 threa
      - not run
      - same placement as the committed flow
 
+The same comparison on the RTL at ``f2e8942``, with the interval lane's timing changes, routed globally at
+a reserve of 0.15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed WNS (ps)
+     - WNS after the tree (ps)
+     - Global route overflow (tracks)
+   * - Committed flow
+     - -140.7
+     - -179.9
+     - 220,594
+   * - Payload bank registers held in fences in their channels
+     - -296.0
+     - -206.0
+     - 405,355
+   * - Ingress and egress pins spread evenly over the payload banks, in byte order
+     - -324.0
+     - -197.2
+     - 266,397
+
 A lower density spreads the cells and lengthens the wires, so the demand grows faster than the room. The
 router treats every region as a fence closed to all other cells, so the registers of a group can only be held
-together, away from the logic between them; in the channels that cost 520 ps. Routability-driven placement
-gave the same placement as the committed flow. None of the trials was kept.
+together, away from the logic between them; in the channels that cost 520 ps with the lanes fenced and 155 ps
+with the payload banks alone, and the overflow grew. Routability-driven placement gave the same placement as
+the committed flow. Spread data pins stretch the ingress and egress rotations over 400 um, which lost 180 ps
+and added overflow. None of the trials was kept.
+
+Detailed routing was started on the committed flow at ``f2e8942`` after global routing with overflow allowed.
+After its second iteration it held 883,292 violations and grew, so it was stopped. No routed database exists.
 
 Result and what is open
 -----------------------
 
-The committed flow keeps density 0.70 and no regions. Global routing now runs at a reserve of 0.15 with
-overflow allowed, so that detailed routing and sign-off can run. On the RTL at ``f2e8942`` it still ends with
-142,194 tracks of overflow, and this stands in the pending list. The wiring must come down in the RTL and the
-pins: the payload bank registers and the read selection should sit with each bank pair, so that only the
-shared write words and read words cross the row, and the data pins should be spread over the payload banks.
-Those changes have not been tried.
+The committed flow keeps density 0.70, the pins as placed by the pin script, and no regions. Global routing
+runs at a reserve of 0.15 with overflow allowed, so that the tree, hold repair and the routed timing can be
+judged, and the overflow stands in the pending list. The wiring must come down in the RTL: the payload bank
+registers and the read selection should sit with each bank pair, so that only the shared write words and read
+words cross the row, and the lanes' traffic to the middle of the block should shrink. Those changes have not
+been tried. Synthesis that reads the floorplan (the macros and pins in place) already sees the problem: on the
+RTL at ``f2e8942`` its estimate misses the clock by 637 ps on a path from the release unit to the write data
+of payload bank 3.
