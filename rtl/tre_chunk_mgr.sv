@@ -78,11 +78,11 @@ module tre_chunk_mgr (
   logic        init_active;
   logic [7:0]  init_row;
 
-  // allocation registers
-  logic        head_valid_q;
-  logic [9:0]  head_chunk_q;
-  logic        alloc_valid_q;
-  logic [9:0]  alloc_chunk_q;
+  // prefetched chunks, two for the lanes and two for the resolver
+  logic [1:0]  head_full;
+  logic [9:0]  head_entry [2];
+  logic [1:0]  alloc_full;
+  logic [9:0]  alloc_entry [2];
   logic [1:0]  rotate;
 
   // counts
@@ -139,24 +139,32 @@ module tre_chunk_mgr (
   logic [3:0]  reclaim_hit;
 
   // queue traffic
-  logic [1:0]  first_bank;
-  logic [1:0]  second_bank;
+  logic [3:0]  queue_ready;
+  logic [3:0]  queue_two;
+  logic [3:0]  first_pick;
+  logic [3:0]  second_pick;
   logic        first_valid;
   logic        second_valid;
   logic        second_same;
+  logic [1:0]  first_bank;
   logic [9:0]  first_chunk;
   logic [9:0]  second_chunk;
+  logic [7:0]  queue_oldest [4];
+  logic [7:0]  queue_second [4];
+  logic        head_want;
+  logic        alloc_want;
   logic        head_first;
-  logic [1:0]  head_bank;
-  logic [1:0]  alloc_bank;
+  logic [3:0]  head_pick;
+  logic [3:0]  alloc_pick;
   logic        head_cand_valid;
   logic        alloc_cand_valid;
   logic [9:0]  head_cand_chunk;
   logic [9:0]  alloc_cand_chunk;
-  logic        head_need;
-  logic        alloc_need;
   logic        head_fill;
   logic        alloc_fill;
+  logic [3:0]  fill_push;
+  logic [3:0]  spill_pending;
+  logic [7:0]  spill_chunk [4];
   logic [1:0]  queue_pops [4];
   logic [3:0]  free0_hit;
   logic [3:0]  free1_hit;
@@ -166,77 +174,82 @@ module tre_chunk_mgr (
   logic        alloc_reserved_hold;
   logic [5:0]  reclaim_hold;
 
-  // pick the two ready chunks that refill the allocation registers
+  // pick the two ready chunks that refill the prefetch registers
   always_comb begin
-    logic [1:0] bank;
-    logic       found;
-    first_bank = rotate;
-    second_bank = rotate;
-    first_valid = 1'b0;
-    second_valid = 1'b0;
-    second_same = 1'b0;
-    found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      bank = rotate + k[1:0];
-      if (!found && queue_count[bank] != 4'd0) begin
-        first_bank = bank;
-        first_valid = 1'b1;
-        found = 1'b1;
-      end
-    end
-    found = 1'b0;
-    for (int k = 1; k < 4; k++) begin
-      bank = first_bank + k[1:0];
-      if (!found && queue_count[bank] != 4'd0) begin
-        second_bank = bank;
-        second_valid = 1'b1;
-        found = 1'b1;
-      end
-    end
-    if (!found && first_valid && queue_count[first_bank] >= 4'd2) begin
-      second_bank = first_bank;
-      second_valid = 1'b1;
-      second_same = 1'b1;
-    end
-    first_chunk = {queue[first_bank][queue_rd[first_bank]], first_bank};
-    if (second_same) begin
-      second_chunk = {queue[second_bank][queue_rd[second_bank] + 3'd1], second_bank};
-    end else begin
-      second_chunk = {queue[second_bank][queue_rd[second_bank]], second_bank};
+    for (int b = 0; b < 4; b++) begin
+      queue_ready[b] = queue_count[b] != 4'd0;
+      queue_two[b] = queue_count[b] >= 4'd2;
+      queue_oldest[b] = queue[b][queue_rd[b]];
+      queue_second[b] = queue[b][queue_rd[b] + 3'd1];
     end
   end
 
-  // Give the first ready chunk to whichever register was empty at the start of the
-  // cycle, from registered state only, so that the takes are only enables here.
-  assign head_first = alloc_valid_q;
-  assign head_bank = head_first ? first_bank : second_bank;
-  assign alloc_bank = head_first ? second_bank : first_bank;
+  // Rank each bank by the ready banks ahead of it from the rotation point, so that
+  // the picks are one-hot and no bank number has to be decoded again.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] distance;
+      logic [1:0] ahead;
+      distance = 2'(b) - rotate;
+      ahead = 2'd0;
+      for (int k = 1; k < 4; k++) begin
+        if (k <= int'(distance) && queue_ready[(b + 4 - k) % 4] && ahead != 2'd2) begin
+          ahead = ahead + 2'd1;
+        end
+      end
+      first_pick[b] = queue_ready[b] && (ahead == 2'd0);
+      second_pick[b] = queue_ready[b] && (ahead == 2'd1);
+    end
+    first_valid = |queue_ready;
+    second_same = (second_pick == 4'd0) && ((first_pick & queue_two) != 4'd0);
+    second_valid = (second_pick != 4'd0) || second_same;
+    if (second_same) begin
+      second_pick = first_pick;
+    end
+    first_bank = 2'd0;
+    first_chunk = '0;
+    second_chunk = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (first_pick[b]) begin
+        first_bank = 2'(b);
+        first_chunk = first_chunk | {queue_oldest[b], 2'(b)};
+      end
+      if (second_pick[b]) begin
+        second_chunk = second_chunk | {second_same ? queue_second[b] : queue_oldest[b], 2'(b)};
+      end
+    end
+  end
+
+  // The takes arrive late from the lanes and the resolver, so each refill is decided
+  // from the prefetch registers alone and a take only shifts an entry forward.
+  assign head_want = !head_full[1];
+  assign alloc_want = !alloc_full[1];
+  assign head_first = head_want && (!alloc_want || !head_full[0] || alloc_full[0]);
+  assign head_pick = head_first ? first_pick : second_pick;
+  assign alloc_pick = head_first ? second_pick : first_pick;
   assign head_cand_valid = head_first ? first_valid : second_valid;
   assign alloc_cand_valid = head_first ? second_valid : first_valid;
   assign head_cand_chunk = head_first ? first_chunk : second_chunk;
   assign alloc_cand_chunk = head_first ? second_chunk : first_chunk;
+  assign head_fill = head_want && head_cand_valid && !init_active;
+  assign alloc_fill = alloc_want && alloc_cand_valid && !init_active;
 
-  assign head_need = !head_valid_q || head_take;
-  assign alloc_need = !alloc_valid_q || alloc_take;
-  assign head_fill = head_need && head_cand_valid && !init_active;
-  assign alloc_fill = alloc_need && alloc_cand_valid && !init_active;
-
-  // allocation registers
+  // prefetch registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      head_valid_q <= 1'b0;
-      alloc_valid_q <= 1'b0;
+      head_full <= 2'b00;
+      alloc_full <= 2'b00;
       rotate <= 2'd0;
     end else begin
-      if (head_fill) begin
-        head_valid_q <= 1'b1;
-      end else if (head_take) begin
-        head_valid_q <= 1'b0;
+      if (head_take) begin
+        head_full <= {1'b0, head_full[1] || head_fill};
+      end else begin
+        head_full <= {head_full[1] || (head_full[0] && head_fill), head_full[0] || head_fill};
       end
-      if (alloc_fill) begin
-        alloc_valid_q <= 1'b1;
-      end else if (alloc_take) begin
-        alloc_valid_q <= 1'b0;
+      if (alloc_take) begin
+        alloc_full <= {1'b0, alloc_full[1] || alloc_fill};
+      end else begin
+        alloc_full <= {alloc_full[1] || (alloc_full[0] && alloc_fill), alloc_full[0] || alloc_fill};
       end
       if (head_fill || alloc_fill) begin
         rotate <= first_bank + 2'd1;
@@ -246,17 +259,23 @@ module tre_chunk_mgr (
 
   always_ff @(posedge clk) begin
     if (head_fill) begin
-      head_chunk_q <= head_cand_chunk;
+      head_entry[1] <= head_cand_chunk;
+    end
+    if (head_take || !head_full[0]) begin
+      head_entry[0] <= (head_take && head_full[1]) ? head_entry[1] : head_cand_chunk;
     end
     if (alloc_fill) begin
-      alloc_chunk_q <= alloc_cand_chunk;
+      alloc_entry[1] <= alloc_cand_chunk;
+    end
+    if (alloc_take || !alloc_full[0]) begin
+      alloc_entry[0] <= (alloc_take && alloc_full[1]) ? alloc_entry[1] : alloc_cand_chunk;
     end
   end
 
-  assign head_valid = head_valid_q;
-  assign head_chunk = head_chunk_q;
-  assign alloc_valid = alloc_valid_q;
-  assign alloc_chunk = alloc_chunk_q;
+  assign head_valid = head_full[0];
+  assign head_chunk = head_entry[0];
+  assign alloc_valid = alloc_full[0];
+  assign alloc_chunk = alloc_entry[0];
 
   // link requests per bank
   always_comb begin
@@ -308,36 +327,34 @@ module tre_chunk_mgr (
     end
   end
 
-  // refill from and spill to the threaded lists
+  // Refill from and spill to the threaded lists. The queue side of both is decided
+  // from registers: a spill moves the newest entry to its own register at once and
+  // then waits for the link bank, and a granted refill pushes the list head one
+  // cycle later. The resolver's late link request then reaches no queue entry.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fill_request[b] = !init_active && !fill_pending[b] && (queue_count[b] <= 4'd2) && (list_count[b] != 9'd0);
-      spill_request[b] = !init_active && !fill_pending[b] && (queue_count[b] >= 4'd6);
+      fill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && (queue_count[b] <= 4'd2)
+                        && (list_count[b] != 9'd0);
+      spill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && (queue_count[b] >= 4'd6);
       fill_grant[b] = fill_request[b] && !resolver_hit[b] && !walk_slot;
-      spill_grant[b] = spill_request[b] && !resolver_hit[b] && !walk_slot;
+      spill_grant[b] = spill_pending[b] && !resolver_hit[b] && !walk_slot;
     end
   end
 
-  // queue pops for the allocation registers
+  // queue pops for the prefetch registers
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      queue_pops[b] = 2'd0;
-      if (head_fill && head_bank == b[1:0]) begin
-        queue_pops[b] = queue_pops[b] + 2'd1;
-      end
-      if (alloc_fill && alloc_bank == b[1:0]) begin
-        queue_pops[b] = queue_pops[b] + 2'd1;
-      end
+      queue_pops[b] = {1'b0, head_fill && head_pick[b]} + {1'b0, alloc_fill && alloc_pick[b]};
     end
   end
 
   // Register the release frees before they enter the ready queues, so that the
   // release unit's late decision reaches only a register here. The queue room
-  // counts the frees still in that register.
+  // counts the frees and the refill still in registers.
   always_comb begin
     free_ready = !init_active;
     for (int b = 0; b < 4; b++) begin
-      if (queue_count[b] + {3'd0, free0_hit[b]} + {3'd0, free1_hit[b]} > 4'd6) begin
+      if (queue_count[b] + {3'd0, free0_hit[b]} + {3'd0, free1_hit[b]} + {3'd0, fill_push[b]} > 4'd6) begin
         free_ready = 1'b0;
       end
     end
@@ -385,10 +402,10 @@ module tre_chunk_mgr (
         slot = queue_wr[b];
         pushes = 4'd0;
         // a spill takes the newest entry, so it never meets the pops at the oldest
-        if (spill_grant[b]) begin
+        if (spill_request[b]) begin
           slot = slot - 3'd1;
         end
-        if (fill_grant[b]) begin
+        if (fill_push[b]) begin
           queue[b][slot] <= list_head[b];
           slot = slot + 3'd1;
           pushes = pushes + 4'd1;
@@ -405,7 +422,7 @@ module tre_chunk_mgr (
         end
         queue_wr[b] <= slot;
         queue_rd[b] <= queue_rd[b] + {1'b0, queue_pops[b]};
-        queue_count[b] <= queue_count[b] + pushes - {2'd0, queue_pops[b]} - {3'd0, spill_grant[b]};
+        queue_count[b] <= queue_count[b] + pushes - {2'd0, queue_pops[b]} - {3'd0, spill_request[b]};
       end
     end
   end
@@ -417,9 +434,17 @@ module tre_chunk_mgr (
         list_head[b] <= 8'd0;
         list_count[b] <= 9'd256;
         fill_pending[b] <= 1'b0;
+        fill_push[b] <= 1'b0;
+        spill_pending[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
+        fill_push[b] <= fill_grant[b];
+        if (spill_request[b]) begin
+          spill_pending[b] <= 1'b1;
+        end else if (spill_grant[b]) begin
+          spill_pending[b] <= 1'b0;
+        end
         if (fill_grant[b]) begin
           list_count[b] <= list_count[b] - 9'd1;
           fill_pending[b] <= 1'b1;
@@ -427,12 +452,20 @@ module tre_chunk_mgr (
           list_head[b] <= link_rdata[b][9:2];
           fill_pending[b] <= 1'b0;
         end else if (spill_grant[b]) begin
-          list_head[b] <= queue[b][queue_wr[b] - 3'd1];
+          list_head[b] <= spill_chunk[b];
           list_count[b] <= list_count[b] + 9'd1;
         end else if (reclaim_grant && reclaim_is_write && reclaim_hit[b]) begin
           list_head[b] <= reclaim_chunk[9:2];
           list_count[b] <= list_count[b] + 9'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (spill_request[b]) begin
+        spill_chunk[b] <= queue[b][queue_wr[b] - 3'd1];
       end
     end
   end
@@ -484,7 +517,7 @@ module tre_chunk_mgr (
   always_comb begin
     reclaim_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      if (reclaim_hit[b] && !resolver_hit[b] && !walk_slot && !fill_request[b] && !spill_request[b] && !init_active) begin
+      if (reclaim_hit[b] && !resolver_hit[b] && !walk_slot && !fill_request[b] && !spill_pending[b] && !init_active) begin
         reclaim_grant = 1'b1;
       end
     end
@@ -591,7 +624,7 @@ module tre_chunk_mgr (
       end else if (fill_grant[b]) begin
         link_addr[b] <= list_head[b];
       end else if (spill_grant[b]) begin
-        link_addr[b] <= queue[b][queue_wr[b] - 3'd1];
+        link_addr[b] <= spill_chunk[b];
         link_wdata[b] <= {22'd0, list_head[b], b[1:0]};
       end else if (reclaim_grant && reclaim_hit[b]) begin
         link_addr[b] <= reclaim_chunk[9:2];
