@@ -141,6 +141,9 @@ module tre_release (
   logic [9:0]   oq_session [OQ];
   logic [31:0]  oq_seq [OQ];
   logic [2:0]   oq_count;
+  logic [1:0]   oq_rd;
+  logic [1:0]   oq_wr;
+  logic         oq_empty;
   logic [5:0]   out_bytes;
 
   // current run
@@ -611,60 +614,69 @@ module tre_release (
     end
   end
 
-  // output queue behind the port registers
+  // Output queue, circular. Every arriving beat is written at the write pointer
+  // whatever the port does, and egr_tready only moves the read pointer and loads the
+  // port registers, each from registers or from the arriving beat, so that the
+  // ready input passes through no more than the load select.
   assign out_load = !egr_tvalid || egr_tready;
+  assign oq_empty = oq_count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      oq_data[oq_wr] <= beat_data;
+      oq_bytes[oq_wr] <= rp_bytes[2];
+      oq_last[oq_wr] <= rp_last[2];
+      oq_session[oq_wr] <= rp_session[2];
+      oq_seq[oq_wr] <= rp_seq[2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       oq_count <= 3'd0;
+      oq_rd <= 2'd0;
+      oq_wr <= 2'd0;
       egr_tvalid <= 1'b0;
+    end else begin
+      oq_wr <= oq_wr + {1'b0, arrive};
+      if (out_load && (!oq_empty || arrive)) begin
+        oq_rd <= oq_rd + 2'd1;
+        oq_count <= oq_count + {2'd0, arrive} - 3'd1;
+        egr_tvalid <= 1'b1;
+      end else begin
+        oq_count <= oq_count + {2'd0, arrive};
+        if (out_load) begin
+          egr_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // port registers, loaded from the oldest queued beat or the arriving one
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
       egr_tdata <= '0;
       egr_tkeep <= '0;
       egr_tlast <= 1'b0;
       egr_session <= '0;
       egr_seq <= '0;
       out_bytes <= 6'd0;
-    end else begin
-      logic [2:0] count;
-      count = oq_count;
-      if (out_load) begin
-        if (count != 3'd0) begin
-          egr_tvalid <= 1'b1;
-          egr_tdata <= oq_data[0];
-          egr_tkeep <= 32'((33'd1 << oq_bytes[0]) - 33'd1);
-          egr_tlast <= oq_last[0];
-          egr_session <= oq_session[0];
-          egr_seq <= oq_seq[0];
-          out_bytes <= oq_bytes[0];
-          for (int e = 0; e < OQ - 1; e++) begin
-            oq_data[e] <= oq_data[e + 1];
-            oq_bytes[e] <= oq_bytes[e + 1];
-            oq_last[e] <= oq_last[e + 1];
-            oq_session[e] <= oq_session[e + 1];
-            oq_seq[e] <= oq_seq[e + 1];
-          end
-          count = count - 3'd1;
-        end else if (arrive) begin
-          egr_tvalid <= 1'b1;
-          egr_tdata <= beat_data;
-          egr_tkeep <= 32'((33'd1 << rp_bytes[2]) - 33'd1);
-          egr_tlast <= rp_last[2];
-          egr_session <= rp_session[2];
-          egr_seq <= rp_seq[2];
-          out_bytes <= rp_bytes[2];
-        end else begin
-          egr_tvalid <= 1'b0;
-        end
+    end else if (out_load) begin
+      if (oq_empty) begin
+        egr_tdata <= beat_data;
+        egr_tkeep <= 32'((33'd1 << rp_bytes[2]) - 33'd1);
+        egr_tlast <= rp_last[2];
+        egr_session <= rp_session[2];
+        egr_seq <= rp_seq[2];
+        out_bytes <= rp_bytes[2];
+      end else begin
+        egr_tdata <= oq_data[oq_rd];
+        egr_tkeep <= 32'((33'd1 << oq_bytes[oq_rd]) - 33'd1);
+        egr_tlast <= oq_last[oq_rd];
+        egr_session <= oq_session[oq_rd];
+        egr_seq <= oq_seq[oq_rd];
+        out_bytes <= oq_bytes[oq_rd];
       end
-      if (arrive && !(out_load && oq_count == 3'd0)) begin
-        oq_data[count[1:0]] <= beat_data;
-        oq_bytes[count[1:0]] <= rp_bytes[2];
-        oq_last[count[1:0]] <= rp_last[2];
-        oq_session[count[1:0]] <= rp_session[2];
-        oq_seq[count[1:0]] <= rp_seq[2];
-        count = count + 3'd1;
-      end
-      oq_count <= count;
     end
   end
 
