@@ -56,9 +56,7 @@ module tre_payload (
   logic [7:0]   read_resolver;
   logic [7:0]   read_release;
   logic [255:0] macro_rdata [8];
-  logic [255:0] bank_rdata [8];
-  logic [7:0]   out_resolver;
-  logic [7:0]   out_release;
+  logic         out_resolver;
 
   assign new_valid = {wr_odd_valid, wr_even_valid};
   assign new_chunk[0] = wr_even_chunk;
@@ -107,10 +105,14 @@ module tre_payload (
     end
   end
 
+  // A parked word drains in the cycle after it parks, so the data register can
+  // take every new word and leave only the chunk number to the late park decision.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (park[p]) begin
         hold_chunk[p] <= new_chunk[p];
+      end
+      if (new_valid[p]) begin
         hold_data[p] <= new_data[p];
       end
     end
@@ -133,18 +135,23 @@ module tre_payload (
     end
   end
 
+  // Write data matters only with the write enable, so it follows the write requests
+  // alone and not the release read that may take the bank.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (drain_hit[b]) begin
         bank_addr[b] <= hold_chunk[b % 2][9:2];
-        bank_wdata[b] <= hold_data[b % 2];
       end else if (release_take[b]) begin
         bank_addr[b] <= read_chunk[b % 2][9:2];
       end else if (write_now[b]) begin
         bank_addr[b] <= new_chunk[b % 2][9:2];
-        bank_wdata[b] <= new_data[b % 2];
       end else if (resolver_take[b]) begin
         bank_addr[b] <= rr_chunk[9:2];
+      end
+      if (drain_hit[b]) begin
+        bank_wdata[b] <= hold_data[b % 2];
+      end else if (write_hit[b]) begin
+        bank_wdata[b] <= new_data[b % 2];
       end
     end
   end
@@ -174,43 +181,40 @@ module tre_payload (
     if (core_rst) begin
       read_resolver <= '0;
       read_release <= '0;
-      out_resolver <= '0;
-      out_release <= '0;
+      out_resolver <= 1'b0;
     end else begin
       read_resolver <= bank_tag_resolver;
       read_release <= bank_tag_release;
-      out_resolver <= read_resolver;
-      out_release <= read_release;
+      out_resolver <= |read_resolver;
     end
   end
 
-  // bank output registers
+  // Select the read banks into one output register per requester and word parity.
+  // The selects are registers, so their fan-out settles while the macros read, and
+  // the return needs no select after the register.
   always_ff @(posedge clk) begin
+    logic [255:0] resolver_word;
+    logic [255:0] even_word;
+    logic [255:0] odd_word;
+    resolver_word = '0;
+    even_word = '0;
+    odd_word = '0;
     for (int b = 0; b < 8; b++) begin
-      if (read_resolver[b] || read_release[b]) begin
-        bank_rdata[b] <= macro_rdata[b];
+      if (read_resolver[b]) begin
+        resolver_word = resolver_word | macro_rdata[b];
+      end
+      if (read_release[b] && !b[0]) begin
+        even_word = even_word | macro_rdata[b];
+      end
+      if (read_release[b] && b[0]) begin
+        odd_word = odd_word | macro_rdata[b];
       end
     end
+    rr_rdata <= resolver_word;
+    ld_even_rdata <= even_word;
+    ld_odd_rdata <= odd_word;
   end
 
-  // return data to the requester
-  always_comb begin
-    rr_rdata = '0;
-    ld_even_rdata = '0;
-    ld_odd_rdata = '0;
-    for (int b = 0; b < 8; b++) begin
-      if (out_resolver[b]) begin
-        rr_rdata = rr_rdata | bank_rdata[b];
-      end
-      if (out_release[b] && !b[0]) begin
-        ld_even_rdata = ld_even_rdata | bank_rdata[b];
-      end
-      if (out_release[b] && b[0]) begin
-        ld_odd_rdata = ld_odd_rdata | bank_rdata[b];
-      end
-    end
-  end
-
-  assign rr_rvalid = |out_resolver;
+  assign rr_rvalid = out_resolver;
 
 endmodule
