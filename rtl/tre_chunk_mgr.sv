@@ -137,6 +137,10 @@ module tre_chunk_mgr (
   logic        reclaim_is_write;
   logic        reclaim_grant;
   logic [3:0]  reclaim_hit;
+  logic [3:0]  other_valid;
+  logic [3:0]  other_we;
+  logic [2:0]  other_tag [4];
+  logic [7:0]  other_addr [4];
 
   // queue traffic
   logic [3:0]  queue_ready;
@@ -572,6 +576,34 @@ module tre_chunk_mgr (
     end
   end
 
+  // Requests other than the resolver's, which is the latest and goes first, so that
+  // its hit selects between two ready values at the end.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      other_valid[b] = 1'b1;
+      other_we[b] = 1'b0;
+      other_tag[b] = TAG_NONE;
+      other_addr[b] = reclaim_chunk[9:2];
+      if (release_hit[b]) begin
+        other_tag[b] = TAG_RELEASE;
+        other_addr[b] = walk_address[9:2];
+      end else if (walk_slot) begin
+        other_valid[b] = 1'b0;
+      end else if (fill_request[b]) begin
+        other_tag[b] = TAG_FILL;
+        other_addr[b] = list_head[b];
+      end else if (spill_pending[b]) begin
+        other_we[b] = 1'b1;
+        other_addr[b] = spill_chunk[b];
+      end else if (reclaim_hit[b] && !init_active) begin
+        other_we[b] = reclaim_is_write;
+        other_tag[b] = reclaim_is_write ? TAG_NONE : TAG_RECLAIM;
+      end else begin
+        other_valid[b] = 1'b0;
+      end
+    end
+  end
+
   // link bank input registers
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
@@ -587,26 +619,10 @@ module tre_chunk_mgr (
         link_ce[b] <= 1'b1;
         link_we[b] <= rl_write;
         link_tag[b] <= rl_write ? TAG_NONE : TAG_RESOLVER;
-      end else if (release_hit[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_RELEASE;
-      end else if (fill_grant[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_FILL;
-      end else if (spill_grant[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b1;
-        link_tag[b] <= TAG_NONE;
-      end else if (reclaim_grant && reclaim_hit[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= reclaim_is_write;
-        link_tag[b] <= reclaim_is_write ? TAG_NONE : TAG_RECLAIM;
       end else begin
-        link_ce[b] <= 1'b0;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_NONE;
+        link_ce[b] <= other_valid[b];
+        link_we[b] <= other_we[b];
+        link_tag[b] <= other_tag[b];
       end
     end
   end
@@ -619,15 +635,8 @@ module tre_chunk_mgr (
       end else if (resolver_hit[b]) begin
         link_addr[b] <= rl_chunk[9:2];
         link_wdata[b] <= rl_wdata;
-      end else if (release_hit[b]) begin
-        link_addr[b] <= walk_address[9:2];
-      end else if (fill_grant[b]) begin
-        link_addr[b] <= list_head[b];
-      end else if (spill_grant[b]) begin
-        link_addr[b] <= spill_chunk[b];
-        link_wdata[b] <= {22'd0, list_head[b], b[1:0]};
-      end else if (reclaim_grant && reclaim_hit[b]) begin
-        link_addr[b] <= reclaim_chunk[9:2];
+      end else begin
+        link_addr[b] <= other_addr[b];
         link_wdata[b] <= {22'd0, list_head[b], b[1:0]};
       end
     end
