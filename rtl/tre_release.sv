@@ -90,10 +90,17 @@ module tre_release (
   logic [2:0]   dq_count;
 
   // chunk list and end queue
+  logic [9:0]   cf_front [4];
+  logic [2:0]   front_count;
   logic [9:0]   cf_chunk [CF];
   logic [6:0]   cf_count;
   logic [5:0]   cf_rd;
   logic [5:0]   cf_wr;
+  logic [1:0]   arriving;
+  logic [9:0]   arrive_chunk [2];
+  logic [9:0]   fresh [2];
+  logic [1:0]   store_take;
+  logic [1:0]   direct;
   logic [11:0]  ef_len [DQ];
   logic [9:0]   ef_walk [DQ];
   logic [6:0]   ef_beats [DQ];
@@ -260,11 +267,11 @@ module tre_release (
   always_comb begin
     in_list0 = base_pos < listed;
     in_list1 = (base_pos + 6'd1) < listed;
-    window0 = in_list0 ? cf_chunk[cf_rd] : cq_chunk[0];
-    window0_ok = (base_pos < positions) && (in_list0 ? (cf_count >= 7'd1) : (cq_count >= 3'd1));
+    window0 = in_list0 ? cf_front[0] : cq_chunk[0];
+    window0_ok = (base_pos < positions) && (in_list0 ? (front_count >= 3'd1) : (cq_count >= 3'd1));
     if (in_list1) begin
-      window1 = cf_chunk[cf_rd + 6'd1];
-      window1_ok = cf_count >= 7'd2;
+      window1 = cf_front[1];
+      window1_ok = front_count >= 3'd2;
     end else if (in_list0) begin
       window1 = cq_chunk[0];
       window1_ok = cq_count >= 3'd1;
@@ -466,25 +473,68 @@ module tre_release (
     end
   end
 
-  // chunk list, circular
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      cf_count <= 7'd0;
-      cf_rd <= 6'd0;
-      cf_wr <= 6'd0;
+  // The chunk list is a circular store behind a front of four registers, which the
+  // window reads, so that no read of the store lies on the path to a slot. The
+  // front refills from the store by its count at the start of the cycle, and takes
+  // arriving chunk numbers at once while the store is empty.
+  always_comb begin
+    logic [2:0] room;
+    arrive_chunk[0] = chunk_valid[0] ? chunk_first : chunk_second;
+    arrive_chunk[1] = chunk_second;
+    arriving = chunk_ready ? {1'b0, chunk_valid[0]} + {1'b0, chunk_valid[1]} : 2'd0;
+    room = 3'd4 - front_count;
+    store_take = 2'd0;
+    direct = 2'd0;
+    if (cf_count != 7'd0) begin
+      fresh[0] = cf_chunk[cf_rd];
+      fresh[1] = cf_chunk[cf_rd + 6'd1];
+      if (room >= 3'd2 && cf_count >= 7'd2) begin
+        store_take = 2'd2;
+      end else if (room != 3'd0) begin
+        store_take = 2'd1;
+      end
     end else begin
-      cf_rd <= cf_rd + {4'd0, cf_pops};
-      cf_wr <= cf_wr + {5'd0, chunk_ready && chunk_valid[0]} + {5'd0, chunk_ready && chunk_valid[1]};
-      cf_count <= cf_count + {6'd0, chunk_ready && chunk_valid[0]} + {6'd0, chunk_ready && chunk_valid[1]} - {5'd0, cf_pops};
+      fresh = arrive_chunk;
+      direct = (3'(arriving) > room) ? room[1:0] : arriving;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chunk_ready && chunk_valid[0]) begin
-      cf_chunk[cf_wr] <= chunk_first;
+    if (core_rst) begin
+      front_count <= 3'd0;
+      cf_count <= 7'd0;
+      cf_rd <= 6'd0;
+      cf_wr <= 6'd0;
+    end else begin
+      front_count <= front_count + {1'b0, store_take} + {1'b0, direct} - {1'b0, cf_pops};
+      cf_rd <= cf_rd + {4'd0, store_take};
+      cf_wr <= cf_wr + {4'd0, arriving - direct};
+      cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
     end
-    if (chunk_ready && chunk_valid[1]) begin
-      cf_chunk[chunk_valid[0] ? cf_wr + 6'd1 : cf_wr] <= chunk_second;
+  end
+
+  // shift the front by the pops last, since they come from the slot decision
+  always_ff @(posedge clk) begin
+    logic [9:0] extended [6];
+    for (int j = 0; j < 6; j++) begin
+      extended[j] = fresh[0];
+      if (j < 4 && 3'(j) < front_count) begin
+        extended[j] = cf_front[j];
+      end else if (3'(j) == front_count + 3'd1) begin
+        extended[j] = fresh[1];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      cf_front[j] <= extended[j + int'(cf_pops)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arriving > direct) begin
+      cf_chunk[cf_wr] <= arrive_chunk[direct[0]];
+    end
+    if (arriving == 2'd2 && direct == 2'd0) begin
+      cf_chunk[cf_wr + 6'd1] <= arrive_chunk[1];
     end
   end
 
@@ -557,8 +607,10 @@ module tre_release (
     end
   end
 
+  // Load the bypass word in every cycle that a bypass could fire. A fired bypass
+  // blocks the next two, so its word stays until the beat arrives.
   always_ff @(posedge clk) begin
-    if (slot_fire && bypass_hit) begin
+    if (beat == 7'd0 && rp_bypass[1:0] == 2'b00) begin
       bypass_word <= high_word[0] ? wr_odd_data : wr_even_data;
     end
   end
