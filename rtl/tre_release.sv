@@ -215,6 +215,12 @@ module tre_release (
   logic         arrive;
   logic [255:0] low_data;
   logic [255:0] high_data;
+  logic         low_from_even;
+  logic         low_from_odd;
+  logic         low_from_previous;
+  logic         high_from_even;
+  logic         high_from_odd;
+  logic         high_from_bypass;
   logic [511:0] pair;
   logic [255:0] beat_data;
   logic         out_load;
@@ -639,23 +645,24 @@ module tre_release (
   // rotate each beat back to byte 0
   assign arrive = rp_valid[2];
 
+  // Decide the word selects a cycle ahead, one-hot, so that each is one register
+  // and the read data passes a single and-or before the rotation.
+  always_ff @(posedge clk) begin
+    logic from_bank;
+    from_bank = rp_first[1] || (rp_shift[1] == 5'd0);
+    low_from_even <= from_bank && !rp_low_odd[1];
+    low_from_odd <= from_bank && rp_low_odd[1];
+    low_from_previous <= !from_bank;
+    high_from_even <= !rp_bypass[1] && rp_low_odd[1];
+    high_from_odd <= !rp_bypass[1] && !rp_low_odd[1];
+    high_from_bypass <= rp_bypass[1];
+  end
+
   always_comb begin
-    if (rp_low_odd[2]) begin
-      low_data = ld_odd_rdata;
-      high_data = ld_even_rdata;
-    end else begin
-      low_data = ld_even_rdata;
-      high_data = ld_odd_rdata;
-    end
-    if (rp_bypass[2]) begin
-      high_data = bypass_word;
-    end
-    if (!rp_first[2]) begin
-      low_data = previous_word;
-    end
-    if (rp_shift[2] == 5'd0) begin
-      low_data = rp_low_odd[2] ? ld_odd_rdata : ld_even_rdata;
-    end
+    low_data = ({256{low_from_even}} & ld_even_rdata) | ({256{low_from_odd}} & ld_odd_rdata)
+               | ({256{low_from_previous}} & previous_word);
+    high_data = ({256{high_from_even}} & ld_even_rdata) | ({256{high_from_odd}} & ld_odd_rdata)
+                | ({256{high_from_bypass}} & bypass_word);
     pair = {high_data, low_data};
     beat_data = 256'(pair >> {rp_shift[2], 3'd0});
   end
