@@ -174,7 +174,8 @@ module tre_chunk_mgr (
   logic [3:0]  free1_hit;
   logic [7:0]  free0_hold;
   logic [7:0]  free1_hold;
-  logic [1:0]  take_hold;
+  logic        head_take_hold;
+  logic        alloc_take_hold;
   logic        alloc_reserved_hold;
   logic [5:0]  reclaim_hold;
 
@@ -368,7 +369,8 @@ module tre_chunk_mgr (
     if (core_rst) begin
       free0_hit <= 4'd0;
       free1_hit <= 4'd0;
-      take_hold <= 2'd0;
+      head_take_hold <= 1'b0;
+      alloc_take_hold <= 1'b0;
       alloc_reserved_hold <= 1'b0;
       reclaim_hold <= 6'd0;
     end else begin
@@ -376,7 +378,8 @@ module tre_chunk_mgr (
         free0_hit[b] <= free_ready && free0_valid && (free0_chunk[1:0] == b[1:0]);
         free1_hit[b] <= free_ready && free1_valid && (free1_chunk[1:0] == b[1:0]);
       end
-      take_hold <= {1'b0, head_take} + {1'b0, alloc_take};
+      head_take_hold <= head_take;
+      alloc_take_hold <= alloc_take;
       alloc_reserved_hold <= alloc_take && alloc_reserved;
       reclaim_hold <= (reclaim_valid && reclaim_ready) ? reclaim.positions : 6'd0;
     end
@@ -693,7 +696,7 @@ module tre_chunk_mgr (
   // at once, because the next lane's chunk check must see them.
   always_comb begin
     free_in = {1'b0, |free0_hit} + {1'b0, |free1_hit};
-    take_out = take_hold;
+    take_out = {1'b0, head_take_hold} + {1'b0, alloc_take_hold};
     avail_delta = 13'(signed'({1'b0, free_in})) + 13'(signed'({1'b0, reclaim_hold}))
                   - 13'(signed'({1'b0, take_out})) + 13'(signed'({1'b0, alloc_reserved_hold}));
     if (reserve_add_valid) begin

@@ -127,8 +127,8 @@ module tre_payload (
         bank_tag_resolver[b] <= 1'b0;
         bank_tag_release[b] <= 1'b0;
       end else begin
-        bank_ce[b] <= drain_hit[b] || write_now[b] || resolver_take[b] || release_take[b];
-        bank_we[b] <= drain_hit[b] || write_now[b];
+        bank_ce[b] <= drain_hit[b] || write_hit[b] || resolver_hit[b] || release_hit[b];
+        bank_we[b] <= drain_hit[b] || (write_hit[b] && !release_hit[b]);
         bank_tag_resolver[b] <= resolver_take[b];
         bank_tag_release[b] <= release_take[b];
       end
@@ -136,16 +136,17 @@ module tre_payload (
   end
 
   // Write data matters only with the write enable, so it follows the write requests
-  // alone and not the release read that may take the bank.
+  // alone and not the release read that may take the bank. An idle bank takes any
+  // address, so the late requests need no enable.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (drain_hit[b]) begin
         bank_addr[b] <= hold_chunk[b % 2][9:2];
-      end else if (release_take[b]) begin
+      end else if (release_hit[b]) begin
         bank_addr[b] <= read_chunk[b % 2][9:2];
-      end else if (write_now[b]) begin
+      end else if (write_hit[b]) begin
         bank_addr[b] <= new_chunk[b % 2][9:2];
-      end else if (resolver_take[b]) begin
+      end else begin
         bank_addr[b] <= rr_chunk[9:2];
       end
       if (drain_hit[b]) begin
