@@ -396,7 +396,13 @@ module tre_release (
     if (pop1 && !in_list1) begin
       cq_pops = cq_pops + 2'd1;
     end
-    base_next = base_pos + {5'd0, pop0} + {5'd0, pop1};
+    if (pop1) begin
+      base_next = base_pos + 6'd2;
+    end else if (pop0) begin
+      base_next = base_pos + 6'd1;
+    end else begin
+      base_next = base_pos;
+    end
   end
 
   // Start the walk past the listed positions once the resolver is done with the run.
@@ -407,7 +413,18 @@ module tre_release (
   assign ll_count = positions - listed;
   assign ll_hold = cq_count >= 3'd3;
 
-  assign run_done = active && sent && (base_next == positions);
+  // compare each possible base with the positions ahead of the pops
+  always_comb begin
+    logic ends_here;
+    if (pop1) begin
+      ends_here = (base_pos + 6'd2) == positions;
+    end else if (pop0) begin
+      ends_here = (base_pos + 6'd1) == positions;
+    end else begin
+      ends_here = base_pos == positions;
+    end
+    run_done = active && sent && ends_here;
+  end
 
   // descriptor and end queues, with the pop as the last select of each entry
   always_ff @(posedge clk) begin
@@ -567,31 +584,10 @@ module tre_release (
       cq_count <= 3'd0;
       walk_started <= 1'b0;
     end else begin
-      logic [9:0] entries [CQ];
-      logic [2:0] count;
-      count = cq_count;
-      for (int e = 0; e < CQ; e++) begin
-        entries[e] = cq_chunk[e];
-      end
-      if (cq_pops == 2'd2) begin
-        entries[0] = entries[2];
-        entries[1] = entries[3];
-        count = count - 3'd2;
-      end else if (cq_pops == 2'd1) begin
-        for (int e = 0; e < CQ - 1; e++) begin
-          entries[e] = entries[e + 1];
-        end
-        count = count - 3'd1;
-      end
       if (ll_rvalid) begin
-        entries[count[1:0]] = ll_next;
-        count = count + 3'd1;
         walked <= walked + 6'd1;
       end
-      for (int e = 0; e < CQ; e++) begin
-        cq_chunk[e] <= entries[e];
-      end
-      cq_count <= count;
+      cq_count <= cq_count + {2'd0, ll_rvalid} - {1'b0, cq_pops};
       base_pos <= base_next;
       if (slot_fire) begin
         beat <= beat + 7'd1;
@@ -599,6 +595,18 @@ module tre_release (
       if (ll_valid) begin
         walk_started <= 1'b1;
       end
+    end
+  end
+
+  // Append a walked chunk at the count from the start of the cycle and shift by the
+  // pops last, since they come from the slot decision.
+  always_ff @(posedge clk) begin
+    logic [9:0] extended [CQ + 2];
+    for (int j = 0; j < CQ + 2; j++) begin
+      extended[j] = (j < CQ && 3'(j) < cq_count) ? cq_chunk[j] : ll_next;
+    end
+    for (int e = 0; e < CQ; e++) begin
+      cq_chunk[e] <= extended[e + int'(cq_pops)];
     end
   end
 
