@@ -266,14 +266,19 @@ module tre_chunk_mgr (
     if (head_fill) begin
       head_entry[1] <= head_cand_chunk;
     end
-    if (head_take || !head_full[0]) begin
-      head_entry[0] <= (head_take && head_full[1]) ? head_entry[1] : head_cand_chunk;
+    // the take selects between two ready values
+    if (head_take) begin
+      head_entry[0] <= head_full[1] ? head_entry[1] : head_cand_chunk;
+    end else if (!head_full[0]) begin
+      head_entry[0] <= head_cand_chunk;
     end
     if (alloc_fill) begin
       alloc_entry[1] <= alloc_cand_chunk;
     end
-    if (alloc_take || !alloc_full[0]) begin
-      alloc_entry[0] <= (alloc_take && alloc_full[1]) ? alloc_entry[1] : alloc_cand_chunk;
+    if (alloc_take) begin
+      alloc_entry[0] <= alloc_full[1] ? alloc_entry[1] : alloc_cand_chunk;
+    end else if (!alloc_full[0]) begin
+      alloc_entry[0] <= alloc_cand_chunk;
     end
   end
 
@@ -521,13 +526,14 @@ module tre_chunk_mgr (
   assign reclaim_request = (reclaim_state == RC_READ) || (reclaim_state == RC_WRITE && !fill_pending[reclaim_chunk[1:0]]);
   assign reclaim_is_write = reclaim_state == RC_WRITE;
 
+  // The walker's bank is free of every request but the resolver's from registers, so
+  // the resolver's late request only takes the grant away at the end.
   always_comb begin
-    reclaim_grant = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      if (reclaim_hit[b] && !resolver_hit[b] && !walk_slot && !fill_request[b] && !spill_pending[b] && !init_active) begin
-        reclaim_grant = 1'b1;
-      end
-    end
+    logic bank_free;
+    logic [1:0] bank;
+    bank = reclaim_chunk[1:0];
+    bank_free = reclaim_request && !walk_slot && !fill_request[bank] && !spill_pending[bank] && !init_active;
+    reclaim_grant = bank_free && !(rl_valid && rl_chunk[1:0] == bank);
   end
 
   always_ff @(posedge clk) begin
