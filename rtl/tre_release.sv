@@ -138,8 +138,16 @@ module tre_release (
   logic         read_high;
   logic         high_written;
   logic         low_written;
-  logic [2:0]   low_bank;
-  logic [2:0]   high_bank;
+  logic [3:0]   written_even;
+  logic [3:0]   written_odd;
+  logic [3:0]   busy_even;
+  logic [3:0]   busy_odd;
+  logic [3:0]   window0_pick;
+  logic [3:0]   window1_pick;
+  logic [3:0]   low_pick;
+  logic [3:0]   high_pick;
+  logic         low_busy;
+  logic         high_busy;
   logic         banks_ok;
 
   logic [255:0] oq_data [OQ];
@@ -269,20 +277,41 @@ module tre_release (
   assign beat_bytes = (beat_last && run_tail != 5'd0) ? {1'b0, run_tail} : 6'd32;
   assign beat_seq = head_rp + {20'd0, beat, 5'd0};
 
+  // Compare every chunk that can enter the window with the resolver's write registers
+  // and look up its bank's state, so that the window picks ready flags instead of
+  // comparing after its selects. Candidates: front 0 and 1, walked 0 and 1.
+  always_comb begin
+    logic [9:0] candidate [4];
+    candidate[0] = cf_front[0];
+    candidate[1] = cf_front[1];
+    candidate[2] = cq_chunk[0];
+    candidate[3] = cq_chunk[1];
+    for (int c = 0; c < 4; c++) begin
+      written_even[c] = wr_even_valid && (wr_even_chunk == candidate[c]);
+      written_odd[c] = wr_odd_valid && (wr_odd_chunk == candidate[c]);
+      busy_even[c] = bank_busy[{candidate[c][1:0], 1'b0}];
+      busy_odd[c] = bank_busy[{candidate[c][1:0], 1'b1}];
+    end
+  end
+
   // the two lowest unfreed positions, from the list and then from the walk
   always_comb begin
     in_list0 = base_pos < listed;
     in_list1 = (base_pos + 6'd1) < listed;
     window0 = in_list0 ? cf_front[0] : cq_chunk[0];
+    window0_pick = in_list0 ? 4'b0001 : 4'b0100;
     window0_ok = (base_pos < positions) && (in_list0 ? (front_count >= 3'd1) : (cq_count >= 3'd1));
     if (in_list1) begin
       window1 = cf_front[1];
+      window1_pick = 4'b0010;
       window1_ok = front_count >= 3'd2;
     end else if (in_list0) begin
       window1 = cq_chunk[0];
+      window1_pick = 4'b0100;
       window1_ok = cq_count >= 3'd1;
     end else begin
       window1 = cq_chunk[1];
+      window1_pick = 4'b1000;
       window1_ok = cq_count >= 3'd2;
     end
     if ((base_pos + 6'd1) >= positions) begin
@@ -297,6 +326,8 @@ module tre_release (
   assign high_second = 6'(high_word >> 1) != base_pos;
   assign low_chunk = low_second ? window1 : window0;
   assign high_chunk = high_second ? window1 : window0;
+  assign low_pick = low_second ? window1_pick : window0_pick;
+  assign high_pick = high_second ? window1_pick : window0_pick;
 
   always_comb begin
     chunks_here = 1'b1;
@@ -328,14 +359,18 @@ module tre_release (
   // would take before the word can be read.
   always_comb begin
     if (high_word[0]) begin
-      high_written = wr_odd_valid && (wr_odd_chunk == high_chunk);
+      high_written = |(high_pick & written_odd);
+      high_busy = |(high_pick & busy_odd);
     end else begin
-      high_written = wr_even_valid && (wr_even_chunk == high_chunk);
+      high_written = |(high_pick & written_even);
+      high_busy = |(high_pick & busy_even);
     end
     if (low_word[0]) begin
-      low_written = wr_odd_valid && (wr_odd_chunk == low_chunk);
+      low_written = |(low_pick & written_odd);
+      low_busy = |(low_pick & busy_odd);
     end else begin
-      low_written = wr_even_valid && (wr_even_chunk == low_chunk);
+      low_written = |(low_pick & written_even);
+      low_busy = |(low_pick & busy_even);
     end
     bypass_hit = high_written && (beat == 7'd0) && need_high && (rp_bypass[1:0] == 2'b00);
   end
@@ -343,9 +378,7 @@ module tre_release (
   assign read_high = need_high && !bypass_hit;
 
   // read only banks that take a read this cycle, and no word still in the write register
-  assign low_bank = {low_chunk[1:0], low_word[0]};
-  assign high_bank = {high_chunk[1:0], high_word[0]};
-  assign banks_ok = !(need_low && (bank_busy[low_bank] || low_written)) && !(read_high && (bank_busy[high_bank] || high_written));
+  assign banks_ok = !(need_low && (low_busy || low_written)) && !(read_high && (high_busy || high_written));
   assign slot_fire = slot_can && banks_ok;
 
   always_comb begin
