@@ -101,6 +101,7 @@ module tre_release (
   logic [9:0]   fresh [2];
   logic [1:0]   store_take;
   logic [1:0]   direct;
+  logic [2:0]   front_filled;
   logic [11:0]  ef_len [DQ];
   logic [9:0]   ef_walk [DQ];
   logic [6:0]   ef_beats [DQ];
@@ -119,6 +120,7 @@ module tre_release (
   logic [5:0]   walked;
   logic [9:0]   cq_chunk [CQ];
   logic [2:0]   cq_count;
+  logic [2:0]   cq_grown;
   logic         walk_started;
 
   // read pipeline and output queue
@@ -261,8 +263,24 @@ module tre_release (
   // and the beats that need a word beyond their first for an unaligned start.
   assign desc_beats = 7'((13'(desc_len) + 13'd31) >> 5);
   assign desc_high = (desc_len == 12'd0) ? 7'd0 : 7'((13'(desc_len) + 13'(desc_rp[4:0]) - 13'd1) >> 5);
-  assign end_beats = 7'((13'(end_len) + 13'd31) >> 5);
-  assign end_high = (end_len == 12'd0) ? 7'd0 : 7'((13'(end_len) + 13'(desc_rp[4:0]) - 13'd1) >> 5);
+  // The final length arrives late, so its word counts add the carry of the low five
+  // bits to ready increments of the high bits.
+  always_comb begin
+    logic [6:0] words;
+    logic [5:0] low_sum;
+    words = {1'b0, end_len[11:5]};
+    low_sum = {1'b0, end_len[4:0]} + {1'b0, desc_rp[4:0]};
+    end_beats = (end_len[4:0] != 5'd0) ? words + 7'd1 : words;
+    if (end_len == 12'd0) begin
+      end_high = 7'd0;
+    end else if (low_sum == 6'd0) begin
+      end_high = words - 7'd1;
+    end else if (low_sum > 6'd32) begin
+      end_high = words + 7'd1;
+    end else begin
+      end_high = words;
+    end
+  end
   assign run_beats = final_known ? head_end_beats : head_beats;
   assign run_high = final_known ? head_end_high : head_high;
   assign beat_exists = beat < run_beats;
@@ -562,12 +580,14 @@ module tre_release (
       cf_rd <= 6'd0;
       cf_wr <= 6'd0;
     end else begin
-      front_count <= front_count + {1'b0, store_take} + {1'b0, direct} - {1'b0, cf_pops};
+      front_count <= front_filled - {1'b0, cf_pops};
       cf_rd <= cf_rd + {4'd0, store_take};
       cf_wr <= cf_wr + {4'd0, arriving - direct};
       cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
     end
   end
+
+  assign front_filled = front_count + {1'b0, store_take} + {1'b0, direct};
 
   // shift the front by the pops last, since they come from the slot decision
   always_ff @(posedge clk) begin
@@ -620,7 +640,7 @@ module tre_release (
       if (ll_rvalid) begin
         walked <= walked + 6'd1;
       end
-      cq_count <= cq_count + {2'd0, ll_rvalid} - {1'b0, cq_pops};
+      cq_count <= cq_grown - {1'b0, cq_pops};
       base_pos <= base_next;
       if (slot_fire) begin
         beat <= beat + 7'd1;
@@ -630,6 +650,8 @@ module tre_release (
       end
     end
   end
+
+  assign cq_grown = cq_count + {2'd0, ll_rvalid};
 
   // Append a walked chunk at the count from the start of the cycle and shift by the
   // pops last, since they come from the slot decision.
