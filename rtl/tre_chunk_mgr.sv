@@ -269,16 +269,16 @@ module tre_chunk_mgr (
     // the take selects between two ready values
     if (head_take) begin
       head_entry[0] <= head_full[1] ? head_entry[1] : head_cand_chunk;
-    end else if (!head_full[0]) begin
-      head_entry[0] <= head_cand_chunk;
+    end else begin
+      head_entry[0] <= head_full[0] ? head_entry[0] : head_cand_chunk;
     end
     if (alloc_fill) begin
       alloc_entry[1] <= alloc_cand_chunk;
     end
     if (alloc_take) begin
       alloc_entry[0] <= alloc_full[1] ? alloc_entry[1] : alloc_cand_chunk;
-    end else if (!alloc_full[0]) begin
-      alloc_entry[0] <= alloc_cand_chunk;
+    end else begin
+      alloc_entry[0] <= alloc_full[0] ? alloc_entry[0] : alloc_cand_chunk;
     end
   end
 
