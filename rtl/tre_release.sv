@@ -162,6 +162,12 @@ module tre_release (
   logic [1:0]   oq_wr;
   logic         oq_empty;
   logic [5:0]   out_bytes;
+  logic [255:0] out_data;
+  logic [31:0]  out_keep;
+  logic         out_last;
+  logic [9:0]   out_session;
+  logic [31:0]  out_seq;
+  logic [5:0]   out_count;
 
   // current run
   logic         active;
@@ -774,31 +780,43 @@ module tre_release (
     end
   end
 
-  // port registers, loaded from the oldest queued beat or the arriving one
-  always_ff @(posedge clk) begin
+  // The next port values, cleared in reset, are ready before egr_tready arrives, which
+  // then drives only the load select.
+  always_comb begin
+    if (oq_empty) begin
+      out_data = beat_data;
+      out_keep = 32'((33'd1 << rp_bytes[2]) - 33'd1);
+      out_last = rp_last[2];
+      out_session = rp_session[2];
+      out_seq = rp_seq[2];
+      out_count = rp_bytes[2];
+    end else begin
+      out_data = oq_data[oq_rd];
+      out_keep = 32'((33'd1 << oq_bytes[oq_rd]) - 33'd1);
+      out_last = oq_last[oq_rd];
+      out_session = oq_session[oq_rd];
+      out_seq = oq_seq[oq_rd];
+      out_count = oq_bytes[oq_rd];
+    end
     if (core_rst) begin
-      egr_tdata <= '0;
-      egr_tkeep <= '0;
-      egr_tlast <= 1'b0;
-      egr_session <= '0;
-      egr_seq <= '0;
-      out_bytes <= 6'd0;
-    end else if (out_load) begin
-      if (oq_empty) begin
-        egr_tdata <= beat_data;
-        egr_tkeep <= 32'((33'd1 << rp_bytes[2]) - 33'd1);
-        egr_tlast <= rp_last[2];
-        egr_session <= rp_session[2];
-        egr_seq <= rp_seq[2];
-        out_bytes <= rp_bytes[2];
-      end else begin
-        egr_tdata <= oq_data[oq_rd];
-        egr_tkeep <= 32'((33'd1 << oq_bytes[oq_rd]) - 33'd1);
-        egr_tlast <= oq_last[oq_rd];
-        egr_session <= oq_session[oq_rd];
-        egr_seq <= oq_seq[oq_rd];
-        out_bytes <= oq_bytes[oq_rd];
-      end
+      out_data = '0;
+      out_keep = '0;
+      out_last = 1'b0;
+      out_session = '0;
+      out_seq = '0;
+      out_count = 6'd0;
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (out_load || core_rst) begin
+      egr_tdata <= out_data;
+      egr_tkeep <= out_keep;
+      egr_tlast <= out_last;
+      egr_session <= out_session;
+      egr_seq <= out_seq;
+      out_bytes <= out_count;
     end
   end
 
