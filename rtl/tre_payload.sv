@@ -137,13 +137,14 @@ module tre_payload (
 
   // Write data matters only with the write enable, so it follows the write requests
   // alone and not the release read that may take the bank. An idle bank takes any
-  // address, so the late requests need no enable.
+  // address, so the late requests need no enable, and the release read, which never
+  // meets a drain, selects last.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (drain_hit[b]) begin
-        bank_addr[b] <= hold_chunk[b % 2][9:2];
-      end else if (release_hit[b]) begin
+      if (release_hit[b]) begin
         bank_addr[b] <= read_chunk[b % 2][9:2];
+      end else if (drain_hit[b]) begin
+        bank_addr[b] <= hold_chunk[b % 2][9:2];
       end else if (write_hit[b]) begin
         bank_addr[b] <= new_chunk[b % 2][9:2];
       end else begin

@@ -116,6 +116,7 @@ module tre_release (
 
   // run state
   logic [6:0]   beat;
+  logic         beat_zero;
   logic [5:0]   base_pos;
   logic [5:0]   walked;
   logic [9:0]   cq_chunk [CQ];
@@ -295,7 +296,7 @@ module tre_release (
   assign shift = head_rp[4:0];
   assign low_word = {6'd0, head_rp[5]} + beat;
   assign high_word = low_word + 7'd1;
-  assign need_low = (beat == 7'd0) || (shift == 5'd0);
+  assign need_low = beat_zero || (shift == 5'd0);
   assign need_high = (shift != 5'd0) && (beat < run_high);
   assign beat_last = (beat + 7'd1) >= run_beats;
   assign beat_bytes = (beat_last && run_tail != 5'd0) ? {1'b0, run_tail} : 6'd32;
@@ -396,7 +397,7 @@ module tre_release (
       low_written = |(low_pick & written_even);
       low_busy = |(low_pick & busy_even);
     end
-    bypass_hit = high_written && (beat == 7'd0) && need_high && (rp_bypass[1:0] == 2'b00);
+    bypass_hit = high_written && beat_zero && need_high && (rp_bypass[1:0] == 2'b00);
   end
 
   assign read_high = need_high && !bypass_hit;
@@ -586,7 +587,11 @@ module tre_release (
       cf_rd <= 6'd0;
       cf_wr <= 6'd0;
     end else begin
-      front_count <= front_filled - {1'b0, cf_pops};
+      case (cf_pops)
+        2'd0: front_count <= front_filled;
+        2'd1: front_count <= front_filled - 3'd1;
+        default: front_count <= front_filled - 3'd2;
+      endcase
       cf_rd <= cf_rd + {4'd0, store_take};
       cf_wr <= cf_wr + {4'd0, arriving - direct};
       cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
@@ -632,12 +637,14 @@ module tre_release (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       beat <= 7'd0;
+      beat_zero <= 1'b1;
       base_pos <= 6'd0;
       walked <= 6'd0;
       cq_count <= 3'd0;
       walk_started <= 1'b0;
     end else if (run_done) begin
       beat <= 7'd0;
+      beat_zero <= 1'b1;
       base_pos <= 6'd0;
       walked <= 6'd0;
       cq_count <= 3'd0;
@@ -646,10 +653,15 @@ module tre_release (
       if (ll_rvalid) begin
         walked <= walked + 6'd1;
       end
-      cq_count <= cq_grown - {1'b0, cq_pops};
+      case (cq_pops)
+        2'd0: cq_count <= cq_grown;
+        2'd1: cq_count <= cq_grown - 3'd1;
+        default: cq_count <= cq_grown - 3'd2;
+      endcase
       base_pos <= base_next;
       if (slot_fire) begin
         beat <= beat + 7'd1;
+        beat_zero <= 1'b0;
       end
       if (ll_valid) begin
         walk_started <= 1'b1;
@@ -685,13 +697,13 @@ module tre_release (
   // Load the bypass word in every cycle that a bypass could fire. A fired bypass
   // blocks the next two, so its word stays until the beat arrives.
   always_ff @(posedge clk) begin
-    if (beat == 7'd0 && rp_bypass[1:0] == 2'b00) begin
+    if (beat_zero && rp_bypass[1:0] == 2'b00) begin
       bypass_word <= high_word[0] ? wr_odd_data : wr_even_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    rp_first[0] <= beat == 7'd0;
+    rp_first[0] <= beat_zero;
     rp_shift[0] <= shift;
     rp_low_odd[0] <= low_word[0];
     rp_high[0] <= need_high;
