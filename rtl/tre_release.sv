@@ -91,6 +91,7 @@ module tre_release (
 
   // chunk list and end queue
   logic [9:0]   cf_front [4];
+  logic [3:0]   front_valid;
   logic [2:0]   front_count;
   logic [9:0]   cf_chunk [CF];
   logic [6:0]   cf_count;
@@ -243,7 +244,14 @@ module tre_release (
   logic         out_load;
 
   assign desc_ready = (dq_count < 3'(DQ)) || retire;
-  assign chunk_ready = cf_count <= 7'(CF - 2);
+  // A register, ready when the store has room for two more even if nothing leaves it
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      chunk_ready <= 1'b1;
+    end else begin
+      chunk_ready <= (cf_count - {5'd0, store_take}) <= 7'(CF - 4);
+    end
+  end
   assign end_ready = (ef_count < 3'(DQ)) || retire;
 
   // beat selection for the head descriptor
@@ -325,11 +333,11 @@ module tre_release (
     in_list1 = (base_pos + 6'd1) < listed;
     window0 = in_list0 ? cf_front[0] : cq_chunk[0];
     window0_pick = in_list0 ? 4'b0001 : 4'b0100;
-    window0_ok = (base_pos < positions) && (in_list0 ? (front_count >= 3'd1) : (cq_count >= 3'd1));
+    window0_ok = (base_pos < positions) && (in_list0 ? front_valid[0] : (cq_count >= 3'd1));
     if (in_list1) begin
       window1 = cf_front[1];
       window1_pick = 4'b0010;
-      window1_ok = front_count >= 3'd2;
+      window1_ok = front_valid[1];
     end else if (in_list0) begin
       window1 = cq_chunk[0];
       window1_pick = 4'b0100;
@@ -582,22 +590,21 @@ module tre_release (
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      front_count <= 3'd0;
+      front_valid <= 4'd0;
       cf_count <= 7'd0;
       cf_rd <= 6'd0;
       cf_wr <= 6'd0;
     end else begin
-      case (cf_pops)
-        2'd0: front_count <= front_filled;
-        2'd1: front_count <= front_filled - 3'd1;
-        default: front_count <= front_filled - 3'd2;
-      endcase
+      for (int j = 0; j < 4; j++) begin
+        front_valid[j] <= 3'(j) + {1'b0, cf_pops} < front_filled;
+      end
       cf_rd <= cf_rd + {4'd0, store_take};
       cf_wr <= cf_wr + {4'd0, arriving - direct};
       cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
     end
   end
 
+  assign front_count = {2'd0, front_valid[0]} + {2'd0, front_valid[1]} + {2'd0, front_valid[2]} + {2'd0, front_valid[3]};
   assign front_filled = front_count + {1'b0, store_take} + {1'b0, direct};
 
   // shift the front by the pops last, since they come from the slot decision
