@@ -91,6 +91,7 @@ module tre_chunk_mgr (
   logic [1:0]  free_in;
   logic [1:0]  take_out;
   logic signed [12:0] avail_delta;
+  logic signed [12:0] avail_early;
   logic signed [12:0] avail_next;
 
   // reclaim queue and walker
@@ -178,6 +179,7 @@ module tre_chunk_mgr (
   logic        alloc_take_hold;
   logic        alloc_reserved_hold;
   logic [5:0]  reclaim_hold;
+  logic [5:0]  return_hold;
 
   // pick the two ready chunks that refill the prefetch registers
   always_comb begin
@@ -378,6 +380,7 @@ module tre_chunk_mgr (
       alloc_take_hold <= 1'b0;
       alloc_reserved_hold <= 1'b0;
       reclaim_hold <= 6'd0;
+      return_hold <= 6'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         free0_hit[b] <= free_ready && free0_valid && (free0_chunk[1:0] == b[1:0]);
@@ -387,6 +390,7 @@ module tre_chunk_mgr (
       alloc_take_hold <= alloc_take;
       alloc_reserved_hold <= alloc_take && alloc_reserved;
       reclaim_hold <= (reclaim_valid && reclaim_ready) ? reclaim.positions : 6'd0;
+      return_hold <= reserve_return_valid ? reserve_return : 6'd0;
     end
   end
 
@@ -698,20 +702,17 @@ module tre_chunk_mgr (
 
   // Track the available count directly: an allocation against a reservation takes
   // one from the free count and one from the reserved count, so it leaves it alone.
-  // Takes and frees count one cycle late, from their registers; reservations count
-  // at once, because the next lane's chunk check must see them.
+  // Takes, frees and returned reservations count one cycle late, from their
+  // registers. New reservations count at once, because the next lane's chunk check
+  // must see them, so they are taken from a sum of registers at the end.
   always_comb begin
     free_in = {1'b0, |free0_hit} + {1'b0, |free1_hit};
     take_out = {1'b0, head_take_hold} + {1'b0, alloc_take_hold};
     avail_delta = 13'(signed'({1'b0, free_in})) + 13'(signed'({1'b0, reclaim_hold}))
-                  - 13'(signed'({1'b0, take_out})) + 13'(signed'({1'b0, alloc_reserved_hold}));
-    if (reserve_add_valid) begin
-      avail_delta = avail_delta - 13'(signed'({1'b0, reserve_add}));
-    end
-    if (reserve_return_valid) begin
-      avail_delta = avail_delta + 13'(signed'({1'b0, reserve_return}));
-    end
-    avail_next = avail_count + avail_delta;
+                  - 13'(signed'({1'b0, take_out})) + 13'(signed'({1'b0, alloc_reserved_hold}))
+                  + 13'(signed'({1'b0, return_hold}));
+    avail_early = avail_count + avail_delta;
+    avail_next = avail_early - 13'(signed'({1'b0, reserve_add_valid ? reserve_add : 6'd0}));
   end
 
   always_ff @(posedge clk) begin
