@@ -511,8 +511,9 @@ module tre_release (
       logic end_next;
       desc_here = desc_valid && desc_ready && (dq_count == 3'(e));
       desc_next = desc_valid && desc_ready && (dq_count == 3'(e + 1));
-      end_here = end_valid && end_ready && (ef_count == 3'(e));
-      end_next = end_valid && end_ready && (ef_count == 3'(e + 1));
+      // the free end entry takes the end data whether or not it is valid
+      end_here = end_ready && (ef_count == 3'(e));
+      end_next = end_ready && (ef_count == 3'(e + 1));
       if (retire) begin
         if (desc_next) begin
           dq_session[e] <= desc_session;
