@@ -87,6 +87,7 @@ module tre_chunk_mgr (
 
   // counts
   logic [10:0] free_count;
+  logic [7:0]  free_change;
   logic signed [12:0] avail_count;
   logic [1:0]  free_in;
   logic [1:0]  take_out;
@@ -718,10 +719,13 @@ module tre_chunk_mgr (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       free_count <= 11'd1024;
+      free_change <= 8'd0;
       avail_count <= 13'sd1024;
       avail_chunks <= 11'd1024;
     end else begin
-      free_count <= free_count + {9'd0, free_in} + {5'd0, reclaim_hold} - {9'd0, take_out};
+      // the status count takes its change a cycle later still, from a register
+      free_change <= {6'd0, free_in} + {2'd0, reclaim_hold} - {6'd0, take_out};
+      free_count <= free_count + {{3{free_change[7]}}, free_change};
       avail_count <= avail_next;
       avail_chunks <= avail_next[12] ? 11'd0 : avail_next[10:0];
     end
