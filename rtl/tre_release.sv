@@ -283,7 +283,7 @@ module tre_release (
   always_comb begin
     logic [6:0] words;
     logic [5:0] low_sum;
-    words = {1'b0, end_len[11:5]};
+    words = end_len[11:5];
     low_sum = {1'b0, end_len[4:0]} + {1'b0, desc_rp[4:0]};
     end_beats = (end_len[4:0] != 5'd0) ? words + 7'd1 : words;
     if (end_len == 12'd0) begin
