@@ -138,6 +138,12 @@ module tre_chunk_mgr (
   logic        reclaim_request;
   logic        reclaim_is_write;
   logic        reclaim_grant;
+  logic        reclaim_issued;
+  logic [1:0]  walker_state;
+  logic [9:0]  walker_chunk;
+  logic [5:0]  walker_left;
+  logic [3:0]  list_link;
+  logic [7:0]  list_link_chunk [4];
   logic [3:0]  reclaim_hit;
   logic [3:0]  other_valid;
   logic [3:0]  other_we;
@@ -295,7 +301,7 @@ module tre_chunk_mgr (
     for (int b = 0; b < 4; b++) begin
       resolver_hit[b] = rl_valid && (rl_chunk[1:0] == b[1:0]) && !init_active && !walk_slot;
       release_hit[b] = walk_slot && (walk_address[1:0] == b[1:0]);
-      reclaim_hit[b] = reclaim_request && (reclaim_chunk[1:0] == b[1:0]);
+      reclaim_hit[b] = reclaim_request && (walker_chunk[1:0] == b[1:0]);
     end
   end
 
@@ -346,11 +352,11 @@ module tre_chunk_mgr (
   // cycle later. The resolver's late link request then reaches no queue entry.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && (queue_count[b] <= 4'd2)
-                        && (list_count[b] != 9'd0);
+      fill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && !list_link[b]
+                        && (queue_count[b] <= 4'd2) && (list_count[b] != 9'd0);
       spill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && (queue_count[b] >= 4'd6);
       fill_grant[b] = fill_request[b] && !resolver_hit[b] && !walk_slot;
-      spill_grant[b] = spill_pending[b] && !resolver_hit[b] && !walk_slot;
+      spill_grant[b] = spill_pending[b] && !list_link[b] && !resolver_hit[b] && !walk_slot;
     end
   end
 
@@ -453,29 +459,41 @@ module tre_chunk_mgr (
         fill_pending[b] <= 1'b0;
         fill_push[b] <= 1'b0;
         spill_pending[b] <= 1'b0;
+        list_link[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         fill_push[b] <= fill_grant[b];
+        list_link[b] <= spill_grant[b] || (reclaim_grant && reclaim_is_write && reclaim_hit[b]);
         if (spill_request[b]) begin
           spill_pending[b] <= 1'b1;
         end else if (spill_grant[b]) begin
           spill_pending[b] <= 1'b0;
         end
         if (fill_grant[b]) begin
-          list_count[b] <= list_count[b] - 9'd1;
           fill_pending[b] <= 1'b1;
         end else if (link_tag_out[b] == TAG_FILL) begin
-          list_head[b] <= link_rdata[b][9:2];
           fill_pending[b] <= 1'b0;
-        end else if (spill_grant[b]) begin
-          list_head[b] <= spill_chunk[b];
-          list_count[b] <= list_count[b] + 9'd1;
-        end else if (reclaim_grant && reclaim_is_write && reclaim_hit[b]) begin
-          list_head[b] <= reclaim_chunk[9:2];
+        end
+        if (link_tag_out[b] == TAG_FILL) begin
+          list_head[b] <= link_rdata[b][9:2];
+        end else if (list_link[b]) begin
+          list_head[b] <= list_link_chunk[b];
+        end
+        if (fill_push[b]) begin
+          list_count[b] <= list_count[b] - 9'd1;
+        end else if (list_link[b]) begin
           list_count[b] <= list_count[b] + 9'd1;
         end
       end
+    end
+  end
+
+  // A spill or a reclaim write links its chunk in front of the list a cycle after
+  // its grant, from registers, and no other list operation takes the bank meanwhile.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      list_link_chunk[b] <= spill_pending[b] ? spill_chunk[b] : walker_chunk[9:2];
     end
   end
 
@@ -506,7 +524,6 @@ module tre_chunk_mgr (
   // free count is whole once the decision that freed it has finished, while the
   // walker threads its chunks onto the lists in idle link cycles.
   assign reclaim_ready = reclaim_count < 6'(RQ);
-  assign reclaim_pop = (reclaim_state == RC_IDLE) && (reclaim_count != 6'd0);
   assign reclaim_oldest = reclaim_queue[reclaim_rd];
 
   always_ff @(posedge clk) begin
@@ -527,17 +544,41 @@ module tre_chunk_mgr (
     end
   end
 
-  // walk a reclaimed chain, one chunk onto its threaded list at a time
-  assign reclaim_request = (reclaim_state == RC_READ) || (reclaim_state == RC_WRITE && !fill_pending[reclaim_chunk[1:0]]);
-  assign reclaim_is_write = reclaim_state == RC_WRITE;
+  // Walk a reclaimed chain, one chunk onto its threaded list at a time. A grant is
+  // held in a register and the walker's state moves on from it in the next cycle, so
+  // the resolver's late request reaches no walker register. Until then the state is
+  // read through the step that the grant makes.
+  always_comb begin
+    walker_state = reclaim_state;
+    walker_chunk = reclaim_chunk;
+    walker_left = reclaim_left;
+    if (reclaim_issued && reclaim_state == RC_READ) begin
+      walker_state = RC_WAIT;
+    end else if (reclaim_issued && reclaim_state == RC_WRITE) begin
+      walker_left = reclaim_left - 6'd1;
+      walker_chunk = reclaim_next;
+      if (reclaim_left == 6'd1) begin
+        walker_state = RC_IDLE;
+      end else if (reclaim_left == 6'd2) begin
+        walker_state = RC_WRITE;
+      end else begin
+        walker_state = RC_READ;
+      end
+    end
+  end
+
+  assign reclaim_pop = (walker_state == RC_IDLE) && (reclaim_count != 6'd0);
+  assign reclaim_request = (walker_state == RC_READ) || (walker_state == RC_WRITE && !fill_pending[walker_chunk[1:0]]);
+  assign reclaim_is_write = walker_state == RC_WRITE;
 
   // The walker's bank is free of every request but the resolver's from registers, so
   // the resolver's late request only takes the grant away at the end.
   always_comb begin
     logic bank_free;
     logic [1:0] bank;
-    bank = reclaim_chunk[1:0];
-    bank_free = reclaim_request && !walk_slot && !fill_request[bank] && !spill_pending[bank] && !init_active;
+    bank = walker_chunk[1:0];
+    bank_free = reclaim_request && !walk_slot && !fill_request[bank] && !spill_pending[bank] && !list_link[bank]
+                && !init_active;
     reclaim_grant = bank_free && !(rl_valid && rl_chunk[1:0] == bank);
   end
 
@@ -547,46 +588,29 @@ module tre_chunk_mgr (
       reclaim_chunk <= 10'd0;
       reclaim_next <= 10'd0;
       reclaim_left <= 6'd0;
+      reclaim_issued <= 1'b0;
     end else begin
-      case (reclaim_state)
-        RC_IDLE: begin
-          if (reclaim_pop && reclaim_oldest.positions != 6'd0) begin
-            reclaim_chunk <= reclaim_oldest.head;
-            reclaim_left <= reclaim_oldest.positions;
-            if (reclaim_oldest.positions == 6'd1) begin
-              reclaim_state <= RC_WRITE;
-            end else begin
-              reclaim_state <= RC_READ;
-            end
+      reclaim_issued <= reclaim_grant;
+      reclaim_state <= walker_state;
+      reclaim_chunk <= walker_chunk;
+      reclaim_left <= walker_left;
+      if (reclaim_pop && reclaim_oldest.positions != 6'd0) begin
+        reclaim_chunk <= reclaim_oldest.head;
+        reclaim_left <= reclaim_oldest.positions;
+        if (reclaim_oldest.positions == 6'd1) begin
+          reclaim_state <= RC_WRITE;
+        end else begin
+          reclaim_state <= RC_READ;
+        end
+      end
+      if (walker_state == RC_WAIT) begin
+        for (int b = 0; b < 4; b++) begin
+          if (link_tag_out[b] == TAG_RECLAIM) begin
+            reclaim_next <= link_rdata[b][9:0];
+            reclaim_state <= RC_WRITE;
           end
         end
-        RC_READ: begin
-          if (reclaim_grant) begin
-            reclaim_state <= RC_WAIT;
-          end
-        end
-        RC_WAIT: begin
-          for (int b = 0; b < 4; b++) begin
-            if (link_tag_out[b] == TAG_RECLAIM) begin
-              reclaim_next <= link_rdata[b][9:0];
-              reclaim_state <= RC_WRITE;
-            end
-          end
-        end
-        default: begin
-          if (reclaim_grant) begin
-            reclaim_left <= reclaim_left - 6'd1;
-            reclaim_chunk <= reclaim_next;
-            if (reclaim_left == 6'd1) begin
-              reclaim_state <= RC_IDLE;
-            end else if (reclaim_left == 6'd2) begin
-              reclaim_state <= RC_WRITE;
-            end else begin
-              reclaim_state <= RC_READ;
-            end
-          end
-        end
-      endcase
+      end
     end
   end
 
@@ -597,7 +621,7 @@ module tre_chunk_mgr (
       other_valid[b] = 1'b1;
       other_we[b] = 1'b0;
       other_tag[b] = TAG_NONE;
-      other_addr[b] = reclaim_chunk[9:2];
+      other_addr[b] = walker_chunk[9:2];
       if (release_hit[b]) begin
         other_tag[b] = TAG_RELEASE;
         other_addr[b] = walk_address[9:2];
