@@ -97,6 +97,8 @@ module tre_release (
   logic [6:0]   cf_count;
   logic [5:0]   cf_rd;
   logic [5:0]   cf_wr;
+  logic [9:0]   store_head [2];
+  logic [5:0]   read_next;
   logic [1:0]   arriving;
   logic [9:0]   arrive_chunk [2];
   logic [9:0]   fresh [2];
@@ -576,8 +578,8 @@ module tre_release (
     store_take = 2'd0;
     direct = 2'd0;
     if (cf_count != 7'd0) begin
-      fresh[0] = cf_chunk[cf_rd];
-      fresh[1] = cf_chunk[cf_rd + 6'd1];
+      fresh[0] = store_head[0];
+      fresh[1] = store_head[1];
       if (room >= 3'd2 && cf_count >= 7'd2) begin
         store_take = 2'd2;
       end else if (room != 3'd0) begin
@@ -630,6 +632,24 @@ module tre_release (
     end
     if (arriving == 2'd2 && direct == 2'd0) begin
       cf_chunk[cf_wr + 6'd1] <= arrive_chunk[1];
+    end
+  end
+
+  // Read the two oldest store entries a cycle ahead, at the read pointer that the
+  // refill leaves, and forward the arriving chunks written there in the same cycle.
+  assign read_next = cf_rd + {4'd0, store_take};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [5:0] slot;
+      slot = read_next + 6'(k);
+      store_head[k] <= cf_chunk[slot];
+      if (arriving > direct && cf_wr == slot) begin
+        store_head[k] <= arrive_chunk[direct[0]];
+      end
+      if (arriving == 2'd2 && direct == 2'd0 && cf_wr + 6'd1 == slot) begin
+        store_head[k] <= arrive_chunk[1];
+      end
     end
   end
 
