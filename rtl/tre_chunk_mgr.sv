@@ -84,6 +84,10 @@ module tre_chunk_mgr (
   logic [1:0]  alloc_full;
   logic [9:0]  alloc_entry [2];
   logic [1:0]  rotate;
+  logic [1:0]  head_left;
+  logic [1:0]  alloc_left;
+  logic [9:0]  head_kept;
+  logic [9:0]  alloc_kept;
 
   // counts
   logic [10:0] free_count;
@@ -234,11 +238,19 @@ module tre_chunk_mgr (
     end
   end
 
-  // The takes arrive late from the lanes and the resolver, so each refill is decided
-  // from the prefetch registers alone and a take only shifts an entry forward.
-  assign head_want = !head_full[1];
-  assign alloc_want = !alloc_full[1];
-  assign head_first = head_want && (!alloc_want || !head_full[0] || alloc_full[0]);
+  // The takes arrive late from the lanes and the resolver, so each is only held in a
+  // register. In the next cycle the taken entry still sits in front and the second
+  // one is offered, and the registers shift and refill from the held takes alone.
+  always_comb begin
+    head_left = head_take_hold ? {1'b0, head_full[1]} : head_full;
+    alloc_left = alloc_take_hold ? {1'b0, alloc_full[1]} : alloc_full;
+    head_kept = head_take_hold ? head_entry[1] : head_entry[0];
+    alloc_kept = alloc_take_hold ? alloc_entry[1] : alloc_entry[0];
+  end
+
+  assign head_want = !head_left[1];
+  assign alloc_want = !alloc_left[1];
+  assign head_first = head_want && (!alloc_want || !head_left[0] || alloc_left[0]);
   assign head_pick = head_first ? first_pick : second_pick;
   assign alloc_pick = head_first ? second_pick : first_pick;
   assign head_cand_valid = head_first ? first_valid : second_valid;
@@ -255,16 +267,8 @@ module tre_chunk_mgr (
       alloc_full <= 2'b00;
       rotate <= 2'd0;
     end else begin
-      if (head_take) begin
-        head_full <= {1'b0, head_full[1] || head_fill};
-      end else begin
-        head_full <= {head_full[1] || (head_full[0] && head_fill), head_full[0] || head_fill};
-      end
-      if (alloc_take) begin
-        alloc_full <= {1'b0, alloc_full[1] || alloc_fill};
-      end else begin
-        alloc_full <= {alloc_full[1] || (alloc_full[0] && alloc_fill), alloc_full[0] || alloc_fill};
-      end
+      head_full <= {head_left[1] || (head_left[0] && head_fill), head_left[0] || head_fill};
+      alloc_full <= {alloc_left[1] || (alloc_left[0] && alloc_fill), alloc_left[0] || alloc_fill};
       if (head_fill || alloc_fill) begin
         rotate <= first_bank + 2'd1;
       end
@@ -272,29 +276,20 @@ module tre_chunk_mgr (
   end
 
   always_ff @(posedge clk) begin
+    head_entry[0] <= head_left[0] ? head_kept : head_cand_chunk;
     if (head_fill) begin
       head_entry[1] <= head_cand_chunk;
     end
-    // the take selects between two ready values
-    if (head_take) begin
-      head_entry[0] <= head_full[1] ? head_entry[1] : head_cand_chunk;
-    end else begin
-      head_entry[0] <= head_full[0] ? head_entry[0] : head_cand_chunk;
-    end
+    alloc_entry[0] <= alloc_left[0] ? alloc_kept : alloc_cand_chunk;
     if (alloc_fill) begin
       alloc_entry[1] <= alloc_cand_chunk;
     end
-    if (alloc_take) begin
-      alloc_entry[0] <= alloc_full[1] ? alloc_entry[1] : alloc_cand_chunk;
-    end else begin
-      alloc_entry[0] <= alloc_full[0] ? alloc_entry[0] : alloc_cand_chunk;
-    end
   end
 
-  assign head_valid = head_full[0];
-  assign head_chunk = head_entry[0];
-  assign alloc_valid = alloc_full[0];
-  assign alloc_chunk = alloc_entry[0];
+  assign head_valid = head_left[0];
+  assign head_chunk = head_kept;
+  assign alloc_valid = alloc_left[0];
+  assign alloc_chunk = alloc_kept;
 
   // link requests per bank
   always_comb begin
