@@ -98,7 +98,8 @@ module tre_release (
   logic [5:0]   cf_rd;
   logic [5:0]   cf_wr;
   logic [9:0]   store_head [2];
-  logic [5:0]   read_next;
+  logic [5:0]   read_next [2];
+  logic [5:0]   read_ahead [3];
   logic [1:0]   arriving;
   logic [9:0]   arrive_chunk [2];
   logic [9:0]   fresh [2];
@@ -580,9 +581,9 @@ module tre_release (
     if (cf_count != 7'd0) begin
       fresh[0] = store_head[0];
       fresh[1] = store_head[1];
-      if (room >= 3'd2 && cf_count >= 7'd2) begin
+      if (!front_valid[2] && cf_count >= 7'd2) begin
         store_take = 2'd2;
-      end else if (room != 3'd0) begin
+      end else if (!front_valid[3]) begin
         store_take = 2'd1;
       end
     end else begin
@@ -596,12 +597,18 @@ module tre_release (
       front_valid <= 4'd0;
       cf_count <= 7'd0;
       cf_rd <= 6'd0;
+      read_ahead[0] <= 6'd1;
+      read_ahead[1] <= 6'd2;
+      read_ahead[2] <= 6'd3;
       cf_wr <= 6'd0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         front_valid[j] <= 3'(j) + {1'b0, cf_pops} < front_filled;
       end
       cf_rd <= cf_rd + {4'd0, store_take};
+      for (int k = 0; k < 3; k++) begin
+        read_ahead[k] <= cf_rd + {4'd0, store_take} + 6'(k + 1);
+      end
       cf_wr <= cf_wr + {4'd0, arriving - direct};
       cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
     end
@@ -637,12 +644,23 @@ module tre_release (
 
   // Read the two oldest store entries a cycle ahead, at the read pointer that the
   // refill leaves, and forward the arriving chunks written there in the same cycle.
-  assign read_next = cf_rd + {4'd0, store_take};
+  // The pointers a few entries on are registers, so the refill only selects one.
+  always_comb begin
+    read_next[0] = cf_rd;
+    read_next[1] = read_ahead[0];
+    if (store_take == 2'd2) begin
+      read_next[0] = read_ahead[1];
+      read_next[1] = read_ahead[2];
+    end else if (store_take == 2'd1) begin
+      read_next[0] = read_ahead[0];
+      read_next[1] = read_ahead[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       logic [5:0] slot;
-      slot = read_next + 6'(k);
+      slot = read_next[k];
       store_head[k] <= cf_chunk[slot];
       if (arriving > direct && cf_wr == slot) begin
         store_head[k] <= arrive_chunk[direct[0]];
