@@ -98,8 +98,15 @@ module tre_release (
   logic [5:0]   cf_rd;
   logic [5:0]   cf_wr;
   logic [9:0]   store_head [2];
-  logic [5:0]   read_next [2];
-  logic [5:0]   read_ahead [3];
+  logic [5:0]   read_ahead;
+  logic [9:0]   stage [2];
+  logic [1:0]   stage_valid;
+  logic [1:0]   from_stage;
+  logic [1:0]   stage_direct;
+  logic [2:0]   stage_filled;
+  logic [9:0]   stage_fresh [2];
+  logic [1:0]   to_store;
+  logic [9:0]   store_first;
   logic [1:0]   arriving;
   logic [9:0]   arrive_chunk [2];
   logic [9:0]   fresh [2];
@@ -566,56 +573,79 @@ module tre_release (
     end
   end
 
-  // The chunk list is a circular store behind a front of four registers, which the
-  // window reads, so that no read of the store lies on the path to a slot. The
-  // front refills from the store by its count at the start of the cycle, and takes
-  // arriving chunk numbers at once while the store is empty.
+  // The chunk list is a circular store behind a stage of two registers and a front
+  // of four, which the window reads. Each level refills from the one behind by its
+  // own count at the start of the cycle, so that the store is read at its read
+  // pointer alone and no read of it lies on the path to a slot. Arriving chunk
+  // numbers skip the levels that are empty.
   always_comb begin
     logic [2:0] room;
+    logic [1:0] stage_count;
+    logic [1:0] stage_room;
+    logic [1:0] rest;
     arrive_chunk[0] = chunk_valid[0] ? chunk_first : chunk_second;
     arrive_chunk[1] = chunk_second;
     arriving = chunk_ready ? {1'b0, chunk_valid[0]} + {1'b0, chunk_valid[1]} : 2'd0;
     room = 3'd4 - front_count;
-    store_take = 2'd0;
+    stage_count = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
+
+    // stage to front, or arrivals straight in while the stage and the store are empty
+    from_stage = (3'(stage_count) > room) ? room[1:0] : stage_count;
     direct = 2'd0;
-    if (cf_count != 7'd0) begin
-      fresh[0] = store_head[0];
-      fresh[1] = store_head[1];
-      if (!front_valid[2] && cf_count >= 7'd2) begin
-        store_take = 2'd2;
-      end else if (!front_valid[3]) begin
-        store_take = 2'd1;
-      end
-    end else begin
+    fresh[0] = stage[0];
+    fresh[1] = stage[1];
+    if (stage_count == 2'd0 && cf_count == 7'd0) begin
       fresh = arrive_chunk;
       direct = (3'(arriving) > room) ? room[1:0] : arriving;
     end
+
+    // store to stage, or the other arrivals while the store is empty
+    stage_room = 2'd2 - (stage_count - from_stage);
+    store_take = 2'd0;
+    stage_direct = 2'd0;
+    rest = arriving - direct;
+    stage_fresh[0] = store_head[0];
+    stage_fresh[1] = store_head[1];
+    if (cf_count != 7'd0) begin
+      if (stage_room == 2'd2 && cf_count >= 7'd2) begin
+        store_take = 2'd2;
+      end else if (stage_room != 2'd0) begin
+        store_take = 2'd1;
+      end
+    end else begin
+      stage_fresh[0] = arrive_chunk[direct[0]];
+      stage_fresh[1] = arrive_chunk[1];
+      stage_direct = (rest > stage_room) ? stage_room : rest;
+    end
+    to_store = rest - stage_direct;
+    store_first = arrive_chunk[direct[0] || stage_direct[0]];
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       front_valid <= 4'd0;
+      stage_valid <= 2'b00;
       cf_count <= 7'd0;
       cf_rd <= 6'd0;
-      read_ahead[0] <= 6'd1;
-      read_ahead[1] <= 6'd2;
-      read_ahead[2] <= 6'd3;
+      read_ahead <= 6'd1;
       cf_wr <= 6'd0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         front_valid[j] <= 3'(j) + {1'b0, cf_pops} < front_filled;
       end
-      cf_rd <= cf_rd + {4'd0, store_take};
-      for (int k = 0; k < 3; k++) begin
-        read_ahead[k] <= cf_rd + {4'd0, store_take} + 6'(k + 1);
+      for (int j = 0; j < 2; j++) begin
+        stage_valid[j] <= 3'(j) + {1'b0, from_stage} < stage_filled;
       end
-      cf_wr <= cf_wr + {4'd0, arriving - direct};
-      cf_count <= cf_count + {5'd0, arriving - direct} - {5'd0, store_take};
+      cf_rd <= cf_rd + {4'd0, store_take};
+      read_ahead <= cf_rd + {4'd0, store_take} + 6'd1;
+      cf_wr <= cf_wr + {4'd0, to_store};
+      cf_count <= cf_count + {5'd0, to_store} - {5'd0, store_take};
     end
   end
 
   assign front_count = {2'd0, front_valid[0]} + {2'd0, front_valid[1]} + {2'd0, front_valid[2]} + {2'd0, front_valid[3]};
-  assign front_filled = front_count + {1'b0, store_take} + {1'b0, direct};
+  assign front_filled = front_count + {1'b0, from_stage} + {1'b0, direct};
+  assign stage_filled = {2'd0, stage_valid[0]} + {2'd0, stage_valid[1]} + {1'b0, store_take} + {1'b0, stage_direct};
 
   // shift the front by the pops last, since they come from the slot decision
   always_ff @(posedge clk) begin
@@ -633,43 +663,33 @@ module tre_release (
     end
   end
 
+  // shift the stage by what the front takes and append what the store gives
   always_ff @(posedge clk) begin
-    if (arriving > direct) begin
-      cf_chunk[cf_wr] <= arrive_chunk[direct[0]];
+    logic [9:0] extended [4];
+    for (int j = 0; j < 4; j++) begin
+      extended[j] = stage_fresh[0];
+      if (j < 2 && stage_valid[j]) begin
+        extended[j] = stage[j];
+      end else if ((j == 1 && stage_valid == 2'b00) || (j == 2 && stage_valid == 2'b01) || j == 3) begin
+        extended[j] = stage_fresh[1];
+      end
     end
-    if (arriving == 2'd2 && direct == 2'd0) begin
+    for (int j = 0; j < 2; j++) begin
+      stage[j] <= extended[j + int'(from_stage)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_store != 2'd0) begin
+      cf_chunk[cf_wr] <= store_first;
+    end
+    if (to_store == 2'd2) begin
       cf_chunk[cf_wr + 6'd1] <= arrive_chunk[1];
     end
   end
 
-  // Read the two oldest store entries a cycle ahead, at the read pointer that the
-  // refill leaves, and forward the arriving chunks written there in the same cycle.
-  // The pointers a few entries on are registers, so the refill only selects one.
-  always_comb begin
-    read_next[0] = cf_rd;
-    read_next[1] = read_ahead[0];
-    if (store_take == 2'd2) begin
-      read_next[0] = read_ahead[1];
-      read_next[1] = read_ahead[2];
-    end else if (store_take == 2'd1) begin
-      read_next[0] = read_ahead[0];
-      read_next[1] = read_ahead[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      logic [5:0] slot;
-      slot = read_next[k];
-      store_head[k] <= cf_chunk[slot];
-      if (arriving > direct && cf_wr == slot) begin
-        store_head[k] <= arrive_chunk[direct[0]];
-      end
-      if (arriving == 2'd2 && direct == 2'd0 && cf_wr + 6'd1 == slot) begin
-        store_head[k] <= arrive_chunk[1];
-      end
-    end
-  end
+  assign store_head[0] = cf_chunk[cf_rd];
+  assign store_head[1] = cf_chunk[read_ahead];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
