@@ -121,7 +121,9 @@ Both placements ran ``make place`` at 4 threads in one worktree, with the lanes 
      - +52.1
 
 The bench figures are unchanged except the header rate: in-order latency 13 cycles, 980 headers and 906
-beats per 1,000 cycles (962 and 906 before). The worst internal paths of the three units are the chunk list
+beats per 1,000 cycles (962 and 906 before). Sign-off's mutant check on ``4525b2d`` catches 27 of 30 mutants,
+and 17 of 20 in the control-logic draw. Its two survivors in these units are the first-beat term of the
+bypass, which only saves a cycle, and a priority term of the prefetch refill, which only orders refills. The worst internal paths of the three units are the chunk list
 store read into the release stage (-12.3 ps) and the release slot decision into the payload park register
 (+0.7 ps).
 
