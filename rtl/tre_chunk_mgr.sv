@@ -78,19 +78,25 @@ module tre_chunk_mgr (
   logic        init_active;
   logic [7:0]  init_row;
 
-  // allocation registers
-  logic        head_valid_q;
-  logic [9:0]  head_chunk_q;
-  logic        alloc_valid_q;
-  logic [9:0]  alloc_chunk_q;
+  // prefetched chunks, two for the lanes and two for the resolver
+  logic [1:0]  head_full;
+  logic [9:0]  head_entry [2];
+  logic [1:0]  alloc_full;
+  logic [9:0]  alloc_entry [2];
   logic [1:0]  rotate;
+  logic [1:0]  head_left;
+  logic [1:0]  alloc_left;
+  logic [9:0]  head_kept;
+  logic [9:0]  alloc_kept;
 
   // counts
   logic [10:0] free_count;
+  logic [7:0]  free_change;
   logic signed [12:0] avail_count;
   logic [1:0]  free_in;
   logic [1:0]  take_out;
   logic signed [12:0] avail_delta;
+  logic signed [12:0] avail_early;
   logic signed [12:0] avail_next;
 
   // reclaim queue and walker
@@ -136,108 +142,133 @@ module tre_chunk_mgr (
   logic        reclaim_request;
   logic        reclaim_is_write;
   logic        reclaim_grant;
+  logic        reclaim_issued;
+  logic [1:0]  walker_state;
+  logic [9:0]  walker_chunk;
+  logic [5:0]  walker_left;
+  logic [3:0]  list_link;
+  logic [7:0]  list_link_chunk [4];
   logic [3:0]  reclaim_hit;
+  logic [3:0]  other_valid;
+  logic [3:0]  other_we;
+  logic [2:0]  other_tag [4];
+  logic [7:0]  other_addr [4];
 
   // queue traffic
-  logic [1:0]  first_bank;
-  logic [1:0]  second_bank;
+  logic [3:0]  queue_ready;
+  logic [3:0]  queue_two;
+  logic [3:0]  first_pick;
+  logic [3:0]  second_pick;
   logic        first_valid;
   logic        second_valid;
   logic        second_same;
+  logic [1:0]  first_bank;
   logic [9:0]  first_chunk;
   logic [9:0]  second_chunk;
+  logic [7:0]  queue_oldest [4];
+  logic [7:0]  queue_second [4];
+  logic        head_want;
+  logic        alloc_want;
   logic        head_first;
-  logic [1:0]  head_bank;
-  logic [1:0]  alloc_bank;
+  logic [3:0]  head_pick;
+  logic [3:0]  alloc_pick;
   logic        head_cand_valid;
   logic        alloc_cand_valid;
   logic [9:0]  head_cand_chunk;
   logic [9:0]  alloc_cand_chunk;
-  logic        head_need;
-  logic        alloc_need;
   logic        head_fill;
   logic        alloc_fill;
+  logic [3:0]  fill_push;
+  logic [3:0]  spill_pending;
+  logic [7:0]  spill_chunk [4];
   logic [1:0]  queue_pops [4];
   logic [3:0]  free0_hit;
   logic [3:0]  free1_hit;
   logic [7:0]  free0_hold;
   logic [7:0]  free1_hold;
-  logic [1:0]  take_hold;
+  logic        head_take_hold;
+  logic        alloc_take_hold;
   logic        alloc_reserved_hold;
   logic [5:0]  reclaim_hold;
+  logic [5:0]  return_hold;
 
-  // pick the two ready chunks that refill the allocation registers
+  // pick the two ready chunks that refill the prefetch registers
   always_comb begin
-    logic [1:0] bank;
-    logic       found;
-    first_bank = rotate;
-    second_bank = rotate;
-    first_valid = 1'b0;
-    second_valid = 1'b0;
-    second_same = 1'b0;
-    found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      bank = rotate + k[1:0];
-      if (!found && queue_count[bank] != 4'd0) begin
-        first_bank = bank;
-        first_valid = 1'b1;
-        found = 1'b1;
-      end
-    end
-    found = 1'b0;
-    for (int k = 1; k < 4; k++) begin
-      bank = first_bank + k[1:0];
-      if (!found && queue_count[bank] != 4'd0) begin
-        second_bank = bank;
-        second_valid = 1'b1;
-        found = 1'b1;
-      end
-    end
-    if (!found && first_valid && queue_count[first_bank] >= 4'd2) begin
-      second_bank = first_bank;
-      second_valid = 1'b1;
-      second_same = 1'b1;
-    end
-    first_chunk = {queue[first_bank][queue_rd[first_bank]], first_bank};
-    if (second_same) begin
-      second_chunk = {queue[second_bank][queue_rd[second_bank] + 3'd1], second_bank};
-    end else begin
-      second_chunk = {queue[second_bank][queue_rd[second_bank]], second_bank};
+    for (int b = 0; b < 4; b++) begin
+      queue_ready[b] = queue_count[b] != 4'd0;
+      queue_two[b] = queue_count[b] >= 4'd2;
+      queue_oldest[b] = queue[b][queue_rd[b]];
+      queue_second[b] = queue[b][queue_rd[b] + 3'd1];
     end
   end
 
-  // Give the first ready chunk to whichever register was empty at the start of the
-  // cycle, from registered state only, so that the takes are only enables here.
-  assign head_first = alloc_valid_q;
-  assign head_bank = head_first ? first_bank : second_bank;
-  assign alloc_bank = head_first ? second_bank : first_bank;
+  // Rank each bank by the ready banks ahead of it from the rotation point, so that
+  // the picks are one-hot and no bank number has to be decoded again.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] distance;
+      logic [1:0] ahead;
+      distance = 2'(b) - rotate;
+      ahead = 2'd0;
+      for (int k = 1; k < 4; k++) begin
+        if (k <= int'(distance) && queue_ready[(b + 4 - k) % 4] && ahead != 2'd2) begin
+          ahead = ahead + 2'd1;
+        end
+      end
+      first_pick[b] = queue_ready[b] && (ahead == 2'd0);
+      second_pick[b] = queue_ready[b] && (ahead == 2'd1);
+    end
+    first_valid = |queue_ready;
+    second_same = (second_pick == 4'd0) && ((first_pick & queue_two) != 4'd0);
+    second_valid = (second_pick != 4'd0) || second_same;
+    if (second_same) begin
+      second_pick = first_pick;
+    end
+    first_bank = 2'd0;
+    first_chunk = '0;
+    second_chunk = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (first_pick[b]) begin
+        first_bank = 2'(b);
+        first_chunk = first_chunk | {queue_oldest[b], 2'(b)};
+      end
+      if (second_pick[b]) begin
+        second_chunk = second_chunk | {second_same ? queue_second[b] : queue_oldest[b], 2'(b)};
+      end
+    end
+  end
+
+  // The takes arrive late from the lanes and the resolver, so each is only held in a
+  // register. In the next cycle the taken entry still sits in front and the second
+  // one is offered, and the registers shift and refill from the held takes alone.
+  always_comb begin
+    head_left = head_take_hold ? {1'b0, head_full[1]} : head_full;
+    alloc_left = alloc_take_hold ? {1'b0, alloc_full[1]} : alloc_full;
+    head_kept = head_take_hold ? head_entry[1] : head_entry[0];
+    alloc_kept = alloc_take_hold ? alloc_entry[1] : alloc_entry[0];
+  end
+
+  assign head_want = !head_left[1];
+  assign alloc_want = !alloc_left[1];
+  assign head_first = head_want && (!alloc_want || !head_left[0] || alloc_left[0]);
+  assign head_pick = head_first ? first_pick : second_pick;
+  assign alloc_pick = head_first ? second_pick : first_pick;
   assign head_cand_valid = head_first ? first_valid : second_valid;
   assign alloc_cand_valid = head_first ? second_valid : first_valid;
   assign head_cand_chunk = head_first ? first_chunk : second_chunk;
   assign alloc_cand_chunk = head_first ? second_chunk : first_chunk;
+  assign head_fill = head_want && head_cand_valid && !init_active;
+  assign alloc_fill = alloc_want && alloc_cand_valid && !init_active;
 
-  assign head_need = !head_valid_q || head_take;
-  assign alloc_need = !alloc_valid_q || alloc_take;
-  assign head_fill = head_need && head_cand_valid && !init_active;
-  assign alloc_fill = alloc_need && alloc_cand_valid && !init_active;
-
-  // allocation registers
+  // prefetch registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      head_valid_q <= 1'b0;
-      alloc_valid_q <= 1'b0;
+      head_full <= 2'b00;
+      alloc_full <= 2'b00;
       rotate <= 2'd0;
     end else begin
-      if (head_fill) begin
-        head_valid_q <= 1'b1;
-      end else if (head_take) begin
-        head_valid_q <= 1'b0;
-      end
-      if (alloc_fill) begin
-        alloc_valid_q <= 1'b1;
-      end else if (alloc_take) begin
-        alloc_valid_q <= 1'b0;
-      end
+      head_full <= {head_left[1] || (head_left[0] && head_fill), head_left[0] || head_fill};
+      alloc_full <= {alloc_left[1] || (alloc_left[0] && alloc_fill), alloc_left[0] || alloc_fill};
       if (head_fill || alloc_fill) begin
         rotate <= first_bank + 2'd1;
       end
@@ -245,25 +276,27 @@ module tre_chunk_mgr (
   end
 
   always_ff @(posedge clk) begin
+    head_entry[0] <= head_left[0] ? head_kept : head_cand_chunk;
     if (head_fill) begin
-      head_chunk_q <= head_cand_chunk;
+      head_entry[1] <= head_cand_chunk;
     end
+    alloc_entry[0] <= alloc_left[0] ? alloc_kept : alloc_cand_chunk;
     if (alloc_fill) begin
-      alloc_chunk_q <= alloc_cand_chunk;
+      alloc_entry[1] <= alloc_cand_chunk;
     end
   end
 
-  assign head_valid = head_valid_q;
-  assign head_chunk = head_chunk_q;
-  assign alloc_valid = alloc_valid_q;
-  assign alloc_chunk = alloc_chunk_q;
+  assign head_valid = head_left[0];
+  assign head_chunk = head_kept;
+  assign alloc_valid = alloc_left[0];
+  assign alloc_chunk = alloc_kept;
 
   // link requests per bank
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       resolver_hit[b] = rl_valid && (rl_chunk[1:0] == b[1:0]) && !init_active && !walk_slot;
       release_hit[b] = walk_slot && (walk_address[1:0] == b[1:0]);
-      reclaim_hit[b] = reclaim_request && (reclaim_chunk[1:0] == b[1:0]);
+      reclaim_hit[b] = reclaim_request && (walker_chunk[1:0] == b[1:0]);
     end
   end
 
@@ -308,36 +341,34 @@ module tre_chunk_mgr (
     end
   end
 
-  // refill from and spill to the threaded lists
+  // Refill from and spill to the threaded lists. The queue side of both is decided
+  // from registers: a spill moves the newest entry to its own register at once and
+  // then waits for the link bank, and a granted refill pushes the list head one
+  // cycle later. The resolver's late link request then reaches no queue entry.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fill_request[b] = !init_active && !fill_pending[b] && (queue_count[b] <= 4'd2) && (list_count[b] != 9'd0);
-      spill_request[b] = !init_active && !fill_pending[b] && (queue_count[b] >= 4'd6);
+      fill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && !list_link[b]
+                        && (queue_count[b] <= 4'd2) && (list_count[b] != 9'd0);
+      spill_request[b] = !init_active && !fill_pending[b] && !spill_pending[b] && (queue_count[b] >= 4'd6);
       fill_grant[b] = fill_request[b] && !resolver_hit[b] && !walk_slot;
-      spill_grant[b] = spill_request[b] && !resolver_hit[b] && !walk_slot;
+      spill_grant[b] = spill_pending[b] && !list_link[b] && !resolver_hit[b] && !walk_slot;
     end
   end
 
-  // queue pops for the allocation registers
+  // queue pops for the prefetch registers
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      queue_pops[b] = 2'd0;
-      if (head_fill && head_bank == b[1:0]) begin
-        queue_pops[b] = queue_pops[b] + 2'd1;
-      end
-      if (alloc_fill && alloc_bank == b[1:0]) begin
-        queue_pops[b] = queue_pops[b] + 2'd1;
-      end
+      queue_pops[b] = {1'b0, head_fill && head_pick[b]} + {1'b0, alloc_fill && alloc_pick[b]};
     end
   end
 
   // Register the release frees before they enter the ready queues, so that the
   // release unit's late decision reaches only a register here. The queue room
-  // counts the frees still in that register.
+  // counts the frees and the refill still in registers.
   always_comb begin
     free_ready = !init_active;
     for (int b = 0; b < 4; b++) begin
-      if (queue_count[b] + {3'd0, free0_hit[b]} + {3'd0, free1_hit[b]} > 4'd6) begin
+      if (queue_count[b] + {3'd0, free0_hit[b]} + {3'd0, free1_hit[b]} + {3'd0, fill_push[b]} > 4'd6) begin
         free_ready = 1'b0;
       end
     end
@@ -347,17 +378,21 @@ module tre_chunk_mgr (
     if (core_rst) begin
       free0_hit <= 4'd0;
       free1_hit <= 4'd0;
-      take_hold <= 2'd0;
+      head_take_hold <= 1'b0;
+      alloc_take_hold <= 1'b0;
       alloc_reserved_hold <= 1'b0;
       reclaim_hold <= 6'd0;
+      return_hold <= 6'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         free0_hit[b] <= free_ready && free0_valid && (free0_chunk[1:0] == b[1:0]);
         free1_hit[b] <= free_ready && free1_valid && (free1_chunk[1:0] == b[1:0]);
       end
-      take_hold <= {1'b0, head_take} + {1'b0, alloc_take};
+      head_take_hold <= head_take;
+      alloc_take_hold <= alloc_take;
       alloc_reserved_hold <= alloc_take && alloc_reserved;
       reclaim_hold <= (reclaim_valid && reclaim_ready) ? reclaim.positions : 6'd0;
+      return_hold <= reserve_return_valid ? reserve_return : 6'd0;
     end
   end
 
@@ -385,10 +420,10 @@ module tre_chunk_mgr (
         slot = queue_wr[b];
         pushes = 4'd0;
         // a spill takes the newest entry, so it never meets the pops at the oldest
-        if (spill_grant[b]) begin
+        if (spill_request[b]) begin
           slot = slot - 3'd1;
         end
-        if (fill_grant[b]) begin
+        if (fill_push[b]) begin
           queue[b][slot] <= list_head[b];
           slot = slot + 3'd1;
           pushes = pushes + 4'd1;
@@ -405,7 +440,7 @@ module tre_chunk_mgr (
         end
         queue_wr[b] <= slot;
         queue_rd[b] <= queue_rd[b] + {1'b0, queue_pops[b]};
-        queue_count[b] <= queue_count[b] + pushes - {2'd0, queue_pops[b]} - {3'd0, spill_grant[b]};
+        queue_count[b] <= queue_count[b] + pushes - {2'd0, queue_pops[b]} - {3'd0, spill_request[b]};
       end
     end
   end
@@ -417,22 +452,50 @@ module tre_chunk_mgr (
         list_head[b] <= 8'd0;
         list_count[b] <= 9'd256;
         fill_pending[b] <= 1'b0;
+        fill_push[b] <= 1'b0;
+        spill_pending[b] <= 1'b0;
+        list_link[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
+        fill_push[b] <= fill_grant[b];
+        list_link[b] <= spill_grant[b] || (reclaim_grant && reclaim_is_write && reclaim_hit[b]);
+        if (spill_request[b]) begin
+          spill_pending[b] <= 1'b1;
+        end else if (spill_grant[b]) begin
+          spill_pending[b] <= 1'b0;
+        end
         if (fill_grant[b]) begin
-          list_count[b] <= list_count[b] - 9'd1;
           fill_pending[b] <= 1'b1;
         end else if (link_tag_out[b] == TAG_FILL) begin
-          list_head[b] <= link_rdata[b][9:2];
           fill_pending[b] <= 1'b0;
-        end else if (spill_grant[b]) begin
-          list_head[b] <= queue[b][queue_wr[b] - 3'd1];
-          list_count[b] <= list_count[b] + 9'd1;
-        end else if (reclaim_grant && reclaim_is_write && reclaim_hit[b]) begin
-          list_head[b] <= reclaim_chunk[9:2];
+        end
+        if (link_tag_out[b] == TAG_FILL) begin
+          list_head[b] <= link_rdata[b][9:2];
+        end else if (list_link[b]) begin
+          list_head[b] <= list_link_chunk[b];
+        end
+        if (fill_push[b]) begin
+          list_count[b] <= list_count[b] - 9'd1;
+        end else if (list_link[b]) begin
           list_count[b] <= list_count[b] + 9'd1;
         end
+      end
+    end
+  end
+
+  // A spill or a reclaim write links its chunk in front of the list a cycle after
+  // its grant, from registers, and no other list operation takes the bank meanwhile.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      list_link_chunk[b] <= spill_pending[b] ? spill_chunk[b] : walker_chunk[9:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (spill_request[b]) begin
+        spill_chunk[b] <= queue[b][queue_wr[b] - 3'd1];
       end
     end
   end
@@ -456,7 +519,6 @@ module tre_chunk_mgr (
   // free count is whole once the decision that freed it has finished, while the
   // walker threads its chunks onto the lists in idle link cycles.
   assign reclaim_ready = reclaim_count < 6'(RQ);
-  assign reclaim_pop = (reclaim_state == RC_IDLE) && (reclaim_count != 6'd0);
   assign reclaim_oldest = reclaim_queue[reclaim_rd];
 
   always_ff @(posedge clk) begin
@@ -477,17 +539,42 @@ module tre_chunk_mgr (
     end
   end
 
-  // walk a reclaimed chain, one chunk onto its threaded list at a time
-  assign reclaim_request = (reclaim_state == RC_READ) || (reclaim_state == RC_WRITE && !fill_pending[reclaim_chunk[1:0]]);
-  assign reclaim_is_write = reclaim_state == RC_WRITE;
-
+  // Walk a reclaimed chain, one chunk onto its threaded list at a time. A grant is
+  // held in a register and the walker's state moves on from it in the next cycle, so
+  // the resolver's late request reaches no walker register. Until then the state is
+  // read through the step that the grant makes.
   always_comb begin
-    reclaim_grant = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      if (reclaim_hit[b] && !resolver_hit[b] && !walk_slot && !fill_request[b] && !spill_request[b] && !init_active) begin
-        reclaim_grant = 1'b1;
+    walker_state = reclaim_state;
+    walker_chunk = reclaim_chunk;
+    walker_left = reclaim_left;
+    if (reclaim_issued && reclaim_state == RC_READ) begin
+      walker_state = RC_WAIT;
+    end else if (reclaim_issued && reclaim_state == RC_WRITE) begin
+      walker_left = reclaim_left - 6'd1;
+      walker_chunk = reclaim_next;
+      if (reclaim_left == 6'd1) begin
+        walker_state = RC_IDLE;
+      end else if (reclaim_left == 6'd2) begin
+        walker_state = RC_WRITE;
+      end else begin
+        walker_state = RC_READ;
       end
     end
+  end
+
+  assign reclaim_pop = (walker_state == RC_IDLE) && (reclaim_count != 6'd0);
+  assign reclaim_request = (walker_state == RC_READ) || (walker_state == RC_WRITE && !fill_pending[walker_chunk[1:0]]);
+  assign reclaim_is_write = walker_state == RC_WRITE;
+
+  // The walker's bank is free of every request but the resolver's from registers, so
+  // the resolver's late request only takes the grant away at the end.
+  always_comb begin
+    logic bank_free;
+    logic [1:0] bank;
+    bank = walker_chunk[1:0];
+    bank_free = reclaim_request && !walk_slot && !fill_request[bank] && !spill_pending[bank] && !list_link[bank]
+                && !init_active;
+    reclaim_grant = bank_free && !(rl_valid && rl_chunk[1:0] == bank);
   end
 
   always_ff @(posedge clk) begin
@@ -496,46 +583,57 @@ module tre_chunk_mgr (
       reclaim_chunk <= 10'd0;
       reclaim_next <= 10'd0;
       reclaim_left <= 6'd0;
+      reclaim_issued <= 1'b0;
     end else begin
-      case (reclaim_state)
-        RC_IDLE: begin
-          if (reclaim_pop && reclaim_oldest.positions != 6'd0) begin
-            reclaim_chunk <= reclaim_oldest.head;
-            reclaim_left <= reclaim_oldest.positions;
-            if (reclaim_oldest.positions == 6'd1) begin
-              reclaim_state <= RC_WRITE;
-            end else begin
-              reclaim_state <= RC_READ;
-            end
+      reclaim_issued <= reclaim_grant;
+      reclaim_state <= walker_state;
+      reclaim_chunk <= walker_chunk;
+      reclaim_left <= walker_left;
+      if (reclaim_pop && reclaim_oldest.positions != 6'd0) begin
+        reclaim_chunk <= reclaim_oldest.head;
+        reclaim_left <= reclaim_oldest.positions;
+        if (reclaim_oldest.positions == 6'd1) begin
+          reclaim_state <= RC_WRITE;
+        end else begin
+          reclaim_state <= RC_READ;
+        end
+      end
+      if (walker_state == RC_WAIT) begin
+        for (int b = 0; b < 4; b++) begin
+          if (link_tag_out[b] == TAG_RECLAIM) begin
+            reclaim_next <= link_rdata[b][9:0];
+            reclaim_state <= RC_WRITE;
           end
         end
-        RC_READ: begin
-          if (reclaim_grant) begin
-            reclaim_state <= RC_WAIT;
-          end
-        end
-        RC_WAIT: begin
-          for (int b = 0; b < 4; b++) begin
-            if (link_tag_out[b] == TAG_RECLAIM) begin
-              reclaim_next <= link_rdata[b][9:0];
-              reclaim_state <= RC_WRITE;
-            end
-          end
-        end
-        default: begin
-          if (reclaim_grant) begin
-            reclaim_left <= reclaim_left - 6'd1;
-            reclaim_chunk <= reclaim_next;
-            if (reclaim_left == 6'd1) begin
-              reclaim_state <= RC_IDLE;
-            end else if (reclaim_left == 6'd2) begin
-              reclaim_state <= RC_WRITE;
-            end else begin
-              reclaim_state <= RC_READ;
-            end
-          end
-        end
-      endcase
+      end
+    end
+  end
+
+  // Requests other than the resolver's, which is the latest and goes first, so that
+  // its hit selects between two ready values at the end.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      other_valid[b] = 1'b1;
+      other_we[b] = 1'b0;
+      other_tag[b] = TAG_NONE;
+      other_addr[b] = walker_chunk[9:2];
+      if (release_hit[b]) begin
+        other_tag[b] = TAG_RELEASE;
+        other_addr[b] = walk_address[9:2];
+      end else if (walk_slot) begin
+        other_valid[b] = 1'b0;
+      end else if (fill_request[b]) begin
+        other_tag[b] = TAG_FILL;
+        other_addr[b] = list_head[b];
+      end else if (spill_pending[b]) begin
+        other_we[b] = 1'b1;
+        other_addr[b] = spill_chunk[b];
+      end else if (reclaim_hit[b] && !init_active) begin
+        other_we[b] = reclaim_is_write;
+        other_tag[b] = reclaim_is_write ? TAG_NONE : TAG_RECLAIM;
+      end else begin
+        other_valid[b] = 1'b0;
+      end
     end
   end
 
@@ -554,26 +652,10 @@ module tre_chunk_mgr (
         link_ce[b] <= 1'b1;
         link_we[b] <= rl_write;
         link_tag[b] <= rl_write ? TAG_NONE : TAG_RESOLVER;
-      end else if (release_hit[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_RELEASE;
-      end else if (fill_grant[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_FILL;
-      end else if (spill_grant[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= 1'b1;
-        link_tag[b] <= TAG_NONE;
-      end else if (reclaim_grant && reclaim_hit[b]) begin
-        link_ce[b] <= 1'b1;
-        link_we[b] <= reclaim_is_write;
-        link_tag[b] <= reclaim_is_write ? TAG_NONE : TAG_RECLAIM;
       end else begin
-        link_ce[b] <= 1'b0;
-        link_we[b] <= 1'b0;
-        link_tag[b] <= TAG_NONE;
+        link_ce[b] <= other_valid[b];
+        link_we[b] <= other_we[b];
+        link_tag[b] <= other_tag[b];
       end
     end
   end
@@ -586,15 +668,8 @@ module tre_chunk_mgr (
       end else if (resolver_hit[b]) begin
         link_addr[b] <= rl_chunk[9:2];
         link_wdata[b] <= rl_wdata;
-      end else if (release_hit[b]) begin
-        link_addr[b] <= walk_address[9:2];
-      end else if (fill_grant[b]) begin
-        link_addr[b] <= list_head[b];
-      end else if (spill_grant[b]) begin
-        link_addr[b] <= queue[b][queue_wr[b] - 3'd1];
-        link_wdata[b] <= {22'd0, list_head[b], b[1:0]};
-      end else if (reclaim_grant && reclaim_hit[b]) begin
-        link_addr[b] <= reclaim_chunk[9:2];
+      end else begin
+        link_addr[b] <= other_addr[b];
         link_wdata[b] <= {22'd0, list_head[b], b[1:0]};
       end
     end
@@ -647,29 +722,29 @@ module tre_chunk_mgr (
 
   // Track the available count directly: an allocation against a reservation takes
   // one from the free count and one from the reserved count, so it leaves it alone.
-  // Takes and frees count one cycle late, from their registers; reservations count
-  // at once, because the next lane's chunk check must see them.
+  // Takes, frees and returned reservations count one cycle late, from their
+  // registers. New reservations count at once, because the next lane's chunk check
+  // must see them, so they are taken from a sum of registers at the end.
   always_comb begin
     free_in = {1'b0, |free0_hit} + {1'b0, |free1_hit};
-    take_out = take_hold;
+    take_out = {1'b0, head_take_hold} + {1'b0, alloc_take_hold};
     avail_delta = 13'(signed'({1'b0, free_in})) + 13'(signed'({1'b0, reclaim_hold}))
-                  - 13'(signed'({1'b0, take_out})) + 13'(signed'({1'b0, alloc_reserved_hold}));
-    if (reserve_add_valid) begin
-      avail_delta = avail_delta - 13'(signed'({1'b0, reserve_add}));
-    end
-    if (reserve_return_valid) begin
-      avail_delta = avail_delta + 13'(signed'({1'b0, reserve_return}));
-    end
-    avail_next = avail_count + avail_delta;
+                  - 13'(signed'({1'b0, take_out})) + 13'(signed'({1'b0, alloc_reserved_hold}))
+                  + 13'(signed'({1'b0, return_hold}));
+    avail_early = avail_count + avail_delta;
+    avail_next = avail_early - 13'(signed'({1'b0, reserve_add_valid ? reserve_add : 6'd0}));
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       free_count <= 11'd1024;
+      free_change <= 8'd0;
       avail_count <= 13'sd1024;
       avail_chunks <= 11'd1024;
     end else begin
-      free_count <= free_count + {9'd0, free_in} + {5'd0, reclaim_hold} - {9'd0, take_out};
+      // the status count takes its change a cycle later still, from a register
+      free_change <= {6'd0, free_in} + {2'd0, reclaim_hold} - {6'd0, take_out};
+      free_count <= free_count + {{3{free_change[7]}}, free_change};
       avail_count <= avail_next;
       avail_chunks <= avail_next[12] ? 11'd0 : avail_next[10:0];
     end
