@@ -768,13 +768,15 @@ module tre_release (
     end
   end
 
+  // Carry the last flag only with a fired beat: egr_tlast is loaded from here while the port is idle, and a
+  // stale unknown flag would reach it after reset.
   always_ff @(posedge clk) begin
     rp_first[0] <= beat_zero;
     rp_shift[0] <= shift;
     rp_low_odd[0] <= low_word[0];
     rp_high[0] <= need_high;
     rp_bytes[0] <= beat_bytes;
-    rp_last[0] <= beat_last;
+    rp_last[0] <= beat_last && slot_fire;
     rp_session[0] <= head_session;
     rp_seq[0] <= beat_seq;
     for (int k = 1; k < 3; k++) begin
