@@ -10,7 +10,7 @@ export SIMULATOR_GATES_RUN
 export PYTHONDONTWRITEBYTECODE := 1
 
 # Inputs, by default from the latest stage that exists
-CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW)/7_place.v $(FLOW)/8_cts.v $(FLOW)/10_route.v $(FLOW)/final/cancan_tre.v))
+CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW)/7_place.v $(FLOW)/9_groute.v $(FLOW)/final/cancan_tre.v))
 CHECK_SCAN_REPORT ?= $(FLOW)/scan_chains.rpt
 CHECK_DATABASE ?= $(lastword $(wildcard $(FLOW)/8_cts.odb $(FLOW)/9_groute.odb $(FLOW)/10_route.odb))
 CHECK_SPEF ?=
