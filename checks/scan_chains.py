@@ -46,7 +46,7 @@ def next_stage(net, parity):
                 found.append(("flop", name, parity, hops))
             elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
                 frontier.append((pins["Y"], parity, hops + 1))
-            elif pin == "A" and master.startswith("INV") and "Y" in pins:
+            elif pin == "A" and re.match(r"(INV|CKINVDC)", master) and "Y" in pins:
                 frontier.append((pins["Y"], parity ^ 1, hops + 1))
     return found
 
