@@ -86,8 +86,13 @@ module tre_resolver (
     logic [6:0]         slot_lo;
     logic [6:0]         slot_hi;
     logic [9:0]         item_word;
+    logic [9:0]         item_word1;
     logic               releases;
     logic               plain;
+    logic               fresh_two;
+    logic               reserving;
+    logic               single;
+    logic               starts_merged;
   } entry_t;
 
   localparam logic [3:0] ST_IDLE = 4'd0;
@@ -151,6 +156,8 @@ module tre_resolver (
   logic [9:0]  head_next;
   logic [7:0]  junction_free;
   logic [7:0]  reclaim_left;
+  logic [31:0] keep_first;
+  logic [31:0] keep_last;
 
   // interval bounds in bytes from the release point's 64-byte position
   logic [11:0] ivl_lo [8];
@@ -161,17 +168,25 @@ module tre_resolver (
   logic [5:0]  cur_pos;
   logic [9:0]  cur_chunk;
   logic [7:0]  cur_cov;
+  logic        at_last;
+  logic        at_merged;
   logic        nxt_valid;
   logic [9:0]  nxt_chunk;
-  logic [7:0]  nxt_cov;
   logic [1:0]  res_state;
   logic [9:0]  res_target;
+
+  // resolution of the position after the current one, kept in registers
+  logic [7:0]  ahead_cov;
+  logic        ahead_gap;
+  logic        ahead_starts;
+  logic        ahead_natural;
+  logic [9:0]  ahead_head;
 
   // start of a segment inside a held interval
   logic        first_wait;
   logic [1:0]  first_case;
-  logic        first_single;
   logic        first_read;
+  logic [9:0]  first_head;
   logic [5:0]  walk_pos;
   logic        walk_wait;
 
@@ -181,19 +196,25 @@ module tre_resolver (
   logic        last_known;
   logic [9:0]  last_next;
   logic [9:0]  last_tail;
+  logic        head_write_needed;
+  logic        tail_here;
+  logic        last_single;
+  logic [9:0]  last_head;
 
   // merge of one word with held bytes
   logic [1:0]  merge_phase;
   logic [7:0]  merge_left;
-  logic [2:0]  merge_index;
-  logic [31:0] merge_range;
+  logic [7:0]  merge_pick;
   logic [31:0] merge_taken;
+  logic [31:0] merge_mask;
+  logic        merge_second;
   logic [255:0] old_data;
   logic [31:0] old_mask;
 
+
   // size the incoming decision
   always_comb begin
-    logic [26:0] words;
+    logic [8:0]  offset;
     logic [11:0] last_kept;
     // verilator lint_off UNUSEDSIGNAL
     logic [11:0] mstart;
@@ -212,15 +233,12 @@ module tre_resolver (
     incoming.pos_mlast = mlast[11:6];
     incoming.slot_lo = incoming.klo[11:5];
     incoming.slot_hi = last_kept[11:5];
-    // word of the first item, counted from the release point's 64-byte position
-    words = decision.seq[31:5] - {decision.release_point[31:6], 1'b0};
-    if (words[26:9] == 18'd0 || words[26:9] == 18'h3ffff) begin
-      incoming.item_word = words[9:0];
-    end else if (words[26]) begin
-      incoming.item_word = 10'h200;
-    end else begin
-      incoming.item_word = 10'h1ff;
-    end
+    // A kept byte lies in the segment and in the window, so the first item is
+    // always within 512 words of the release point and ten bits of the
+    // difference are enough. A dropped decision never compares its items.
+    offset = decision.seq[14:6] - decision.release_point[14:6];
+    incoming.item_word = {offset, decision.seq[5]};
+    incoming.item_word1 = decision.seq[5] ? {offset + 9'd1, 1'b0} : {offset, 1'b1};
     incoming.releases = decision.release_len != 12'd0;
     // a plain decision writes no link and frees nothing, so it can finish with its last slot
     incoming.plain = !decision.join_valid && (decision.reclaim_valid == 8'd0)
@@ -229,6 +247,11 @@ module tre_resolver (
       incoming.pos_merged = incoming.pos_lo;
       incoming.pos_mlast = incoming.pos_hi;
     end
+    incoming.fresh_two = decision.accept && !incoming.kempty && !decision.join_valid
+                         && (incoming.pos_hi != incoming.pos_lo);
+    incoming.reserving = decision.reserved != 6'd0;
+    incoming.single = incoming.pos_hi == incoming.pos_lo;
+    incoming.starts_merged = incoming.pos_lo == incoming.pos_merged;
   end
 
   // The head decision sits in its own register and the rest in a circular queue,
@@ -271,45 +294,26 @@ module tre_resolver (
     end
   end
 
-  // interval bounds of a joining decision, and the held bytes gathered for a merge
-  always_ff @(posedge clk) begin
-    if (state == ST_PREP) begin
-      for (int i = 0; i < 8; i++) begin
-        ivl_lo[i] <= {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
-        ivl_hi[i] <= {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
-        joined[i] <= (3'(i) >= head.d.join_first) && (3'(i) <= head.d.join_last);
-      end
-    end
-    if (state == ST_RUN) begin
-      old_mask <= 32'd0;
-      old_data <= '0;
-    end else if (state == ST_MERGE && merge_phase == MG_WAIT && rr_rvalid) begin
-      old_data <= (old_data & ~expand(merge_taken)) | (rr_rdata & expand(merge_taken));
-      old_mask <= old_mask | merge_taken;
-    end
-    if (state == ST_MERGE && merge_phase == MG_SCAN) begin
-      merge_taken <= merge_range;
-    end
-  end
-
   // positions covered by the joined intervals
   function automatic logic [7:0] covered_by(input logic [5:0] position);
     logic [7:0] hits;
     for (int i = 0; i < 8; i++) begin
-      hits[i] = head.d.join_valid && joined[i] && (ivl_lo[i][11:6] <= position) && (position <= ivl_hi[i][11:6]);
+      hits[i] = joined[i] && (ivl_lo[i][11:6] <= position) && (position <= ivl_hi[i][11:6]);
     end
     return hits;
   endfunction
 
-  function automatic logic [2:0] lowest(input logic [7:0] bits);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 3'(i);
-      end
+  function automatic logic [7:0] lowest_bit(input logic [7:0] bits);
+    return bits & (~bits + 8'd1);
+  endfunction
+
+  function automatic logic [9:0] head_of(input logic [7:0] pick);
+    logic [9:0] chunk;
+    chunk = 10'd0;
+    for (int i = 0; i < 8; i++) begin
+      chunk = chunk | (pick[i] ? head.d.intervals[i].head : 10'd0);
     end
-    return index;
+    return chunk;
   endfunction
 
   // bytes of word slot s that lie in rel bytes lo..hi
@@ -347,6 +351,73 @@ module tre_resolver (
     end
     return wide;
   endfunction
+
+  // where the kept range starts against the first joined interval, from the head register
+  logic [1:0]  prep_case;
+  logic        prep_read;
+
+  always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    logic [11:0] start_rel;
+    logic [11:0] last_rel;
+    // verilator lint_on UNUSEDSIGNAL
+    logic        single;
+    start_rel = {1'b0, head.d.intervals[head.d.join_first].start} + {6'd0, head.d.release_point[5:0]};
+    last_rel = {1'b0, head.d.intervals[head.d.join_first].last} + {6'd0, head.d.release_point[5:0]};
+    if (head.pos_lo < start_rel[11:6]) begin
+      prep_case = FIRST_BEFORE;
+    end else if (head.pos_lo > last_rel[11:6]) begin
+      prep_case = FIRST_AFTER;
+    end else if (head.pos_lo == start_rel[11:6]) begin
+      prep_case = FIRST_HEAD;
+    end else begin
+      prep_case = FIRST_INSIDE;
+    end
+    single = start_rel[11:6] == last_rel[11:6];
+    case (prep_case)
+      FIRST_AFTER: prep_read = !single;
+      FIRST_HEAD: prep_read = !head.releases && !single;
+      FIRST_INSIDE: prep_read = 1'b1;
+      default: prep_read = 1'b0;
+    endcase
+  end
+
+  // interval bounds and fixed facts of a joining decision, and the held bytes gathered for a merge
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      joined <= 8'd0;
+    end else if (state == ST_PREP) begin
+      for (int i = 0; i < 8; i++) begin
+        ivl_lo[i] <= {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
+        ivl_hi[i] <= {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
+        joined[i] <= (3'(i) >= head.d.join_first) && (3'(i) <= head.d.join_last);
+      end
+    end
+    if (state == ST_PREP) begin
+      first_case <= prep_case;
+      first_read <= prep_read;
+      first_head <= head.d.intervals[head.d.join_first].head;
+      last_head <= head.d.intervals[head.d.join_last].head;
+    end
+    if (head_load) begin
+      head_write_needed <= load_entry.d.accept && !load_entry.kempty && !load_entry.releases;
+      tail_here <= 1'b1;
+      last_single <= 1'b1;
+    end else if (state == ST_FIRST) begin
+      head_write_needed <= head.d.accept && !head.kempty && !head.releases
+                           && !(head.d.join_first == head.d.join_last && !head.d.merged_head_new
+                                && head.pos_hi <= ivl_hi[head.d.join_first][11:6]);
+      tail_here <= head.pos_hi >= head.pos_mlast;
+      last_single <= ivl_lo[head.d.join_last][11:6] == ivl_hi[head.d.join_last][11:6];
+    end
+    if (state == ST_RUN) begin
+      old_mask <= 32'd0;
+      old_data <= '0;
+    end else if (state == ST_MERGE && merge_phase == MG_WAIT && rr_rvalid) begin
+      old_data <= (old_data & ~expand(merge_taken)) | (rr_rdata & expand(merge_taken));
+      old_mask <= old_mask | merge_taken;
+    end
+  end
 
   // slot work
   logic        has_item;
@@ -392,13 +463,7 @@ module tre_resolver (
   logic        write_b;
 
   // resolution of the next position
-  logic [5:0]  res_pos;
-  logic [7:0]  res_cov;
-  logic [2:0]  res_low;
   logic        res_need;
-  logic        res_gap;
-  logic        res_starts;
-  logic        res_natural;
   logic        res_defer;
   logic        res_take;
   logic        res_write;
@@ -406,62 +471,49 @@ module tre_resolver (
   logic [9:0]  res_chunk;
   logic        load_take;
 
+  // lookahead inputs
+  logic [5:0]  ahead_base;
+  logic [7:0]  ahead_base_cov;
+  logic [7:0]  first_cov;
+  logic [5:0]  ahead_pos;
+  logic [7:0]  ahead_hits;
+  logic [7:0]  ahead_low;
+  logic        ahead_load;
+  logic [7:0]  ahead_cov_next;
+  logic        ahead_gap_next;
+  logic        ahead_starts_next;
+  logic        ahead_natural_next;
+  logic [9:0]  ahead_head_next;
+
   // merge
-  logic [2:0]  merge_target;
-  logic [9:0]  merge_chunk;
-  logic [31:0] merge_mask_new;
+  logic [7:0]  slot_hits;
+  logic [7:0]  merge_start;
+  logic [7:0]  merge_start_pick;
+  logic [9:0]  merge_start_chunk;
+  logic [7:0]  merge_rest;
+  logic [7:0]  merge_rest_pick;
+  logic [31:0] merge_range;
+  logic [11:0] merge_lo;
+  logic [11:0] merge_hi;
   logic [255:0] merge_data_new;
   logic [255:0] merge_result;
   logic [31:0] merge_differ;
-  logic [6:0]  merge_conflict;
   logic [31:0] differ_q;
+  logic [6:0]  differ_sum;
+  logic [6:0]  differ_count;
   logic        merge_write;
   logic        merge_done;
-  logic        merge_read;
 
   // finish
-  logic [5:0]  trans_pos;
-  logic [7:0]  trans_cov;
-  logic [2:0]  trans_low;
   logic        trans_needed;
-  logic        trans_starts;
-  logic        trans_natural;
-  logic        head_write_needed;
   logic [9:0]  merged_tail;
   logic [2:0]  free_index;
   logic        free_is_junction;
-  logic [2:0]  jlast;
   logic        fin_link_valid;
   logic        fin_link_write;
   logic [9:0]  fin_link_chunk;
   logic [31:0] fin_link_wdata;
   logic        fin_pop;
-
-  assign jlast = head.d.join_last;
-
-  // where the kept range starts against the first joined interval
-  always_comb begin
-    logic [5:0] first_start;
-    logic [5:0] first_last;
-    first_start = ivl_lo[head.d.join_first][11:6];
-    first_last = ivl_hi[head.d.join_first][11:6];
-    if (head.pos_lo < first_start) begin
-      first_case = FIRST_BEFORE;
-    end else if (head.pos_lo > first_last) begin
-      first_case = FIRST_AFTER;
-    end else if (head.pos_lo == first_start) begin
-      first_case = FIRST_HEAD;
-    end else begin
-      first_case = FIRST_INSIDE;
-    end
-    first_single = first_start == first_last;
-    case (first_case)
-      FIRST_AFTER: first_read = !first_single;
-      FIRST_HEAD: first_read = !head.releases && !first_single;
-      FIRST_INSIDE: first_read = 1'b1;
-      default: first_read = 1'b0;
-    endcase
-  end
 
   // item view
   always_comb begin
@@ -471,8 +523,18 @@ module tre_resolver (
     match1 = has_item && word_two && (item_word1 == {3'd0, slot});
     item_behind = has_item && (signed'(item_top) < signed'({3'd0, slot}));
     slot_b = slot + 7'd1;
-    keep_a = byte_range(head.klo, head.khi, slot);
-    keep_b = byte_range(head.klo, head.khi, slot_b);
+    // kept bytes of the two slots, from the masks of the first and last kept word
+    keep_a = 32'd0;
+    if (slot <= head.slot_hi) begin
+      keep_a = (slot == head.slot_lo) ? keep_first : 32'hffff_ffff;
+      if (slot == head.slot_hi) begin
+        keep_a = keep_a & keep_last;
+      end
+    end
+    keep_b = 32'd0;
+    if (slot < head.slot_hi) begin
+      keep_b = (slot_b == head.slot_hi) ? keep_last : 32'hffff_ffff;
+    end
     if (match0) begin
       mask_a = word_mask0 & keep_a;
       data_a = word_data0;
@@ -486,13 +548,13 @@ module tre_resolver (
     mask_b = word_mask1 & keep_b;
     data_ready = items_done || match0 || match1 || (has_item && signed'(item_word) > signed'({3'd0, slot}));
     slot_end = head.slot_hi;
-    if (!head.slot_hi[0] && cur_pos == head.pos_hi && cur_cov != 8'd0) begin
+    if (!head.slot_hi[0] && at_last && cur_cov != 8'd0) begin
       slot_end = head.slot_hi + 7'd1;
     end
     slots_left = slot <= slot_end;
     b_in_nxt = slot[0];
     chunk_b = b_in_nxt ? nxt_chunk : cur_chunk;
-    cov_b = b_in_nxt ? nxt_cov : cur_cov;
+    cov_b = b_in_nxt ? ahead_cov : cur_cov;
   end
 
   // one cycle of slot work
@@ -536,9 +598,9 @@ module tre_resolver (
     end
     // the slot worked on is always in the current position
     ends_cur = slot_step && (slot[0] || run_b);
-    advance = (ends_cur && cur_pos != head.pos_hi) || run_advance_only;
+    advance = (ends_cur && !at_last) || run_advance_only;
     // wait for the next position before leaving this one
-    if (ends_cur && cur_pos != head.pos_hi && (!nxt_valid || (head.releases && !chunk_ready))) begin
+    if (ends_cur && !at_last && (!nxt_valid || (head.releases && !chunk_ready))) begin
       slot_step = 1'b0;
       advance = 1'b0;
     end
@@ -573,31 +635,55 @@ module tre_resolver (
       prog_next = {slot_b, 5'd0} + {6'd0, top_byte(mask_b)} - {6'd0, head.d.release_point[5:0]};
     end else if (write_a) begin
       prog_next = {slot, 5'd0} + {6'd0, top_byte(mask_a)} - {6'd0, head.d.release_point[5:0]};
-    end else if (state == ST_MERGE && merge_done && merge_mask_new != 32'd0) begin
-      prog_next = {slot, 5'd0} + {6'd0, top_byte(merge_mask_new)} - {6'd0, head.d.release_point[5:0]};
+    end else if (state == ST_MERGE && merge_done && merge_mask != 32'd0) begin
+      prog_next = {slot, 5'd0} + {6'd0, top_byte(merge_mask)} - {6'd0, head.d.release_point[5:0]};
     end
   end
 
-  // resolve the chunk of the position after the current one
+  // The chunk of the position after the current one is resolved from the
+  // lookahead registers, which are loaded whenever the current position moves,
+  // so that the link and allocation requests start at registers.
   always_comb begin
-    res_pos = cur_pos + 6'd1;
-    res_cov = covered_by(res_pos);
-    res_low = lowest(res_cov);
-    res_need = (state == ST_RUN || state == ST_MERGE) && !nxt_valid && (cur_pos != head.pos_hi) && res_state == RES_IDLE;
-    res_gap = res_cov == 8'd0;
-    res_starts = !res_gap && (ivl_lo[res_low][11:6] == res_pos);
-    res_natural = !res_gap && !res_starts && (cur_cov != 8'd0) && (lowest(cur_cov) == res_low);
-    res_defer = !head.releases && (cur_pos == head.pos_merged);
-    res_chunk = res_gap ? alloc_chunk : head.d.intervals[res_low].head;
+    if (state == ST_FIRST || state == ST_WALK) begin
+      ahead_base = (first_case == FIRST_AFTER) ? head.pos_lo - 6'd1 : head.pos_lo;
+    end else begin
+      ahead_base = cur_pos + 6'd1;
+    end
+    first_cov = covered_by(ahead_base);
+    if (state == ST_FIRST || state == ST_WALK) begin
+      ahead_base_cov = (first_case == FIRST_BEFORE) ? 8'd0 : first_cov;
+    end else begin
+      ahead_base_cov = ahead_cov;
+    end
+    ahead_pos = ahead_base + 6'd1;
+    ahead_hits = covered_by(ahead_pos);
+    ahead_low = lowest_bit(ahead_hits);
+    ahead_cov_next = ahead_hits;
+    ahead_gap_next = ahead_hits == 8'd0;
+    ahead_starts_next = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (ahead_low[i] && ivl_lo[i][11:6] == ahead_pos) begin
+        ahead_starts_next = 1'b1;
+      end
+    end
+    ahead_natural_next = !ahead_gap_next && !ahead_starts_next && ((lowest_bit(ahead_base_cov) & ahead_low) != 8'd0);
+    ahead_head_next = head_of(ahead_low);
+    ahead_load = state == ST_FIRST || state == ST_WALK || (advance && !pop);
+  end
+
+  always_comb begin
+    res_need = (state == ST_RUN || state == ST_MERGE) && !nxt_valid && !at_last && res_state == RES_IDLE;
+    res_defer = !head.releases && at_merged;
+    res_chunk = ahead_gap ? alloc_chunk : ahead_head;
     res_take = 1'b0;
     res_write = 1'b0;
     res_done = 1'b0;
     if (res_need) begin
-      if (res_gap) begin
+      if (ahead_gap) begin
         res_write = alloc_valid && !head.releases && !res_defer;
         res_take = alloc_valid && (!res_write || rl_grant);
         res_done = alloc_valid;
-      end else if (res_starts) begin
+      end else if (ahead_starts) begin
         res_write = !head.releases && !res_defer;
         res_done = 1'b1;
       end
@@ -605,63 +691,72 @@ module tre_resolver (
   end
 
   // take the second chunk of a fresh run when it loads
-  assign load_take = head_load && load_entry.d.accept && !load_entry.kempty && !load_entry.d.join_valid
-                     && (load_entry.pos_hi != load_entry.pos_lo) && alloc_valid && !res_take;
+  assign load_take = head_load && load_entry.fresh_two && alloc_valid && !res_take;
   assign alloc_take = res_take || load_take;
-  assign alloc_reserved = res_take ? (used < head.d.reserved) : (load_entry.d.reserved != 6'd0);
+  assign alloc_reserved = res_take ? (used < head.d.reserved) : load_entry.reserving;
 
-  // merge one word with the held bytes of every interval in its position
+  // merge one word with the held bytes of every interval in its slot
   always_comb begin
-    merge_target = lowest(cur_cov);
-    merge_index = lowest(merge_left);
-    merge_range = byte_range(ivl_lo[merge_index], ivl_hi[merge_index], slot);
-    merge_chunk = (merge_index == merge_target) ? cur_chunk : head.d.intervals[merge_index].head;
-    merge_read = (state == ST_MERGE) && (merge_phase == MG_SCAN) && (merge_left != 8'd0) && (merge_range != 32'd0);
-    merge_mask_new = mask_a;
-    merge_data_new = data_a;
+    for (int i = 0; i < 8; i++) begin
+      slot_hits[i] = (ivl_lo[i][11:5] <= slot) && (slot <= ivl_hi[i][11:5]);
+    end
+    merge_start = cur_cov & slot_hits;
+    merge_start_pick = lowest_bit(merge_start);
+    // only the lowest interval of the position has its chunk here, the others start in it
+    merge_start_chunk = ((merge_start_pick & lowest_bit(cur_cov)) != 8'd0) ? cur_chunk : head_of(merge_start_pick);
+    merge_rest = merge_left & ~merge_pick;
+    merge_rest_pick = lowest_bit(merge_rest);
+    merge_lo = 12'd0;
+    merge_hi = 12'd0;
+    for (int i = 0; i < 8; i++) begin
+      merge_lo = merge_lo | (merge_pick[i] ? ivl_lo[i] : 12'd0);
+      merge_hi = merge_hi | (merge_pick[i] ? ivl_hi[i] : 12'd0);
+    end
+    merge_range = byte_range(merge_lo, merge_hi, slot);
+    merge_data_new = merge_second ? word_data1 : word_data0;
     merge_differ = 32'd0;
     for (int b = 0; b < 32; b++) begin
-      if (merge_mask_new[b] && old_mask[b] && (merge_data_new[8 * b +: 8] != old_data[8 * b +: 8])) begin
+      if (merge_mask[b] && old_mask[b] && (merge_data_new[8 * b +: 8] != old_data[8 * b +: 8])) begin
         merge_differ[b] = 1'b1;
       end
       merge_result[8 * b +: 8] = old_data[8 * b +: 8];
-      if (merge_mask_new[b] && !(old_mask[b] && !head.d.policy)) begin
+      if (merge_mask[b] && !(old_mask[b] && !head.d.policy)) begin
         merge_result[8 * b +: 8] = merge_data_new[8 * b +: 8];
       end
     end
-    merge_write = (merge_mask_new != 32'd0) || (old_mask != 32'd0 && merge_left == 8'd0 && cur_cov != (8'd1 << merge_target));
+    merge_write = (merge_mask != 32'd0) || (old_mask != 32'd0 && (cur_cov & (cur_cov - 8'd1)) != 8'd0);
     merge_done = (state == ST_MERGE) && (merge_phase == MG_WRITE) && data_ready
-                 && (!slot[0] || cur_pos == head.pos_hi || (nxt_valid && (chunk_ready || !head.releases)));
+                 && (!slot[0] || at_last || (nxt_valid && (chunk_ready || !head.releases)));
   end
 
-  assign rr_valid = merge_read;
-  assign rr_chunk = merge_chunk;
   assign rr_word = slot[0];
 
   // finish steps
   always_comb begin
-    trans_pos = head.pos_hi + 6'd1;
-    trans_cov = covered_by(trans_pos);
-    trans_low = lowest(trans_cov);
-    trans_needed = head.d.accept && !head.kempty && (head.pos_hi != head.pos_mlast) && (trans_cov != 8'd0);
-    trans_starts = ivl_lo[trans_low][11:6] == trans_pos;
-    trans_natural = (cur_cov != 8'd0) && (lowest(cur_cov) == trans_low);
-    head_write_needed = head.d.accept && !head.kempty && !head.releases
-                        && !(head.d.join_valid && head.d.join_first == head.d.join_last && !head.d.merged_head_new
-                             && head.pos_hi <= ivl_hi[head.d.join_first][11:6]);
-    if (head.pos_hi >= head.pos_mlast) begin
+    trans_needed = head.d.accept && !head.kempty && !tail_here && (ahead_cov != 8'd0);
+    if (tail_here) begin
       merged_tail = cur_chunk;
-    end else if (ivl_lo[jlast][11:6] == ivl_hi[jlast][11:6]) begin
-      merged_tail = head.d.intervals[jlast].head;
+    end else if (last_single) begin
+      merged_tail = last_head;
     end else begin
       merged_tail = last_tail;
     end
     if (junction_free != 8'd0) begin
       free_is_junction = 1'b1;
-      free_index = lowest(junction_free);
+      free_index = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (junction_free[i]) begin
+          free_index = 3'(i);
+        end
+      end
     end else begin
       free_is_junction = 1'b0;
-      free_index = lowest(reclaim_left);
+      free_index = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (reclaim_left[i]) begin
+          free_index = 3'(i);
+        end
+      end
     end
     fin_link_valid = 1'b0;
     fin_link_write = 1'b0;
@@ -670,13 +765,12 @@ module tre_resolver (
     if (state == ST_FIN) begin
       case (fin_step)
         FIN_TRANS: begin
-          if (trans_needed && !trans_starts && !trans_natural && !last_known && !last_wait) begin
+          if (trans_needed && !ahead_starts && !ahead_natural && !last_known && !last_wait) begin
             fin_link_valid = 1'b1;
-            fin_link_chunk = head.d.intervals[jlast].head;
-          end else if (head_write_needed && head.pos_hi < head.pos_mlast && !last_known && !last_wait
-                       && ivl_lo[jlast][11:6] != ivl_hi[jlast][11:6]) begin
+            fin_link_chunk = last_head;
+          end else if (head_write_needed && !tail_here && !last_known && !last_wait && !last_single) begin
             fin_link_valid = 1'b1;
-            fin_link_chunk = head.d.intervals[jlast].head;
+            fin_link_chunk = last_head;
           end
         end
         FIN_TRANS_WRITE: begin
@@ -684,7 +778,7 @@ module tre_resolver (
             fin_link_valid = 1'b1;
             fin_link_write = 1'b1;
             fin_link_chunk = cur_chunk;
-            fin_link_wdata = {2'b01, head.d.session, 10'd0, trans_starts ? head.d.intervals[trans_low].head : last_next};
+            fin_link_wdata = {2'b01, head.d.session, 10'd0, ahead_starts ? ahead_head : last_next};
           end
         end
         FIN_HEAD: begin
@@ -709,7 +803,7 @@ module tre_resolver (
     rl_wdata = {2'b01, head.d.session, 10'd0, res_chunk};
     if (state == ST_FIRST && !first_wait && first_read) begin
       rl_valid = 1'b1;
-      rl_chunk = head.d.intervals[head.d.join_first].head;
+      rl_chunk = first_head;
     end else if (state == ST_WALK && !walk_wait && walk_pos != head.pos_lo) begin
       rl_valid = 1'b1;
       rl_chunk = cur_chunk;
@@ -718,17 +812,17 @@ module tre_resolver (
       rl_write = fin_link_write;
       rl_chunk = fin_link_chunk;
       rl_wdata = fin_link_wdata;
-    end else if (res_need && res_gap && res_write) begin
+    end else if (res_need && ahead_gap && res_write) begin
       rl_valid = 1'b1;
       rl_write = 1'b1;
-    end else if (res_need && res_starts && res_write) begin
+    end else if (res_need && ahead_starts && res_write) begin
       rl_valid = 1'b1;
       rl_write = 1'b1;
-    end else if (res_need && res_natural) begin
+    end else if (res_need && ahead_natural) begin
       rl_valid = 1'b1;
-    end else if (res_need && !res_gap && !res_starts) begin
+    end else if (res_need && !ahead_gap && !ahead_starts) begin
       rl_valid = 1'b1;
-      rl_chunk = head.d.intervals[res_low].head;
+      rl_chunk = ahead_head;
     end else if (res_state == RES_LINK) begin
       rl_valid = 1'b1;
       rl_write = 1'b1;
@@ -738,8 +832,7 @@ module tre_resolver (
 
   // Enter the finish steps at the first one with work. A decision without joined
   // intervals goes there from its last slot, since its last position has no junction.
-  assign fin_first = ((trans_needed && !trans_natural)
-                      || (head_write_needed && head.pos_hi < head.pos_mlast && ivl_lo[jlast][11:6] != ivl_hi[jlast][11:6]))
+  assign fin_first = ((trans_needed && !ahead_natural) || (head_write_needed && !tail_here && !last_single))
                      ? FIN_TRANS : FIN_HEAD;
   assign early_fin = (state == ST_RUN) && !plain && !head.d.join_valid && slot_step && !advance
                      && (run_b ? last_two : last_one);
@@ -752,7 +845,7 @@ module tre_resolver (
 
   always_comb begin
     fast_finish = (state == ST_RUN) && plain && ((slot_step && (run_b ? last_two : last_one)) || run_to_fin)
-                  && (items_done || (consume && word_last))
+                  && (items_done || (consume && word_last && !word_short))
                   && !(desc_pending && !desc_ready) && !(cur_push && !chunk_ready) && end_ready;
     finish_now = fast_finish || fin_pop;
   end
@@ -785,8 +878,10 @@ module tre_resolver (
     end
   end
 
+  // A short segment finishes no earlier than the cycle after its last item, so
+  // the end length comes from registers.
   assign end_valid = head.releases && finish_now;
-  assign end_len = short_seen || (consume && word_last && word_short) ? prog_next : head.d.release_len;
+  assign end_len = short_seen ? prog : head.d.release_len;
   assign end_walk = cur_chunk;
   assign progress = prog;
 
@@ -807,7 +902,6 @@ module tre_resolver (
     if (core_rst) begin
       wr_even_valid <= 1'b0;
       wr_odd_valid <= 1'b0;
-      conflict <= 7'd0;
     end else begin
       wr_even_valid <= 1'b0;
       wr_odd_valid <= 1'b0;
@@ -832,18 +926,24 @@ module tre_resolver (
           wr_even_valid <= 1'b1;
         end
       end
-      conflict <= merge_conflict;
     end
   end
 
-  // count the differing bytes one cycle after the merge, from a register
+  // Count the differing bytes from a register and hand the count on from another,
+  // so that the adder tree and the wire to the counters each get a cycle.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       differ_q <= 32'd0;
-    end else if (state == ST_MERGE && merge_done) begin
-      differ_q <= merge_differ;
+      differ_count <= 7'd0;
+      conflict <= 7'd0;
     end else begin
-      differ_q <= 32'd0;
+      if (state == ST_MERGE && merge_done) begin
+        differ_q <= merge_differ;
+      end else begin
+        differ_q <= 32'd0;
+      end
+      differ_count <= differ_sum;
+      conflict <= differ_count;
     end
   end
 
@@ -855,7 +955,7 @@ module tre_resolver (
         quarter[q] = quarter[q] + {3'd0, differ_q[8 * q + b]};
       end
     end
-    merge_conflict = ({3'd0, quarter[0]} + {3'd0, quarter[1]}) + ({3'd0, quarter[2]} + {3'd0, quarter[3]});
+    differ_sum = ({3'd0, quarter[0]} + {3'd0, quarter[1]}) + ({3'd0, quarter[2]} + {3'd0, quarter[3]});
   end
 
   always_ff @(posedge clk) begin
@@ -892,6 +992,7 @@ module tre_resolver (
       res_state <= RES_IDLE;
       items_done <= 1'b1;
       merge_phase <= MG_SCAN;
+      rr_valid <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -901,25 +1002,33 @@ module tre_resolver (
     end else if (head_load) begin
       slot <= load_entry.slot_lo;
       item_word <= load_entry.item_word;
-      item_word1 <= load_entry.item_word + 10'd1;
+      item_word1 <= load_entry.item_word1;
       item_skip0 <= 1'b0;
       items_done <= !load_entry.d.has_words;
       short_seen <= 1'b0;
-      used <= (load_take && load_entry.d.reserved != 6'd0) ? 6'd1 : 6'd0;
+      used <= (load_take && load_entry.reserving) ? 6'd1 : 6'd0;
       prog <= 12'd0;
       desc_pending <= load_entry.d.accept && !load_entry.kempty && load_entry.releases;
+      keep_first <= 32'hffff_ffff << load_entry.klo[4:0];
+      keep_last <= 32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]);
       cur_pos <= load_entry.pos_lo;
       cur_chunk <= load_entry.d.merged_head;
       cur_cov <= 8'd0;
+      at_last <= load_entry.single;
+      at_merged <= load_entry.starts_merged;
+      ahead_cov <= 8'd0;
+      ahead_gap <= 1'b1;
+      ahead_starts <= 1'b0;
+      ahead_natural <= 1'b0;
       cur_push <= load_entry.d.accept && !load_entry.kempty && load_entry.releases;
       nxt_valid <= load_take;
       nxt_chunk <= alloc_chunk;
-      nxt_cov <= 8'd0;
       res_state <= RES_IDLE;
       head_next <= load_take ? alloc_chunk : load_entry.d.merged_head;
       junction_free <= 8'd0;
       reclaim_left <= load_entry.d.reclaim_valid;
       merge_phase <= MG_SCAN;
+      rr_valid <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -975,13 +1084,24 @@ module tre_resolver (
         used <= used + 6'd1;
       end
 
+      // lookahead for the position that becomes current
+      if (ahead_load) begin
+        ahead_cov <= ahead_cov_next;
+        ahead_gap <= ahead_gap_next;
+        ahead_starts <= ahead_starts_next;
+        ahead_natural <= ahead_natural_next;
+        ahead_head <= ahead_head_next;
+        at_last <= ahead_base == head.pos_hi;
+        at_merged <= ahead_base == head.pos_merged;
+      end
+
       // move to the next position
       if (advance && !pop) begin
         cur_pos <= cur_pos + 6'd1;
         cur_chunk <= nxt_chunk;
-        cur_cov <= nxt_cov;
+        cur_cov <= ahead_cov;
         nxt_valid <= 1'b0;
-        junction_free <= junction_free | (cur_cov & ~(8'd1 << lowest(cur_cov)));
+        junction_free <= junction_free | (cur_cov & (cur_cov - 8'd1));
       end
 
       // next position resolution
@@ -991,19 +1111,17 @@ module tre_resolver (
             if (res_done && (!res_write || rl_grant)) begin
               nxt_valid <= 1'b1;
               nxt_chunk <= res_chunk;
-              nxt_cov <= res_cov;
               if (res_defer) begin
                 head_next <= res_chunk;
               end
-            end else if (res_need && !res_gap && !res_starts && rl_grant) begin
-              res_state <= res_natural ? RES_NATURAL : RES_ABSORBED;
+            end else if (res_need && !ahead_gap && !ahead_starts && rl_grant) begin
+              res_state <= ahead_natural ? RES_NATURAL : RES_ABSORBED;
             end
           end
           RES_NATURAL: begin
             if (rl_rvalid) begin
               nxt_valid <= 1'b1;
               nxt_chunk <= rl_rdata[9:0];
-              nxt_cov <= res_cov;
               res_state <= RES_IDLE;
             end
           end
@@ -1013,7 +1131,6 @@ module tre_resolver (
               if (head.releases || res_defer) begin
                 nxt_valid <= 1'b1;
                 nxt_chunk <= rl_rdata[9:0];
-                nxt_cov <= res_cov;
                 res_state <= RES_IDLE;
                 if (res_defer) begin
                   head_next <= rl_rdata[9:0];
@@ -1027,7 +1144,6 @@ module tre_resolver (
             if (rl_grant) begin
               nxt_valid <= 1'b1;
               nxt_chunk <= res_target;
-              nxt_cov <= res_cov;
               res_state <= RES_IDLE;
             end
           end
@@ -1047,12 +1163,10 @@ module tre_resolver (
               cur_cov <= 8'd0;
               state <= ST_RUN;
             end else if (!first_read) begin
-              cur_chunk <= head.d.intervals[head.d.join_first].head;
+              cur_chunk <= first_head;
+              cur_cov <= first_cov;
               if (first_case == FIRST_AFTER) begin
                 cur_pos <= head.pos_lo - 6'd1;
-                cur_cov <= covered_by(head.pos_lo - 6'd1);
-              end else begin
-                cur_cov <= covered_by(head.pos_lo);
               end
               state <= ST_RUN;
             end else if (rl_grant) begin
@@ -1061,22 +1175,20 @@ module tre_resolver (
           end else if (rl_rvalid) begin
             first_wait <= 1'b0;
             head_next <= rl_rdata[9:0];
+            cur_cov <= first_cov;
             case (first_case)
               FIRST_AFTER: begin
                 cur_pos <= head.pos_lo - 6'd1;
                 cur_chunk <= rl_rdata[19:10];
-                cur_cov <= covered_by(head.pos_lo - 6'd1);
                 state <= ST_RUN;
               end
               FIRST_HEAD: begin
-                cur_chunk <= head.d.intervals[head.d.join_first].head;
-                cur_cov <= covered_by(head.pos_lo);
+                cur_chunk <= first_head;
                 state <= ST_RUN;
               end
               default: begin
                 if (ivl_hi[head.d.join_first][11:6] == head.pos_lo) begin
                   cur_chunk <= rl_rdata[19:10];
-                  cur_cov <= covered_by(head.pos_lo);
                   state <= ST_RUN;
                 end else begin
                   cur_chunk <= rl_rdata[9:0];
@@ -1091,7 +1203,7 @@ module tre_resolver (
         // walk the first interval from its head
         ST_WALK: begin
           if (walk_pos == head.pos_lo) begin
-            cur_cov <= covered_by(head.pos_lo);
+            cur_cov <= first_cov;
             state <= ST_RUN;
           end else if (!walk_wait) begin
             if (rl_grant) begin
@@ -1105,10 +1217,16 @@ module tre_resolver (
         end
 
         ST_RUN: begin
+          // pick the first held interval of the slot and its chunk ahead of the read
+          merge_left <= merge_start;
+          merge_pick <= merge_start_pick;
+          rr_chunk <= merge_start_chunk;
+          merge_mask <= mask_a;
+          merge_second <= !match0 && match1;
           if (run_merge) begin
             state <= ST_MERGE;
-            merge_phase <= MG_SCAN;
-            merge_left <= cur_cov;
+            merge_phase <= (merge_start == 8'd0) ? MG_WRITE : MG_SCAN;
+            rr_valid <= merge_start != 8'd0;
           end else if ((run_to_fin && !plain) || early_fin) begin
             state <= ST_FIN;
             fin_step <= fin_first;
@@ -1118,19 +1236,20 @@ module tre_resolver (
         ST_MERGE: begin
           case (merge_phase)
             MG_SCAN: begin
-              if (merge_left == 8'd0) begin
-                merge_phase <= MG_WRITE;
-              end else if (merge_range == 32'd0) begin
-                merge_left <= merge_left & ~(8'd1 << merge_index);
-              end else if (rr_grant) begin
+              merge_taken <= merge_range;
+              if (rr_grant) begin
+                rr_valid <= 1'b0;
                 merge_phase <= MG_WAIT;
               end
             end
             // go straight to the write after the last read
             MG_WAIT: begin
               if (rr_rvalid) begin
-                merge_left <= merge_left & ~(8'd1 << merge_index);
-                merge_phase <= ((merge_left & ~(8'd1 << merge_index)) == 8'd0) ? MG_WRITE : MG_SCAN;
+                merge_left <= merge_rest;
+                merge_pick <= merge_rest_pick;
+                rr_chunk <= head_of(merge_rest_pick);
+                rr_valid <= merge_rest != 8'd0;
+                merge_phase <= (merge_rest == 8'd0) ? MG_WRITE : MG_SCAN;
               end
             end
             default: begin
@@ -1162,7 +1281,7 @@ module tre_resolver (
                   last_next <= rl_rdata[9:0];
                   last_tail <= rl_rdata[19:10];
                 end
-              end else if (trans_needed && !trans_natural) begin
+              end else if (trans_needed && !ahead_natural) begin
                 fin_step <= FIN_TRANS_WRITE;
               end else if (head_write_needed) begin
                 fin_step <= FIN_HEAD;
@@ -1174,7 +1293,7 @@ module tre_resolver (
             end
             FIN_TRANS_WRITE: begin
               if (!fin_link_valid) begin
-                head_next <= trans_starts ? head.d.intervals[trans_low].head : last_next;
+                head_next <= ahead_starts ? ahead_head : last_next;
                 fin_step <= FIN_HEAD;
               end else if (rl_grant) begin
                 fin_step <= FIN_HEAD;
@@ -1207,8 +1326,16 @@ module tre_resolver (
 
       // the advance at the end of the run keeps the last position's junctions
       if (state == ST_RUN && run_to_fin && !plain) begin
-        junction_free <= junction_free | (cur_cov & ~(8'd1 << lowest(cur_cov)));
+        junction_free <= junction_free | (cur_cov & (cur_cov - 8'd1));
       end
+    end
+  end
+
+  // The finish steps read the lookahead of the last position as the transition
+  // past the kept range, so the run must have reached that position.
+  always_ff @(posedge clk) begin
+    if (!core_rst && state == ST_FIN && head.d.accept && !head.kempty) begin
+      assert (cur_pos == head.pos_hi);
     end
   end
 
