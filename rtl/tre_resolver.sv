@@ -91,8 +91,10 @@ module tre_resolver (
     logic               plain;
     logic               fresh_two;
     logic               reserving;
+    logic               taken;
+    logic [9:0]         taken_chunk;
     logic               single;
-    logic               starts_merged;
+    logic               pair;
   } entry_t;
 
   localparam logic [3:0] ST_IDLE = 4'd0;
@@ -169,6 +171,7 @@ module tre_resolver (
   logic [9:0]  cur_chunk;
   logic [7:0]  cur_cov;
   logic        at_last;
+  logic        next_last;
   logic        at_merged;
   logic        nxt_valid;
   logic [9:0]  nxt_chunk;
@@ -205,6 +208,8 @@ module tre_resolver (
   logic [1:0]  merge_phase;
   logic [7:0]  merge_left;
   logic [7:0]  merge_pick;
+  logic [11:0] merge_lo;
+  logic [11:0] merge_hi;
   logic [31:0] merge_taken;
   logic [31:0] merge_mask;
   logic        merge_second;
@@ -250,8 +255,10 @@ module tre_resolver (
     incoming.fresh_two = decision.accept && !incoming.kempty && !decision.join_valid
                          && (incoming.pos_hi != incoming.pos_lo);
     incoming.reserving = decision.reserved != 6'd0;
+    incoming.taken = alloc_done && queue_empty && decision_valid && incoming.fresh_two && alloc_valid && !res_take;
+    incoming.taken_chunk = alloc_chunk;
     incoming.single = incoming.pos_hi == incoming.pos_lo;
-    incoming.starts_merged = incoming.pos_lo == incoming.pos_merged;
+    incoming.pair = incoming.pos_hi == incoming.pos_lo + 6'd1;
   end
 
   // The head decision sits in its own register and the rest in a circular queue,
@@ -289,6 +296,10 @@ module tre_resolver (
     if (decision_valid) begin
       queue[queue_wr] <= incoming;
     end
+    if (queue_take) begin
+      queue[queue_rd].taken <= 1'b1;
+      queue[queue_rd].taken_chunk <= alloc_chunk;
+    end
     if (head_load) begin
       head_q <= load_entry;
     end
@@ -304,7 +315,12 @@ module tre_resolver (
   endfunction
 
   function automatic logic [7:0] lowest_bit(input logic [7:0] bits);
-    return bits & (~bits + 8'd1);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      below[i] = below[i - 1] | bits[i - 1];
+    end
+    return bits & ~below;
   endfunction
 
   function automatic logic [9:0] head_of(input logic [7:0] pick);
@@ -333,15 +349,21 @@ module tre_resolver (
     return bits;
   endfunction
 
+  // one past the highest set bit, halving the search at each step
   function automatic logic [5:0] top_byte(input logic [31:0] bits);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int i = 0; i < 32; i++) begin
-      if (bits[i]) begin
-        index = 6'(i + 1);
-      end
-    end
-    return index;
+    logic [31:0] part;
+    logic [4:0]  index;
+    part = bits;
+    index[4] = part[31:16] != 16'd0;
+    part[15:0] = index[4] ? part[31:16] : part[15:0];
+    index[3] = part[15:8] != 8'd0;
+    part[7:0] = index[3] ? part[15:8] : part[7:0];
+    index[2] = part[7:4] != 4'd0;
+    part[3:0] = index[2] ? part[7:4] : part[3:0];
+    index[1] = part[3:2] != 2'd0;
+    part[1:0] = index[1] ? part[3:2] : part[1:0];
+    index[0] = part[1];
+    return (bits == 32'd0) ? 6'd0 : {1'b0, index} + 6'd1;
   endfunction
 
   function automatic logic [255:0] expand(input logic [31:0] bits);
@@ -352,34 +374,42 @@ module tre_resolver (
     return wide;
   endfunction
 
-  // where the kept range starts against the first joined interval, from the head register
+  // Where the kept range starts against each interval, from the head register.
+  // Every interval is sized and compared before the first joined one is picked,
+  // which keeps the select at the end of the cycle.
   logic [1:0]  prep_case;
   logic        prep_read;
 
   always_comb begin
-    // verilator lint_off UNUSEDSIGNAL
-    logic [11:0] start_rel;
-    logic [11:0] last_rel;
-    // verilator lint_on UNUSEDSIGNAL
-    logic        single;
-    start_rel = {1'b0, head.d.intervals[head.d.join_first].start} + {6'd0, head.d.release_point[5:0]};
-    last_rel = {1'b0, head.d.intervals[head.d.join_first].last} + {6'd0, head.d.release_point[5:0]};
-    if (head.pos_lo < start_rel[11:6]) begin
-      prep_case = FIRST_BEFORE;
-    end else if (head.pos_lo > last_rel[11:6]) begin
-      prep_case = FIRST_AFTER;
-    end else if (head.pos_lo == start_rel[11:6]) begin
-      prep_case = FIRST_HEAD;
-    end else begin
-      prep_case = FIRST_INSIDE;
+    logic [1:0]  cases [8];
+    logic [7:0]  reads;
+    for (int i = 0; i < 8; i++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      logic [11:0] start_rel;
+      logic [11:0] last_rel;
+      // verilator lint_on UNUSEDSIGNAL
+      logic        single;
+      start_rel = {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
+      last_rel = {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
+      if (head.pos_lo < start_rel[11:6]) begin
+        cases[i] = FIRST_BEFORE;
+      end else if (head.pos_lo > last_rel[11:6]) begin
+        cases[i] = FIRST_AFTER;
+      end else if (head.pos_lo == start_rel[11:6]) begin
+        cases[i] = FIRST_HEAD;
+      end else begin
+        cases[i] = FIRST_INSIDE;
+      end
+      single = start_rel[11:6] == last_rel[11:6];
+      case (cases[i])
+        FIRST_AFTER: reads[i] = !single;
+        FIRST_HEAD: reads[i] = !head.releases && !single;
+        FIRST_INSIDE: reads[i] = 1'b1;
+        default: reads[i] = 1'b0;
+      endcase
     end
-    single = start_rel[11:6] == last_rel[11:6];
-    case (prep_case)
-      FIRST_AFTER: prep_read = !single;
-      FIRST_HEAD: prep_read = !head.releases && !single;
-      FIRST_INSIDE: prep_read = 1'b1;
-      default: prep_read = 1'b0;
-    endcase
+    prep_case = cases[head.d.join_first];
+    prep_read = reads[head.d.join_first];
   end
 
   // interval bounds and fixed facts of a joining decision, and the held bytes gathered for a merge
@@ -470,6 +500,9 @@ module tre_resolver (
   logic        res_done;
   logic [9:0]  res_chunk;
   logic        load_take;
+  logic        queue_take;
+  logic        alloc_done;
+  logic [9:0]  load_chunk;
 
   // lookahead inputs
   logic [5:0]  ahead_base;
@@ -493,14 +526,16 @@ module tre_resolver (
   logic [7:0]  merge_rest;
   logic [7:0]  merge_rest_pick;
   logic [31:0] merge_range;
-  logic [11:0] merge_lo;
-  logic [11:0] merge_hi;
+  logic [11:0] merge_start_lo;
+  logic [11:0] merge_start_hi;
+  logic [11:0] merge_rest_lo;
+  logic [11:0] merge_rest_hi;
   logic [255:0] merge_data_new;
   logic [255:0] merge_result;
   logic [31:0] merge_differ;
   logic [31:0] differ_q;
-  logic [6:0]  differ_sum;
-  logic [6:0]  differ_count;
+  logic [3:0]  quarter_sum [4];
+  logic [3:0]  differ_quarter [4];
   logic        merge_write;
   logic        merge_done;
 
@@ -642,20 +677,18 @@ module tre_resolver (
 
   // The chunk of the position after the current one is resolved from the
   // lookahead registers, which are loaded whenever the current position moves,
-  // so that the link and allocation requests start at registers.
+  // so that the link and allocation requests start at registers. While the first
+  // position is being found, cur_pos stays one below it, so the lookahead always
+  // works from cur_pos + 1.
   always_comb begin
-    if (state == ST_FIRST || state == ST_WALK) begin
-      ahead_base = (first_case == FIRST_AFTER) ? head.pos_lo - 6'd1 : head.pos_lo;
-    end else begin
-      ahead_base = cur_pos + 6'd1;
-    end
+    ahead_base = cur_pos + 6'd1;
+    ahead_pos = cur_pos + 6'd2;
     first_cov = covered_by(ahead_base);
     if (state == ST_FIRST || state == ST_WALK) begin
       ahead_base_cov = (first_case == FIRST_BEFORE) ? 8'd0 : first_cov;
     end else begin
       ahead_base_cov = ahead_cov;
     end
-    ahead_pos = ahead_base + 6'd1;
     ahead_hits = covered_by(ahead_pos);
     ahead_low = lowest_bit(ahead_hits);
     ahead_cov_next = ahead_hits;
@@ -690,10 +723,19 @@ module tre_resolver (
     end
   end
 
-  // take the second chunk of a fresh run when it loads
-  assign load_take = head_load && load_entry.fresh_two && alloc_valid && !res_take;
-  assign alloc_take = res_take || load_take;
-  assign alloc_reserved = res_take ? (used < head.d.reserved) : load_entry.reserving;
+  // Take the second chunk of the next fresh run once the decision ahead of it
+  // needs no more chunks, so the take never waits for that decision's finish
+  // and the chunks still go out in decision order. A queued decision keeps its
+  // chunk in its entry.
+  assign alloc_done = !head_valid || state == ST_FIN || state == ST_DROP
+                      || ((state == ST_RUN || state == ST_MERGE) && (at_last || (nxt_valid && next_last)));
+  assign queue_take = alloc_done && !queue_empty && queue[queue_rd].fresh_two && !queue[queue_rd].taken
+                      && alloc_valid && !res_take;
+  assign alloc_take = res_take || queue_take || incoming.taken;
+  assign alloc_reserved = res_take ? (used < head.d.reserved)
+                          : (queue_take ? queue[queue_rd].reserving : incoming.reserving);
+  assign load_take = head_load && (load_entry.taken || queue_take);
+  assign load_chunk = load_entry.taken ? load_entry.taken_chunk : alloc_chunk;
 
   // merge one word with the held bytes of every interval in its slot
   always_comb begin
@@ -706,11 +748,15 @@ module tre_resolver (
     merge_start_chunk = ((merge_start_pick & lowest_bit(cur_cov)) != 8'd0) ? cur_chunk : head_of(merge_start_pick);
     merge_rest = merge_left & ~merge_pick;
     merge_rest_pick = lowest_bit(merge_rest);
-    merge_lo = 12'd0;
-    merge_hi = 12'd0;
+    merge_start_lo = 12'd0;
+    merge_start_hi = 12'd0;
+    merge_rest_lo = 12'd0;
+    merge_rest_hi = 12'd0;
     for (int i = 0; i < 8; i++) begin
-      merge_lo = merge_lo | (merge_pick[i] ? ivl_lo[i] : 12'd0);
-      merge_hi = merge_hi | (merge_pick[i] ? ivl_hi[i] : 12'd0);
+      merge_start_lo = merge_start_lo | (merge_start_pick[i] ? ivl_lo[i] : 12'd0);
+      merge_start_hi = merge_start_hi | (merge_start_pick[i] ? ivl_hi[i] : 12'd0);
+      merge_rest_lo = merge_rest_lo | (merge_rest_pick[i] ? ivl_lo[i] : 12'd0);
+      merge_rest_hi = merge_rest_hi | (merge_rest_pick[i] ? ivl_hi[i] : 12'd0);
     end
     merge_range = byte_range(merge_lo, merge_hi, slot);
     merge_data_new = merge_second ? word_data1 : word_data0;
@@ -929,12 +975,15 @@ module tre_resolver (
     end
   end
 
-  // Count the differing bytes from a register and hand the count on from another,
-  // so that the adder tree and the wire to the counters each get a cycle.
+  // Count the differing bytes in three register steps: the flags, a count per
+  // quarter word, and the sum, so that neither adder stage shares a cycle with
+  // the merge or with the wire to the counters.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       differ_q <= 32'd0;
-      differ_count <= 7'd0;
+      for (int q = 0; q < 4; q++) begin
+        differ_quarter[q] <= 4'd0;
+      end
       conflict <= 7'd0;
     end else begin
       if (state == ST_MERGE && merge_done) begin
@@ -942,20 +991,21 @@ module tre_resolver (
       end else begin
         differ_q <= 32'd0;
       end
-      differ_count <= differ_sum;
-      conflict <= differ_count;
+      for (int q = 0; q < 4; q++) begin
+        differ_quarter[q] <= quarter_sum[q];
+      end
+      conflict <= ({3'd0, differ_quarter[0]} + {3'd0, differ_quarter[1]})
+                  + ({3'd0, differ_quarter[2]} + {3'd0, differ_quarter[3]});
     end
   end
 
   always_comb begin
-    logic [3:0] quarter [4];
     for (int q = 0; q < 4; q++) begin
-      quarter[q] = 4'd0;
+      quarter_sum[q] = 4'd0;
       for (int b = 0; b < 8; b++) begin
-        quarter[q] = quarter[q] + {3'd0, differ_q[8 * q + b]};
+        quarter_sum[q] = quarter_sum[q] + {3'd0, differ_q[8 * q + b]};
       end
     end
-    differ_sum = ({3'd0, quarter[0]} + {3'd0, quarter[1]}) + ({3'd0, quarter[2]} + {3'd0, quarter[3]});
   end
 
   always_ff @(posedge clk) begin
@@ -1015,16 +1065,18 @@ module tre_resolver (
       cur_chunk <= load_entry.d.merged_head;
       cur_cov <= 8'd0;
       at_last <= load_entry.single;
-      at_merged <= load_entry.starts_merged;
+      next_last <= load_entry.pair;
+      // a run without joins starts at its merged start, a joining one sets this while it finds its first chunk
+      at_merged <= 1'b1;
       ahead_cov <= 8'd0;
       ahead_gap <= 1'b1;
       ahead_starts <= 1'b0;
       ahead_natural <= 1'b0;
       cur_push <= load_entry.d.accept && !load_entry.kempty && load_entry.releases;
       nxt_valid <= load_take;
-      nxt_chunk <= alloc_chunk;
+      nxt_chunk <= load_chunk;
       res_state <= RES_IDLE;
-      head_next <= load_take ? alloc_chunk : load_entry.d.merged_head;
+      head_next <= load_take ? load_chunk : load_entry.d.merged_head;
       junction_free <= 8'd0;
       reclaim_left <= load_entry.d.reclaim_valid;
       merge_phase <= MG_SCAN;
@@ -1092,6 +1144,7 @@ module tre_resolver (
         ahead_natural <= ahead_natural_next;
         ahead_head <= ahead_head_next;
         at_last <= ahead_base == head.pos_hi;
+        next_last <= ahead_pos == head.pos_hi;
         at_merged <= ahead_base == head.pos_merged;
       end
 
@@ -1152,6 +1205,7 @@ module tre_resolver (
 
       case (state)
         ST_PREP: begin
+          cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
           state <= ST_FIRST;
         end
 
@@ -1159,15 +1213,14 @@ module tre_resolver (
         ST_FIRST: begin
           if (!first_wait) begin
             if (first_case == FIRST_BEFORE) begin
+              cur_pos <= cur_pos + 6'd1;
               cur_chunk <= head.d.merged_head;
               cur_cov <= 8'd0;
               state <= ST_RUN;
             end else if (!first_read) begin
+              cur_pos <= cur_pos + 6'd1;
               cur_chunk <= first_head;
               cur_cov <= first_cov;
-              if (first_case == FIRST_AFTER) begin
-                cur_pos <= head.pos_lo - 6'd1;
-              end
               state <= ST_RUN;
             end else if (rl_grant) begin
               first_wait <= 1'b1;
@@ -1178,16 +1231,18 @@ module tre_resolver (
             cur_cov <= first_cov;
             case (first_case)
               FIRST_AFTER: begin
-                cur_pos <= head.pos_lo - 6'd1;
+                cur_pos <= cur_pos + 6'd1;
                 cur_chunk <= rl_rdata[19:10];
                 state <= ST_RUN;
               end
               FIRST_HEAD: begin
+                cur_pos <= cur_pos + 6'd1;
                 cur_chunk <= first_head;
                 state <= ST_RUN;
               end
               default: begin
                 if (ivl_hi[head.d.join_first][11:6] == head.pos_lo) begin
+                  cur_pos <= cur_pos + 6'd1;
                   cur_chunk <= rl_rdata[19:10];
                   state <= ST_RUN;
                 end else begin
@@ -1203,6 +1258,7 @@ module tre_resolver (
         // walk the first interval from its head
         ST_WALK: begin
           if (walk_pos == head.pos_lo) begin
+            cur_pos <= cur_pos + 6'd1;
             cur_cov <= first_cov;
             state <= ST_RUN;
           end else if (!walk_wait) begin
@@ -1220,6 +1276,8 @@ module tre_resolver (
           // pick the first held interval of the slot and its chunk ahead of the read
           merge_left <= merge_start;
           merge_pick <= merge_start_pick;
+          merge_lo <= merge_start_lo;
+          merge_hi <= merge_start_hi;
           rr_chunk <= merge_start_chunk;
           merge_mask <= mask_a;
           merge_second <= !match0 && match1;
@@ -1247,6 +1305,8 @@ module tre_resolver (
               if (rr_rvalid) begin
                 merge_left <= merge_rest;
                 merge_pick <= merge_rest_pick;
+                merge_lo <= merge_rest_lo;
+                merge_hi <= merge_rest_hi;
                 rr_chunk <= head_of(merge_rest_pick);
                 rr_valid <= merge_rest != 8'd0;
                 merge_phase <= (merge_rest == 8'd0) ? MG_WRITE : MG_SCAN;
