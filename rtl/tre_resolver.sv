@@ -95,6 +95,8 @@ module tre_resolver (
     logic [9:0]         taken_chunk;
     logic               single;
     logic               pair;
+    logic               one_slot;
+    logic               two_slots;
   } entry_t;
 
   localparam logic [3:0] ST_IDLE = 4'd0;
@@ -105,6 +107,7 @@ module tre_resolver (
   localparam logic [3:0] ST_MERGE = 4'd5;
   localparam logic [3:0] ST_FIN = 4'd6;
   localparam logic [3:0] ST_DROP = 4'd7;
+  localparam logic [3:0] ST_SIZE = 4'd8;
 
   localparam logic [2:0] FIN_TRANS = 3'd0;
   localparam logic [2:0] FIN_TRANS_WRITE = 3'd1;
@@ -160,6 +163,14 @@ module tre_resolver (
   logic [7:0]  reclaim_left;
   logic [31:0] keep_first;
   logic [31:0] keep_last;
+
+  // where slot and slot + 1 stand against the last kept slot
+  logic        slot_first;
+  logic        slot_last;
+  logic        slot_past;
+  logic        slot_after;
+  logic        b_last;
+  logic        b_past;
 
   // interval bounds in bytes from the release point's 64-byte position
   logic [11:0] ivl_lo [8];
@@ -259,6 +270,8 @@ module tre_resolver (
     incoming.taken_chunk = alloc_chunk;
     incoming.single = incoming.pos_hi == incoming.pos_lo;
     incoming.pair = incoming.pos_hi == incoming.pos_lo + 6'd1;
+    incoming.one_slot = incoming.slot_hi == incoming.slot_lo;
+    incoming.two_slots = incoming.slot_hi == incoming.slot_lo + 7'd1;
   end
 
   // The head decision sits in its own register and the rest in a circular queue,
@@ -374,9 +387,7 @@ module tre_resolver (
     return wide;
   endfunction
 
-  // Where the kept range starts against each interval, from the head register.
-  // Every interval is sized and compared before the first joined one is picked,
-  // which keeps the select at the end of the cycle.
+  // where the kept range starts against each interval, picking the first joined one last
   logic [1:0]  prep_case;
   logic        prep_read;
 
@@ -384,23 +395,17 @@ module tre_resolver (
     logic [1:0]  cases [8];
     logic [7:0]  reads;
     for (int i = 0; i < 8; i++) begin
-      // verilator lint_off UNUSEDSIGNAL
-      logic [11:0] start_rel;
-      logic [11:0] last_rel;
-      // verilator lint_on UNUSEDSIGNAL
-      logic        single;
-      start_rel = {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
-      last_rel = {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
-      if (head.pos_lo < start_rel[11:6]) begin
+      logic single;
+      if (head.pos_lo < ivl_lo[i][11:6]) begin
         cases[i] = FIRST_BEFORE;
-      end else if (head.pos_lo > last_rel[11:6]) begin
+      end else if (head.pos_lo > ivl_hi[i][11:6]) begin
         cases[i] = FIRST_AFTER;
-      end else if (head.pos_lo == start_rel[11:6]) begin
+      end else if (head.pos_lo == ivl_lo[i][11:6]) begin
         cases[i] = FIRST_HEAD;
       end else begin
         cases[i] = FIRST_INSIDE;
       end
-      single = start_rel[11:6] == last_rel[11:6];
+      single = ivl_lo[i][11:6] == ivl_hi[i][11:6];
       case (cases[i])
         FIRST_AFTER: reads[i] = !single;
         FIRST_HEAD: reads[i] = !head.releases && !single;
@@ -424,16 +429,18 @@ module tre_resolver (
       end
     end
     if (state == ST_PREP) begin
-      first_case <= prep_case;
-      first_read <= prep_read;
       first_head <= head.d.intervals[head.d.join_first].head;
       last_head <= head.d.intervals[head.d.join_last].head;
+    end
+    if (state == ST_SIZE) begin
+      first_case <= prep_case;
+      first_read <= prep_read;
     end
     if (head_load) begin
       head_write_needed <= load_entry.d.accept && !load_entry.kempty && !load_entry.releases;
       tail_here <= 1'b1;
       last_single <= 1'b1;
-    end else if (state == ST_FIRST) begin
+    end else if (state == ST_SIZE) begin
       head_write_needed <= head.d.accept && !head.kempty && !head.releases
                            && !(head.d.join_first == head.d.join_last && !head.d.merged_head_new
                                 && head.pos_hi <= ivl_hi[head.d.join_first][11:6]);
@@ -455,7 +462,10 @@ module tre_resolver (
   logic        match0;
   logic        match1;
   logic [6:0]  slot_b;
-  logic [6:0]  slot_end;
+  logic [6:0]  slot_plus2;
+  logic [6:0]  slot_plus3;
+  logic        end_odd;
+  logic        b_left;
   logic [31:0] keep_a;
   logic [31:0] keep_b;
   logic [31:0] mask_a;
@@ -558,17 +568,19 @@ module tre_resolver (
     match1 = has_item && word_two && (item_word1 == {3'd0, slot});
     item_behind = has_item && (signed'(item_top) < signed'({3'd0, slot}));
     slot_b = slot + 7'd1;
+    slot_plus2 = slot + 7'd2;
+    slot_plus3 = slot + 7'd3;
     // kept bytes of the two slots, from the masks of the first and last kept word
     keep_a = 32'd0;
-    if (slot <= head.slot_hi) begin
-      keep_a = (slot == head.slot_lo) ? keep_first : 32'hffff_ffff;
-      if (slot == head.slot_hi) begin
+    if (!slot_past) begin
+      keep_a = slot_first ? keep_first : 32'hffff_ffff;
+      if (slot_last) begin
         keep_a = keep_a & keep_last;
       end
     end
     keep_b = 32'd0;
-    if (slot < head.slot_hi) begin
-      keep_b = (slot_b == head.slot_hi) ? keep_last : 32'hffff_ffff;
+    if (!slot_last && !slot_past) begin
+      keep_b = b_last ? keep_last : 32'hffff_ffff;
     end
     if (match0) begin
       mask_a = word_mask0 & keep_a;
@@ -582,11 +594,12 @@ module tre_resolver (
     end
     mask_b = word_mask1 & keep_b;
     data_ready = items_done || match0 || match1 || (has_item && signed'(item_word) > signed'({3'd0, slot}));
-    slot_end = head.slot_hi;
-    if (!head.slot_hi[0] && at_last && cur_cov != 8'd0) begin
-      slot_end = head.slot_hi + 7'd1;
-    end
-    slots_left = slot <= slot_end;
+    // the odd slot after the last kept one is merged too when the position holds bytes
+    end_odd = !head.slot_hi[0] && at_last && cur_cov != 8'd0;
+    slots_left = end_odd ? (!slot_past || slot_after) : !slot_past;
+    last_one = end_odd ? slot_past : (slot_last || slot_past);
+    last_two = end_odd ? (slot_last || slot_past) : (b_last || b_past);
+    b_left = end_odd ? !slot_past : !b_past;
     b_in_nxt = slot[0];
     chunk_b = b_in_nxt ? nxt_chunk : cur_chunk;
     cov_b = b_in_nxt ? ahead_cov : cur_cov;
@@ -612,7 +625,7 @@ module tre_resolver (
           run_merge = 1'b1;
         end else begin
           run_a = 1'b1;
-          if (match0 && word_two && (slot_b <= slot_end) && cov_b == 8'd0 && (!b_in_nxt || nxt_valid)) begin
+          if (match0 && word_two && b_left && cov_b == 8'd0 && (!b_in_nxt || nxt_valid)) begin
             run_b = 1'b1;
           end
         end
@@ -663,15 +676,27 @@ module tre_resolver (
 
   assign word_ready = consume;
 
-  // progress of the run in bytes from offset 0
+  // Progress of the run in bytes from offset 0. The end of the written bytes is
+  // put together without an adder, a full word reaching the next slot, and the
+  // release point's offset is taken off once after the select.
   always_comb begin
-    prog_next = prog;
+    logic [5:0]  top_a;
+    logic [5:0]  top_b;
+    logic [5:0]  top_m;
+    logic [11:0] reach;
+    top_a = top_byte(mask_a);
+    top_b = top_byte(mask_b);
+    top_m = top_byte(merge_mask);
     if (write_b) begin
-      prog_next = {slot_b, 5'd0} + {6'd0, top_byte(mask_b)} - {6'd0, head.d.release_point[5:0]};
+      reach = top_b[5] ? {slot_plus2, 5'd0} : {slot_b, top_b[4:0]};
     end else if (write_a) begin
-      prog_next = {slot, 5'd0} + {6'd0, top_byte(mask_a)} - {6'd0, head.d.release_point[5:0]};
-    end else if (state == ST_MERGE && merge_done && merge_mask != 32'd0) begin
-      prog_next = {slot, 5'd0} + {6'd0, top_byte(merge_mask)} - {6'd0, head.d.release_point[5:0]};
+      reach = top_a[5] ? {slot_b, 5'd0} : {slot, top_a[4:0]};
+    end else begin
+      reach = top_m[5] ? {slot_b, 5'd0} : {slot, top_m[4:0]};
+    end
+    prog_next = prog;
+    if (write_b || write_a || (state == ST_MERGE && merge_done && merge_mask != 32'd0)) begin
+      prog_next = reach - {6'd0, head.d.release_point[5:0]};
     end
   end
 
@@ -884,8 +909,6 @@ module tre_resolver (
                      && (run_b ? last_two : last_one);
 
   // finish in the slot cycle when a plain run has nothing left to do
-  assign last_one = slot >= slot_end;
-  assign last_two = (slot + 7'd1) >= slot_end;
   assign plain = head.plain;
   assign frees_left = (junction_free != 8'd0) || (reclaim_left != 8'd0);
 
@@ -1060,6 +1083,12 @@ module tre_resolver (
       prog <= 12'd0;
       desc_pending <= load_entry.d.accept && !load_entry.kempty && load_entry.releases;
       keep_first <= 32'hffff_ffff << load_entry.klo[4:0];
+      slot_first <= 1'b1;
+      slot_last <= load_entry.one_slot;
+      slot_past <= 1'b0;
+      slot_after <= 1'b0;
+      b_last <= load_entry.two_slots;
+      b_past <= load_entry.one_slot;
       keep_last <= 32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]);
       cur_pos <= load_entry.pos_lo;
       cur_chunk <= load_entry.d.merged_head;
@@ -1130,6 +1159,20 @@ module tre_resolver (
 
       if (slot_step) begin
         slot <= slot_next;
+        slot_first <= 1'b0;
+        if (run_b) begin
+          slot_last <= slot_plus2 == head.slot_hi;
+          slot_past <= slot_plus2 > head.slot_hi;
+          slot_after <= b_last;
+          b_last <= slot_plus3 == head.slot_hi;
+          b_past <= slot_plus3 > head.slot_hi;
+        end else begin
+          slot_last <= b_last;
+          slot_past <= b_past;
+          slot_after <= slot_last;
+          b_last <= slot_plus2 == head.slot_hi;
+          b_past <= slot_plus2 > head.slot_hi;
+        end
       end
 
       if (alloc_take && res_take && (used < head.d.reserved)) begin
@@ -1205,6 +1248,11 @@ module tre_resolver (
 
       case (state)
         ST_PREP: begin
+          state <= ST_SIZE;
+        end
+
+        // place the kept range against the first joined interval
+        ST_SIZE: begin
           cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
           state <= ST_FIRST;
         end
