@@ -219,6 +219,8 @@ module tre_resolver (
   logic [1:0]  merge_phase;
   logic [7:0]  merge_left;
   logic [7:0]  merge_pick;
+  logic        merge_request;
+  logic        rr_granted;
   logic [11:0] merge_lo;
   logic [11:0] merge_hi;
   logic [31:0] merge_taken;
@@ -676,27 +678,31 @@ module tre_resolver (
 
   assign word_ready = consume;
 
-  // Progress of the run in bytes from offset 0. The end of the written bytes is
-  // put together without an adder, a full word reaching the next slot, and the
-  // release point's offset is taken off once after the select.
+  // end of the written bytes in a slot, a full word reaching the next slot
+  function automatic logic [11:0] reach(input logic [6:0] s, input logic [31:0] bits);
+    logic [5:0] top;
+    top = top_byte(bits);
+    return top[5] ? {s + 7'd1, 5'd0} : {s, top[4:0]};
+  endfunction
+
+  // Progress of the run in bytes from offset 0. Every word the cycle can write
+  // gets its own candidate, so the item match and the slot work only pick one.
   always_comb begin
-    logic [5:0]  top_a;
-    logic [5:0]  top_b;
-    logic [5:0]  top_m;
-    logic [11:0] reach;
-    top_a = top_byte(mask_a);
-    top_b = top_byte(mask_b);
-    top_m = top_byte(merge_mask);
-    if (write_b) begin
-      reach = top_b[5] ? {slot_plus2, 5'd0} : {slot_b, top_b[4:0]};
-    end else if (write_a) begin
-      reach = top_a[5] ? {slot_b, 5'd0} : {slot, top_a[4:0]};
-    end else begin
-      reach = top_m[5] ? {slot_b, 5'd0} : {slot, top_m[4:0]};
-    end
+    logic [11:0] reach_a0;
+    logic [11:0] reach_a1;
+    logic [11:0] reach_b;
+    logic [11:0] reach_m;
+    reach_a0 = reach(slot, word_mask0 & keep_a) - {6'd0, head.d.release_point[5:0]};
+    reach_a1 = reach(slot, word_mask1 & keep_a) - {6'd0, head.d.release_point[5:0]};
+    reach_b = reach(slot_b, word_mask1 & keep_b) - {6'd0, head.d.release_point[5:0]};
+    reach_m = reach(slot, merge_mask) - {6'd0, head.d.release_point[5:0]};
     prog_next = prog;
-    if (write_b || write_a || (state == ST_MERGE && merge_done && merge_mask != 32'd0)) begin
-      prog_next = reach - {6'd0, head.d.release_point[5:0]};
+    if (write_b) begin
+      prog_next = reach_b;
+    end else if (write_a) begin
+      prog_next = match0 ? reach_a0 : reach_a1;
+    end else if (state == ST_MERGE && merge_done && merge_mask != 32'd0) begin
+      prog_next = reach_m;
     end
   end
 
@@ -724,7 +730,9 @@ module tre_resolver (
         ahead_starts_next = 1'b1;
       end
     end
-    ahead_natural_next = !ahead_gap_next && !ahead_starts_next && ((lowest_bit(ahead_base_cov) & ahead_low) != 8'd0);
+    // Held intervals are disjoint and in order, so the next position continues the
+    // current one's lowest interval exactly when that interval covers it.
+    ahead_natural_next = (lowest_bit(ahead_base_cov) & ahead_hits) != 8'd0;
     ahead_head_next = head_of(ahead_low);
     ahead_load = state == ST_FIRST || state == ST_WALK || (advance && !pop);
   end
@@ -800,7 +808,18 @@ module tre_resolver (
                  && (!slot[0] || at_last || (nxt_valid && (chunk_ready || !head.releases)));
   end
 
+  // The grant is taken from a register, and the request is held off in the
+  // cycle after it, so that the payload's arbitration ends at one flip-flop here.
+  assign rr_valid = merge_request && !rr_granted;
   assign rr_word = slot[0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rr_granted <= 1'b0;
+    end else begin
+      rr_granted <= rr_grant;
+    end
+  end
 
   // finish steps
   always_comb begin
@@ -1065,7 +1084,7 @@ module tre_resolver (
       res_state <= RES_IDLE;
       items_done <= 1'b1;
       merge_phase <= MG_SCAN;
-      rr_valid <= 1'b0;
+      merge_request <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -1109,7 +1128,7 @@ module tre_resolver (
       junction_free <= 8'd0;
       reclaim_left <= load_entry.d.reclaim_valid;
       merge_phase <= MG_SCAN;
-      rr_valid <= 1'b0;
+      merge_request <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -1332,7 +1351,7 @@ module tre_resolver (
           if (run_merge) begin
             state <= ST_MERGE;
             merge_phase <= (merge_start == 8'd0) ? MG_WRITE : MG_SCAN;
-            rr_valid <= merge_start != 8'd0;
+            merge_request <= merge_start != 8'd0;
           end else if ((run_to_fin && !plain) || early_fin) begin
             state <= ST_FIN;
             fin_step <= fin_first;
@@ -1343,8 +1362,8 @@ module tre_resolver (
           case (merge_phase)
             MG_SCAN: begin
               merge_taken <= merge_range;
-              if (rr_grant) begin
-                rr_valid <= 1'b0;
+              if (rr_granted) begin
+                merge_request <= 1'b0;
                 merge_phase <= MG_WAIT;
               end
             end
@@ -1356,7 +1375,7 @@ module tre_resolver (
                 merge_lo <= merge_rest_lo;
                 merge_hi <= merge_rest_hi;
                 rr_chunk <= head_of(merge_rest_pick);
-                rr_valid <= merge_rest != 8'd0;
+                merge_request <= merge_rest != 8'd0;
                 merge_phase <= (merge_rest == 8'd0) ? MG_WRITE : MG_SCAN;
               end
             end
