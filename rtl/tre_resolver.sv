@@ -364,21 +364,22 @@ module tre_resolver (
     return bits;
   endfunction
 
-  // one past the highest set bit, halving the search at each step
+  // One past the highest set bit, encoded straight from the top bit, which is
+  // found with a suffix OR of log depth.
   function automatic logic [5:0] top_byte(input logic [31:0] bits);
-    logic [31:0] part;
-    logic [4:0]  index;
-    part = bits;
-    index[4] = part[31:16] != 16'd0;
-    part[15:0] = index[4] ? part[31:16] : part[15:0];
-    index[3] = part[15:8] != 8'd0;
-    part[7:0] = index[3] ? part[15:8] : part[7:0];
-    index[2] = part[7:4] != 4'd0;
-    part[3:0] = index[2] ? part[7:4] : part[3:0];
-    index[1] = part[3:2] != 2'd0;
-    part[1:0] = index[1] ? part[3:2] : part[1:0];
-    index[0] = part[1];
-    return (bits == 32'd0) ? 6'd0 : {1'b0, index} + 6'd1;
+    logic [31:0] span;
+    logic [31:0] high;
+    logic [5:0]  index;
+    span = bits;
+    for (int step = 1; step < 32; step = step * 2) begin
+      span = span | (span >> step);
+    end
+    high = bits & ~(span >> 1);
+    index = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      index = index | (high[i] ? 6'(i + 1) : 6'd0);
+    end
+    return index;
   endfunction
 
   function automatic logic [255:0] expand(input logic [31:0] bits);
@@ -675,24 +676,22 @@ module tre_resolver (
 
   assign word_ready = consume;
 
-  // end of the written bytes in a slot, a full word reaching the next slot
-  function automatic logic [11:0] reach(input logic [6:0] s, input logic [31:0] bits);
-    logic [5:0] top;
-    top = top_byte(bits);
-    return top[5] ? {s + 7'd1, 5'd0} : {s, top[4:0]};
-  endfunction
-
   // Progress of the run in bytes from offset 0. Every word the cycle can write
-  // gets its own candidate, so the item match and the slot work only pick one.
+  // gets its own candidate, each the slot's start from offset 0 plus the top
+  // written byte, so the item match and the slot work only pick one.
   always_comb begin
+    logic [11:0] base_a;
+    logic [11:0] base_b;
     logic [11:0] reach_a0;
     logic [11:0] reach_a1;
     logic [11:0] reach_b;
     logic [11:0] reach_m;
-    reach_a0 = reach(slot, word_mask0 & keep_a) - {6'd0, head.d.release_point[5:0]};
-    reach_a1 = reach(slot, word_mask1 & keep_a) - {6'd0, head.d.release_point[5:0]};
-    reach_b = reach(slot_b, word_mask1 & keep_b) - {6'd0, head.d.release_point[5:0]};
-    reach_m = reach(slot, merge_mask) - {6'd0, head.d.release_point[5:0]};
+    base_a = {slot, 5'd0} - {6'd0, head.d.release_point[5:0]};
+    base_b = {slot_b, 5'd0} - {6'd0, head.d.release_point[5:0]};
+    reach_a0 = base_a + {6'd0, top_byte(word_mask0 & keep_a)};
+    reach_a1 = base_a + {6'd0, top_byte(word_mask1 & keep_a)};
+    reach_b = base_b + {6'd0, top_byte(word_mask1 & keep_b)};
+    reach_m = base_a + {6'd0, top_byte(merge_mask)};
     prog_next = prog;
     if (write_b) begin
       prog_next = reach_b;
