@@ -685,20 +685,19 @@ module tre_resolver (
     logic [11:0] reach_a0;
     logic [11:0] reach_a1;
     logic [11:0] reach_b;
-    logic [11:0] reach_m;
     base_a = {slot, 5'd0} - {6'd0, head.d.release_point[5:0]};
     base_b = {slot_b, 5'd0} - {6'd0, head.d.release_point[5:0]};
-    reach_a0 = base_a + {6'd0, top_byte(word_mask0 & keep_a)};
+    // a merge writes the word it captured, and the run writes nothing meanwhile
+    reach_a0 = base_a + {6'd0, top_byte((state == ST_MERGE) ? merge_mask : word_mask0 & keep_a)};
     reach_a1 = base_a + {6'd0, top_byte(word_mask1 & keep_a)};
     reach_b = base_b + {6'd0, top_byte(word_mask1 & keep_b)};
-    reach_m = base_a + {6'd0, top_byte(merge_mask)};
     prog_next = prog;
     if (write_b) begin
       prog_next = reach_b;
     end else if (write_a) begin
       prog_next = match0 ? reach_a0 : reach_a1;
     end else if (state == ST_MERGE && merge_done && merge_mask != 32'd0) begin
-      prog_next = reach_m;
+      prog_next = reach_a0;
     end
   end
 
