@@ -220,6 +220,7 @@ module tre_resolver (
   logic [7:0]  merge_left;
   logic [7:0]  merge_pick;
   logic        merge_request;
+  logic        merging;
   logic        rr_granted;
   logic [11:0] merge_lo;
   logic [11:0] merge_hi;
@@ -676,21 +677,35 @@ module tre_resolver (
 
   assign word_ready = consume;
 
+  // A slot's start from offset 0 plus its top written byte. A full word gives
+  // the next slot's start, and otherwise only five bits are added, with the
+  // carry picking the upper bits or their increment.
+  function automatic logic [11:0] reach(input logic [11:0] start, input logic [11:0] next,
+                                        input logic [5:0] top);
+    logic [5:0] low;
+    low = {1'b0, start[4:0]} + {1'b0, top[4:0]};
+    if (top[5]) begin
+      return next;
+    end
+    return {low[5] ? next[11:5] : start[11:5], low[4:0]};
+  endfunction
+
   // Progress of the run in bytes from offset 0. Every word the cycle can write
-  // gets its own candidate, each the slot's start from offset 0 plus the top
-  // written byte, so the item match and the slot work only pick one.
+  // gets its own candidate, so the item match and the slot work only pick one.
   always_comb begin
     logic [11:0] base_a;
     logic [11:0] base_b;
+    logic [11:0] base_c;
     logic [11:0] reach_a0;
     logic [11:0] reach_a1;
     logic [11:0] reach_b;
     base_a = {slot, 5'd0} - {6'd0, head.d.release_point[5:0]};
     base_b = {slot_b, 5'd0} - {6'd0, head.d.release_point[5:0]};
+    base_c = {slot_plus2, 5'd0} - {6'd0, head.d.release_point[5:0]};
     // a merge writes the word it captured, and the run writes nothing meanwhile
-    reach_a0 = base_a + {6'd0, top_byte((state == ST_MERGE) ? merge_mask : word_mask0 & keep_a)};
-    reach_a1 = base_a + {6'd0, top_byte(word_mask1 & keep_a)};
-    reach_b = base_b + {6'd0, top_byte(word_mask1 & keep_b)};
+    reach_a0 = reach(base_a, base_b, top_byte(merging ? merge_mask : word_mask0 & keep_a));
+    reach_a1 = reach(base_a, base_b, top_byte(word_mask1 & keep_a));
+    reach_b = reach(base_b, base_c, top_byte(word_mask1 & keep_b));
     prog_next = prog;
     if (write_b) begin
       prog_next = reach_b;
@@ -1088,6 +1103,7 @@ module tre_resolver (
       items_done <= 1'b1;
       merge_phase <= MG_SCAN;
       merge_request <= 1'b0;
+      merging <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -1138,6 +1154,7 @@ module tre_resolver (
       reclaim_left <= load_entry.d.reclaim_valid;
       merge_phase <= MG_SCAN;
       merge_request <= 1'b0;
+      merging <= 1'b0;
       fin_step <= FIN_TRANS;
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
@@ -1361,6 +1378,7 @@ module tre_resolver (
           merge_mask <= mask_a;
           merge_second <= !match0 && match1;
           if (run_merge) begin
+            merging <= 1'b1;
             state <= ST_MERGE;
             merge_phase <= (merge_start == 8'd0) ? MG_WRITE : MG_SCAN;
             merge_request <= merge_start != 8'd0;
@@ -1393,6 +1411,7 @@ module tre_resolver (
             end
             default: begin
               if (merge_done) begin
+                merging <= 1'b0;
                 state <= ST_RUN;
                 merge_phase <= MG_SCAN;
               end
