@@ -161,11 +161,11 @@ module tre_resolver (
   logic [9:0]  head_next;
   logic [7:0]  junction_free;
   logic [7:0]  reclaim_left;
+  logic [31:0] keep_first;
   logic [31:0] keep_last;
-  logic [31:0] keep_a;
-  logic [31:0] keep_b;
 
-  // where slot and slot + 1 stand against the last kept slot
+  // where slot and slot + 1 stand against the first and last kept slot
+  logic        slot_first;
   logic        slot_last;
   logic        slot_past;
   logic        slot_after;
@@ -468,10 +468,10 @@ module tre_resolver (
   logic [6:0]  slot_b;
   logic [6:0]  slot_plus2;
   logic [6:0]  slot_plus3;
-  logic [31:0] keep_plus2;
-  logic [31:0] keep_plus3;
   logic        end_odd;
   logic        b_left;
+  logic [31:0] keep_a;
+  logic [31:0] keep_b;
   logic [31:0] mask_a;
   logic [31:0] mask_b;
   logic [255:0] data_a;
@@ -574,13 +574,17 @@ module tre_resolver (
     slot_b = slot + 7'd1;
     slot_plus2 = slot + 7'd2;
     slot_plus3 = slot + 7'd3;
-    keep_plus2 = 32'd0;
-    if (slot_plus2 <= head.slot_hi) begin
-      keep_plus2 = (slot_plus2 == head.slot_hi) ? keep_last : 32'hffff_ffff;
+    // kept bytes of the two slots, from the masks of the first and last kept word
+    keep_a = 32'd0;
+    if (!slot_past) begin
+      keep_a = slot_first ? keep_first : 32'hffff_ffff;
+      if (slot_last) begin
+        keep_a = keep_a & keep_last;
+      end
     end
-    keep_plus3 = 32'd0;
-    if (slot_plus3 <= head.slot_hi) begin
-      keep_plus3 = (slot_plus3 == head.slot_hi) ? keep_last : 32'hffff_ffff;
+    keep_b = 32'd0;
+    if (!slot_last && !slot_past) begin
+      keep_b = b_last ? keep_last : 32'hffff_ffff;
     end
     // kept bytes of the two slots, from the masks of the first and last kept word
     if (match0) begin
@@ -1120,14 +1124,8 @@ module tre_resolver (
       used <= (load_take && load_entry.reserving) ? 6'd1 : 6'd0;
       prog <= 12'd0;
       desc_pending <= load_entry.d.accept && !load_entry.kempty && load_entry.releases;
-      // kept bytes of the first two slots, from the first and last kept word
-      if (load_entry.one_slot) begin
-        keep_a <= (32'hffff_ffff << load_entry.klo[4:0]) & (32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]));
-        keep_b <= 32'd0;
-      end else begin
-        keep_a <= 32'hffff_ffff << load_entry.klo[4:0];
-        keep_b <= load_entry.two_slots ? 32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]) : 32'hffff_ffff;
-      end
+      keep_first <= 32'hffff_ffff << load_entry.klo[4:0];
+      slot_first <= 1'b1;
       slot_last <= load_entry.one_slot;
       slot_past <= 1'b0;
       slot_after <= 1'b0;
@@ -1204,17 +1202,14 @@ module tre_resolver (
 
       if (slot_step) begin
         slot <= slot_next;
+        slot_first <= 1'b0;
         if (run_b) begin
-          keep_a <= keep_plus2;
-          keep_b <= keep_plus3;
           slot_last <= slot_plus2 == head.slot_hi;
           slot_past <= slot_plus2 > head.slot_hi;
           slot_after <= b_last;
           b_last <= slot_plus3 == head.slot_hi;
           b_past <= slot_plus3 > head.slot_hi;
         end else begin
-          keep_a <= keep_b;
-          keep_b <= keep_plus2;
           slot_last <= b_last;
           slot_past <= b_past;
           slot_after <= slot_last;
