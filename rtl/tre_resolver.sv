@@ -166,6 +166,11 @@ module tre_resolver (
 
   // where slot and slot + 1 stand against the first and last kept slot
   logic        slot_first;
+  // inverted copies for the progress candidates, kept apart from the write masks' loads
+  logic        first_n;
+  logic        last_n;
+  logic        past_n;
+  logic        b_last_n;
   logic        slot_last;
   logic        slot_past;
   logic        slot_after;
@@ -703,13 +708,26 @@ module tre_resolver (
     logic [11:0] reach_a0;
     logic [11:0] reach_a1;
     logic [11:0] reach_b;
+    logic [31:0] keep_pa;
+    logic [31:0] keep_pb;
     base_a = {slot, 5'd0} - {6'd0, head.d.release_point[5:0]};
     base_b = {slot_b, 5'd0} - {6'd0, head.d.release_point[5:0]};
     base_c = {slot_plus2, 5'd0} - {6'd0, head.d.release_point[5:0]};
+    keep_pa = 32'd0;
+    if (past_n) begin
+      keep_pa = first_n ? 32'hffff_ffff : keep_first;
+      if (!last_n) begin
+        keep_pa = keep_pa & keep_last;
+      end
+    end
+    keep_pb = 32'd0;
+    if (last_n && past_n) begin
+      keep_pb = b_last_n ? 32'hffff_ffff : keep_last;
+    end
     // a merge writes the word it captured, and the run writes nothing meanwhile
-    reach_a0 = reach(base_a, base_b, top_byte(merging ? merge_mask : word_mask0 & keep_a));
-    reach_a1 = reach(base_a, base_b, top_byte(word_mask1 & keep_a));
-    reach_b = reach(base_b, base_c, top_byte(word_mask1 & keep_b));
+    reach_a0 = reach(base_a, base_b, top_byte(merging ? merge_mask : word_mask0 & keep_pa));
+    reach_a1 = reach(base_a, base_b, top_byte(word_mask1 & keep_pa));
+    reach_b = reach(base_b, base_c, top_byte(word_mask1 & keep_pb));
     prog_next = prog;
     if (write_b) begin
       prog_next = reach_b;
@@ -1128,6 +1146,10 @@ module tre_resolver (
       slot_first <= 1'b1;
       slot_last <= load_entry.one_slot;
       slot_past <= 1'b0;
+      first_n <= 1'b0;
+      last_n <= !load_entry.one_slot;
+      past_n <= 1'b1;
+      b_last_n <= !load_entry.two_slots;
       slot_after <= 1'b0;
       b_last <= load_entry.two_slots;
       b_past <= load_entry.one_slot;
@@ -1203,18 +1225,25 @@ module tre_resolver (
       if (slot_step) begin
         slot <= slot_next;
         slot_first <= 1'b0;
+        first_n <= 1'b1;
         if (run_b) begin
           slot_last <= slot_plus2 == head.slot_hi;
           slot_past <= slot_plus2 > head.slot_hi;
           slot_after <= b_last;
           b_last <= slot_plus3 == head.slot_hi;
           b_past <= slot_plus3 > head.slot_hi;
+          last_n <= slot_plus2 != head.slot_hi;
+          past_n <= slot_plus2 <= head.slot_hi;
+          b_last_n <= slot_plus3 != head.slot_hi;
         end else begin
           slot_last <= b_last;
           slot_past <= b_past;
           slot_after <= slot_last;
           b_last <= slot_plus2 == head.slot_hi;
           b_past <= slot_plus2 > head.slot_hi;
+          last_n <= !b_last;
+          past_n <= !b_past;
+          b_last_n <= slot_plus2 != head.slot_hi;
         end
       end
 
