@@ -591,7 +591,6 @@ module tre_resolver (
     if (!slot_last && !slot_past) begin
       keep_b = b_last ? keep_last : 32'hffff_ffff;
     end
-    // kept bytes of the two slots, from the masks of the first and last kept word
     if (match0) begin
       mask_a = word_mask0 & keep_a;
       data_a = word_data0;
