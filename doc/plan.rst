@@ -505,9 +505,10 @@ both ports     10 ns        shift      The 100 MHz scan clock.
 
 The ``clk`` tree runs as a trunk on M6 and M7 from the west pin to the middle of the row (x ≈ 337 um) and
 is balanced from there, so that the port registers along both long edges are clocked within 30 ps of
-the mean. The SRAM clock pins are joined to the register tree after it is built. The ``axil_clk`` tree is
-small, and its root is delayed to match the ``clk`` insertion delay at the control registers within
-30 ps. Since each ``axil_clk`` rising edge falls on a ``clk`` rising edge, a path between the two
+the mean. The SRAM clock pins are sinks of the same tree as the registers and are balanced with them. The
+``axil_clk`` tree is small, and its root is delayed by a chain of buffers beside the pin until it ends
+within 8 ps of the ``clk`` insertion delay at the control registers at the slow corner, and so within
+30 ps at both corners. Since each ``axil_clk`` rising edge falls on a ``clk`` rising edge, a path between the two
 domains is timed over one ``clk`` period (869 ps), and the crossing logic in ``tre_csr`` is kept to a
 register on each side of a shallow handshake.
 
@@ -519,8 +520,8 @@ so every gate is open during shift.
 Figure                Arithmetic                                          Result
 ====================  ==================================================  ======================
 Chains                ``scan_in[15:0]``, ``scan_out[15:0]``               16
-``clk`` chains        chains 0 to 14                                      15
-``axil_clk`` chain    chain 15                                            1
+``clk`` chains        chains 1 to 15                                      15
+``axil_clk`` chain    chain 0                                             1
 ``clk`` chain length  ceil(*N* / 15) for *N* ``clk`` flip-flops,          lengths differ by at
                       balanced                                            most one
 Example (assumed)     *N* = 20,000 (a quarter of the 80,000 cells),       1,334 flip-flops,
