@@ -191,7 +191,7 @@ module tre_lane
   logic [3:0]   cfg_intervals [4];
   logic [1:0]   cfg_default_class;
   logic         cfg_default_policy;
-  logic [11:0]  cfg_reserve;
+  logic [13:0]  cfg_reserve_neg;
 
   always_ff @(posedge clk) begin
     if (loop_free) begin
@@ -203,7 +203,7 @@ module tre_lane
       end
       cfg_default_class <= default_class;
       cfg_default_policy <= default_policy;
-      cfg_reserve <= 12'(reserve);
+      cfg_reserve_neg <= 14'd0 - 14'(reserve);
     end
   end
 
@@ -269,10 +269,17 @@ module tre_lane
   logic         p1_cmd_policy;
   context_t     p1_ctx;
   interval_t [7:0] p1_ivl;
-  logic [12:0]  p1_rp_compare;
   logic [5:0]   p1_rp_position;
   logic [1:0]   p1_class_window;
-  logic [31:12] p1_seq_high_less;
+  logic         p1_a_sign;
+  logic         p1_em1_sign;
+  logic         p1_a_high_zero;
+  logic         p1_seq_at_rp;
+  logic [12:0]  p1_a_rel;
+  logic [12:0]  p1_am1;
+  logic [12:0]  p1_e_rel;
+  logic [12:0]  p1_em1_rel;
+  logic [6:0]   p1_seq_position_rel;
 
   logic [127:0] ctx_rdata;
   logic [127:0] ivl_lo_rdata;
@@ -280,6 +287,14 @@ module tre_lane
   context_t     ctx_word;
 
   assign ctx_word = context_t'(ctx_rdata[84:0]);
+
+  // Offsets and signs of the segment against the release point, formed as the context word arrives
+  // The memory output comes early in the read cycle, so these take the first carry out of cycle 1.
+  logic [31:0]  rp_read;
+  logic [31:12] seq_high_less;
+
+  assign rp_read = ctx_word.release_point;
+  assign seq_high_less = p0_seq[31:12] - 20'd1;
 
   always_ff @(posedge clk) begin
     if (stage0) begin
@@ -297,10 +312,17 @@ module tre_lane
       p1_cmd_policy <= p0_cmd_policy;
       p1_ctx <= ctx_word;
       p1_ivl <= {ivl_hi_rdata, ivl_lo_rdata};
-      p1_rp_compare <= ctx_word.release_point[12:0];
-      p1_rp_position <= ctx_word.release_point[5:0];
+      p1_rp_position <= rp_read[5:0];
       p1_class_window <= ctx_word.limit_class;
-      p1_seq_high_less <= p0_seq[31:12] - 20'd1;
+      p1_a_sign <= negative32(p0_seq, rp_read);
+      p1_em1_sign <= seg_end[31] ^ rp_read[31] ^ !below31(rp_read[30:0], seg_end[30:0]);
+      p1_a_high_zero <= (p0_seq[11:0] < rp_read[11:0]) ? (seq_high_less == rp_read[31:12]) : (p0_seq[31:12] == rp_read[31:12]);
+      p1_seq_at_rp <= (p0_seq == rp_read);
+      p1_a_rel <= p0_seq[12:0] - rp_read[12:0];
+      p1_am1 <= p0_seq[12:0] + ~rp_read[12:0];
+      p1_e_rel <= seg_end[12:0] - rp_read[12:0];
+      p1_em1_rel <= seg_end[12:0] + ~rp_read[12:0];
+      p1_seq_position_rel <= p0_seq[12:6] - rp_read[12:6];
     end
   end
 
@@ -350,7 +372,7 @@ module tre_lane
 
   // Offsets of the segment from the release point
   // Only the low 13 bits are formed. The signs and the test for an offset below 4,096 come from compares
-  // and equalities, because a 32-bit carry did not fit into cycle 1.
+  // and equalities.
   logic         a_sign;
   logic         em1_sign;
   logic         a_high_zero;
@@ -360,14 +382,14 @@ module tre_lane
   logic [12:0]  em1_rel;
   logic [6:0]   seq_position_rel;
 
-  assign a_sign = negative32(p1_seq, rp_old);
-  assign em1_sign = p1_end[31] ^ rp_old[31] ^ !below31(rp_old[30:0], p1_end[30:0]);
-  assign a_high_zero = (p1_seq[11:0] < rp_old[11:0]) ? (p1_seq_high_less == rp_old[31:12]) : (p1_seq[31:12] == rp_old[31:12]);
-  assign a_rel = p1_seq[12:0] - p1_rp_compare;
-  assign am1 = p1_seq[12:0] + ~p1_rp_compare;
-  assign e_rel = p1_end[12:0] - p1_rp_compare;
-  assign em1_rel = p1_end[12:0] + ~p1_rp_compare;
-  assign seq_position_rel = p1_seq[12:6] - p1_rp_compare[12:6];
+  assign a_sign = p1_a_sign;
+  assign em1_sign = p1_em1_sign;
+  assign a_high_zero = p1_a_high_zero;
+  assign a_rel = p1_a_rel;
+  assign am1 = p1_am1;
+  assign e_rel = p1_e_rel;
+  assign em1_rel = p1_em1_rel;
+  assign seq_position_rel = p1_seq_position_rel;
 
   // Trim against the release point and the window
   logic         a_neg;
@@ -393,7 +415,7 @@ module tre_lane
   assign e_low = p1_open ? p1_len : e_rel[11:0];
   assign em1_low = p1_open ? (p1_len - 12'd1) : em1_rel[11:0];
   assign nonempty = c1_live && !a_ge_w && !e_le0 && (p1_len != 12'd0);
-  assign lo_zero = p1_open || a_sign || (p1_seq == rp_old);
+  assign lo_zero = p1_open || a_sign || p1_seq_at_rp;
   assign in_order = nonempty && lo_zero;
   assign out_order = nonempty && !lo_zero;
 
@@ -662,6 +684,39 @@ module tre_lane
     end
   end
 
+  // Context word before the join and the close, apart from the release point
+  context_t     base_ctx;
+
+  always_comb begin
+    base_ctx = p1_ctx;
+    case (p1_kind)
+      KIND_SEGMENT: begin
+        if (c1_live) begin
+          base_ctx.open = 1'b1;
+          base_ctx.close_pending = pend_eff;
+          base_ctx.policy = policy_eff;
+          base_ctx.limit_class = class_eff;
+          base_ctx.count = count_eff;
+          base_ctx.held = held_eff;
+          base_ctx.close_point = close_eff;
+        end
+      end
+      KIND_ERROR: begin
+        base_ctx.open = 1'b0;
+        base_ctx.close_pending = 1'b0;
+        base_ctx.count = 4'd0;
+        base_ctx.held = 12'd0;
+      end
+      KIND_SET: begin
+        base_ctx.limit_class = p1_cmd_class;
+        base_ctx.policy = p1_cmd_policy;
+      end
+      default: begin
+        base_ctx = p1_ctx;
+      end
+    endcase
+  end
+
   // Stage 2 registers, reloaded in every cycle
   logic [31:0]  p2_rp;
   logic [31:12] p2_rp_high_next;
@@ -683,13 +738,24 @@ module tre_lane
   logic [9:0]   p2_first_head;
   logic         p2_keep_head;
   logic [9:0]   p2_shift_select;
-  logic         p2_intervals_ok;
+  logic         p2_out_ok;
+  logic         p2_take_in_order;
+  logic         p2_take_out_order;
   logic [13:0]  p2_tree_sum;
   logic [13:0]  p2_tree_carry;
   logic [13:0]  p2_tree_rest;
   logic [11:0]  p2_held;
   logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
+  logic [13:0]  p2_chunk_base;
+  logic         p2_close_armed;
+  logic         p2_base_open;
+  logic         p2_base_close_pending;
+  logic         p2_base_policy;
+  logic [1:0]   p2_base_class;
+  logic [3:0]   p2_base_count;
+  logic [11:0]  p2_base_held;
+  logic [31:0]  p2_base_close_point;
   logic [11:0]  p2_close_low;
   logic         p2_close_sign_low;
   logic         p2_close_sign_high;
@@ -716,51 +782,28 @@ module tre_lane
     p2_first_head <= first_head;
     p2_keep_head <= keep_head;
     p2_shift_select <= shift_select;
-    p2_intervals_ok <= intervals_ok;
+    p2_out_ok <= out_order && intervals_ok;
+    p2_take_in_order <= in_order && !keep_head;
+    p2_take_out_order <= out_order && intervals_ok && !keep_head;
     p2_tree_sum <= tree_sum;
     p2_tree_carry <= tree_carry;
     p2_tree_rest <= tree_rest;
     p2_held <= held_eff;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
+    p2_chunk_base <= cfg_reserve_neg - 14'(kept_positions[5:0]);
+    p2_close_armed <= c1_live && pend_eff;
+    p2_base_open <= base_ctx.open;
+    p2_base_close_pending <= base_ctx.close_pending;
+    p2_base_policy <= base_ctx.policy;
+    p2_base_class <= base_ctx.limit_class;
+    p2_base_count <= base_ctx.count;
+    p2_base_held <= base_ctx.held;
+    p2_base_close_point <= base_ctx.close_point;
     p2_close_low <= close_low;
     p2_close_sign_low <= close_sign_low;
     p2_close_sign_high <= close_sign_high;
     p2_positions <= interval_positions;
-  end
-
-  // Context word before the join and the close
-  context_t     base_ctx;
-
-  always_comb begin
-    base_ctx = p1_ctx;
-    case (p1_kind)
-      KIND_SEGMENT: begin
-        if (c1_live) begin
-          base_ctx.open = 1'b1;
-          base_ctx.close_pending = pend_eff;
-          base_ctx.policy = policy_eff;
-          base_ctx.limit_class = class_eff;
-          base_ctx.count = count_eff;
-          base_ctx.held = held_eff;
-          base_ctx.release_point = rp_eff;
-          base_ctx.close_point = close_eff;
-        end
-      end
-      KIND_ERROR: begin
-        base_ctx.open = 1'b0;
-        base_ctx.close_pending = 1'b0;
-        base_ctx.count = 4'd0;
-        base_ctx.held = 12'd0;
-      end
-      KIND_SET: begin
-        base_ctx.limit_class = p1_cmd_class;
-        base_ctx.policy = p1_cmd_policy;
-      end
-      default: begin
-        base_ctx = p1_ctx;
-      end
-    endcase
   end
 
   // Chains reclaimed whatever the join decides
@@ -775,7 +818,6 @@ module tre_lane
   logic         chunk_ok;
   logic         bytes_ok;
   logic         accept;
-  logic         need_head;
   logic [11:0]  held_new;
 
   assign merged_end = p2_merged_last + 12'd1;
@@ -792,15 +834,13 @@ module tre_lane
     count_new = p2_count - joined + 4'(p2_out_order);
   end
 
-  // Add the chunks in flight last, since they arrive late from the other lanes
+  // Add the free chunks and the chunks in flight to the need of cycle 1 in one carry-save level
+  // The need holds the kept positions and the reserve, negative, and the carry in completes the
+  // negation of the chunks in flight.
   always_comb begin
-    logic [27:0] chunk_csa_a;
-    logic [27:0] chunk_csa_b;
-    logic [27:0] chunk_csa_c;
-    chunk_csa_a = csa14(14'(avail_chunks), ~14'(p2_kept_positions), ~14'(cfg_reserve));
-    chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], 14'd3);
-    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], ~14'(reserve_inflight));
-    chunk_ok = !sum_negative14(chunk_csa_c[27:14], chunk_csa_c[13:0]);
+    logic [27:0] chunk_csa;
+    chunk_csa = csa14(14'(avail_chunks), p2_chunk_base, ~14'(reserve_inflight));
+    chunk_ok = !sum_negative14(chunk_csa[27:14], chunk_csa[13:0] | 14'd1);
   end
 
   // Held bytes after the join, and the room left under the byte limit
@@ -836,15 +876,14 @@ module tre_lane
     bytes_ok = sum_negative14(byte_csa_c[27:14], byte_csa_c[13:0]);
   end
 
-  assign accept = p2_in_order || (p2_out_order && p2_intervals_ok && chunk_ok && bytes_ok);
-  assign need_head = accept && !p2_keep_head;
+  assign accept = p2_in_order || (p2_out_ok && chunk_ok && bytes_ok);
   // Wait for a head chunk whenever the kept range may need one, so that the write enables and the
   // stage flags do not wait for the limit checks. A refused segment waits too, but only for a chunk.
   // Wait also while an older lane waits in its decision stage, so that the lanes decide one at a time and in
   // the order of their headers, and never take one head chunk twice.
   assign stall = stage2 && (hold || ((p2_in_order || p2_out_order) && !p2_keep_head && !head_valid));
   assign fire = stage2 && !stall;
-  assign head_take = stage2 && !hold && c1_segment && need_head && head_valid;
+  assign head_take = stage2 && !hold && head_valid && (p2_take_in_order || (p2_take_out_order && chunk_ok && bytes_ok));
   assign deciding = stage2;
 
   // Release point and close check
@@ -862,7 +901,7 @@ module tre_lane
     logic sign;
     carry = p2_in_order && close_low_sum[12];
     sign = carry ? p2_close_sign_high : p2_close_sign_low;
-    close_now = c1_live && pend_eff && !sign;
+    close_now = p2_close_armed && !sign;
   end
 
   // New interval list
@@ -910,22 +949,41 @@ module tre_lane
   end
 
   // New context word
+  // Every field but the count and the held bytes comes from stage 2 registers. The accept decision
+  // selects last between the joined and the kept count and bytes, both already cleared by a close.
   context_t     new_ctx;
+  logic [3:0]   count_kept;
+  logic [11:0]  held_kept;
+  logic [3:0]   count_joined;
+  logic [11:0]  held_joined;
+
+  assign count_kept = close_now ? 4'd0 : p2_base_count;
+  assign held_kept = close_now ? 12'd0 : p2_base_held;
+  assign count_joined = close_now ? 4'd0 : count_new;
+  assign held_joined = close_now ? 12'd0 : held_new;
 
   always_comb begin
-    new_ctx = base_ctx;
-    if (c1_live) begin
-      new_ctx.release_point = rp_new;
-      if (accept) begin
-        new_ctx.count = count_new;
-        new_ctx.held = held_new;
-      end
-      if (close_now) begin
-        new_ctx.open = 1'b0;
-        new_ctx.close_pending = 1'b0;
-        new_ctx.count = 4'd0;
-        new_ctx.held = 12'd0;
-      end
+    new_ctx.open = p2_base_open && !close_now;
+    new_ctx.close_pending = p2_base_close_pending && !close_now;
+    new_ctx.policy = p2_base_policy;
+    new_ctx.limit_class = p2_base_class;
+    new_ctx.count = accept ? count_joined : count_kept;
+    new_ctx.held = accept ? held_joined : held_kept;
+    new_ctx.release_point = rp_new;
+    new_ctx.close_point = p2_base_close_point;
+  end
+
+  // Copies of the clearing flag for the write data, one per group of about 30 bits
+  logic [2:0]   init_clear_ctx;
+  logic [7:0]   init_clear_ivl;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      init_clear_ctx <= '1;
+      init_clear_ivl <= '1;
+    end else if (init_busy && (init_row == 8'hff)) begin
+      init_clear_ctx <= '0;
+      init_clear_ivl <= '0;
     end
   end
 
@@ -944,11 +1002,23 @@ module tre_lane
   assign ctx_ce = init_write || read_go || stage2;
   assign ctx_we = init_write || (fire && (p1_kind != KIND_READ));
   assign ctx_addr = stage2 ? row_of(p1_session) : (init_busy ? init_row : read_row);
-  assign ctx_wdata = init_busy ? 128'd0 : {43'd0, new_ctx};
+  always_comb begin
+    logic [84:0]  ctx_bits;
+    logic [255:0] list_bits;
+    ctx_bits = new_ctx;
+    list_bits = new_list;
+    ctx_wdata = '0;
+    for (int b = 0; b < 85; b++) begin
+      ctx_wdata[b] = ctx_bits[b] && !init_clear_ctx[b / 29];
+    end
+    for (int b = 0; b < 256; b++) begin
+      ivl_wdata[b] = list_bits[b] && !init_clear_ivl[b / 32];
+    end
+  end
+
   assign ivl_ce = init_write || read_go || stage2;
-  assign ivl_we = init_write || (fire && c1_live && accept);
+  assign ivl_we = init_write || (fire && accept);
   assign ivl_addr = ctx_addr;
-  assign ivl_wdata = init_busy ? 256'd0 : new_list;
 
   tre_sram_256x128 u_ctx_ram (
     .clk   (clk),
@@ -1057,7 +1127,7 @@ module tre_lane
     end else if (p2_in_order) begin
       reclaim_bytes <= held_new;
     end else begin
-      reclaim_bytes <= base_ctx.held;
+      reclaim_bytes <= p2_base_held;
     end
   end
 
