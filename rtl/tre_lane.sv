@@ -337,7 +337,6 @@ module tre_lane
   logic [1:0]   class_eff;
   logic         policy_eff;
   logic         pend_eff;
-  logic [31:0]  close_eff;
   logic [11:0]  window;
   logic [11:0]  window_old;
   logic [11:0]  window_old_m1;
@@ -356,7 +355,6 @@ module tre_lane
   assign class_eff = p1_open ? cfg_default_class : p1_ctx.limit_class;
   assign policy_eff = p1_open ? cfg_default_policy : p1_ctx.policy;
   assign pend_eff = (p1_ctx.close_pending && !p1_open) || p1_close;
-  assign close_eff = p1_close ? p1_end : p1_ctx.close_point;
   assign window = cfg_window[class_eff];
   assign window_old = cfg_window[p1_class_window];
   assign window_old_m1 = cfg_window_m1[p1_class_window];
@@ -698,7 +696,6 @@ module tre_lane
           base_ctx.limit_class = class_eff;
           base_ctx.count = count_eff;
           base_ctx.held = held_eff;
-          base_ctx.close_point = close_eff;
         end
       end
       KIND_ERROR: begin
@@ -744,7 +741,6 @@ module tre_lane
   logic [13:0]  p2_tree_sum;
   logic [13:0]  p2_tree_carry;
   logic [13:0]  p2_tree_rest;
-  logic [11:0]  p2_held;
   logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
   logic [13:0]  p2_chunk_base;
@@ -755,7 +751,7 @@ module tre_lane
   logic [1:0]   p2_base_class;
   logic [3:0]   p2_base_count;
   logic [11:0]  p2_base_held;
-  logic [31:0]  p2_base_close_point;
+  logic         p2_close_update;
   logic [11:0]  p2_close_low;
   logic         p2_close_sign_low;
   logic         p2_close_sign_high;
@@ -788,7 +784,6 @@ module tre_lane
     p2_tree_sum <= tree_sum;
     p2_tree_carry <= tree_carry;
     p2_tree_rest <= tree_rest;
-    p2_held <= held_eff;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
     p2_chunk_base <= cfg_reserve_neg - 14'(kept_positions[5:0]);
@@ -799,7 +794,7 @@ module tre_lane
     p2_base_class <= base_ctx.limit_class;
     p2_base_count <= base_ctx.count;
     p2_base_held <= base_ctx.held;
-    p2_base_close_point <= base_ctx.close_point;
+    p2_close_update <= c1_live && p1_close;
     p2_close_low <= close_low;
     p2_close_sign_low <= close_sign_low;
     p2_close_sign_high <= close_sign_high;
@@ -861,7 +856,7 @@ module tre_lane
     up_end = p2_out_order ? 14'(p2_merged_last) : 14'd0;
     up_start = p2_out_order ? ~14'(p2_merged_start) : 14'd0;
     tree_csa = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
-    held_csa_a = csa14(up_end, up_start, 14'(p2_held));
+    held_csa_a = csa14(up_end, up_start, 14'(p2_base_held));
     held_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], held_csa_a[27:14]);
     held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], held_csa_a[13:0]);
     // Add two for an out-of-order join through the empty low carry bit and the carry in
@@ -910,6 +905,17 @@ module tre_lane
   logic [10:0]  rebase [4];
   logic [7:0]   insert_slot;
 
+  // Add the rebase in two halves, choosing the high half by the carry out of the low one
+  function automatic logic [10:0] rebase_add(input logic [10:0] offset, input logic [10:0] amount);
+    logic [6:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carry;
+    low = 7'(offset[5:0]) + 7'(amount[5:0]);
+    high = offset[10:6] + amount[10:6];
+    high_carry = offset[10:6] + amount[10:6] + 5'd1;
+    rebase_add = {low[6] ? high_carry : high, low[5:0]};
+  endfunction
+
   // Gate the rebase in cycle 2 by its own copies of the in-order flag, one per pair of intervals
   // This keeps the in-order test out of the cycle 1 path and gives each gated bit only four adders.
   always_comb begin
@@ -926,8 +932,8 @@ module tre_lane
     interval_t [7:0] rebased;
     interval_t shifted;
     for (int j = 0; j < 8; j++) begin
-      rebased[j].start = p1_ivl[j].start + rebase[j / 2];
-      rebased[j].last = p1_ivl[j].last + rebase[j / 2];
+      rebased[j].start = rebase_add(p1_ivl[j].start, rebase[j / 2]);
+      rebased[j].last = rebase_add(p1_ivl[j].last, rebase[j / 2]);
       rebased[j].head = p1_ivl[j].head;
     end
     for (int k = 0; k < 8; k++) begin
@@ -949,7 +955,8 @@ module tre_lane
   end
 
   // New context word
-  // Every field but the count and the held bytes comes from stage 2 registers. The accept decision
+  // Every field but the count, the held bytes and the close point comes from stage 2 registers. The close
+  // point is chosen between two held stage 1 registers. The accept decision
   // selects last between the joined and the kept count and bytes, both already cleared by a close.
   context_t     new_ctx;
   logic [3:0]   count_kept;
@@ -970,7 +977,7 @@ module tre_lane
     new_ctx.count = accept ? count_joined : count_kept;
     new_ctx.held = accept ? held_joined : held_kept;
     new_ctx.release_point = rp_new;
-    new_ctx.close_point = p2_base_close_point;
+    new_ctx.close_point = p2_close_update ? p1_end : p1_ctx.close_point;
   end
 
   // Copies of the clearing flag for the write data, one per group of about 30 bits
