@@ -192,6 +192,7 @@ module tre_lane
   logic [1:0]   cfg_default_class;
   logic         cfg_default_policy;
   logic [13:0]  cfg_reserve_neg;
+  logic [13:6]  cfg_reserve_neg_less;
 
   always_ff @(posedge clk) begin
     if (loop_free) begin
@@ -204,6 +205,7 @@ module tre_lane
       cfg_default_class <= default_class;
       cfg_default_policy <= default_policy;
       cfg_reserve_neg <= 14'd0 - 14'(reserve);
+      cfg_reserve_neg_less <= 8'd0 - 8'(reserve[10:6]) - 8'(reserve[5:0] != 6'd0) - 8'd1;
     end
   end
 
@@ -269,17 +271,10 @@ module tre_lane
   logic         p1_cmd_policy;
   context_t     p1_ctx;
   interval_t [7:0] p1_ivl;
+  logic [12:0]  p1_rp_compare;
   logic [5:0]   p1_rp_position;
   logic [1:0]   p1_class_window;
-  logic         p1_a_sign;
-  logic         p1_em1_sign;
-  logic         p1_a_high_zero;
-  logic         p1_seq_at_rp;
-  logic [12:0]  p1_a_rel;
-  logic [12:0]  p1_am1;
-  logic [12:0]  p1_e_rel;
-  logic [12:0]  p1_em1_rel;
-  logic [6:0]   p1_seq_position_rel;
+  logic [31:12] p1_seq_high_less;
 
   logic [127:0] ctx_rdata;
   logic [127:0] ivl_lo_rdata;
@@ -287,14 +282,6 @@ module tre_lane
   context_t     ctx_word;
 
   assign ctx_word = context_t'(ctx_rdata[84:0]);
-
-  // Offsets and signs of the segment against the release point, formed as the context word arrives
-  // The memory output comes early in the read cycle, so these take the first carry out of cycle 1.
-  logic [31:0]  rp_read;
-  logic [31:12] seq_high_less;
-
-  assign rp_read = ctx_word.release_point;
-  assign seq_high_less = p0_seq[31:12] - 20'd1;
 
   always_ff @(posedge clk) begin
     if (stage0) begin
@@ -312,17 +299,10 @@ module tre_lane
       p1_cmd_policy <= p0_cmd_policy;
       p1_ctx <= ctx_word;
       p1_ivl <= {ivl_hi_rdata, ivl_lo_rdata};
-      p1_rp_position <= rp_read[5:0];
+      p1_rp_compare <= ctx_word.release_point[12:0];
+      p1_rp_position <= ctx_word.release_point[5:0];
       p1_class_window <= ctx_word.limit_class;
-      p1_a_sign <= negative32(p0_seq, rp_read);
-      p1_em1_sign <= seg_end[31] ^ rp_read[31] ^ !below31(rp_read[30:0], seg_end[30:0]);
-      p1_a_high_zero <= (p0_seq[11:0] < rp_read[11:0]) ? (seq_high_less == rp_read[31:12]) : (p0_seq[31:12] == rp_read[31:12]);
-      p1_seq_at_rp <= (p0_seq == rp_read);
-      p1_a_rel <= p0_seq[12:0] - rp_read[12:0];
-      p1_am1 <= p0_seq[12:0] + ~rp_read[12:0];
-      p1_e_rel <= seg_end[12:0] - rp_read[12:0];
-      p1_em1_rel <= seg_end[12:0] + ~rp_read[12:0];
-      p1_seq_position_rel <= p0_seq[12:6] - rp_read[12:6];
+      p1_seq_high_less <= p0_seq[31:12] - 20'd1;
     end
   end
 
@@ -370,7 +350,7 @@ module tre_lane
 
   // Offsets of the segment from the release point
   // Only the low 13 bits are formed. The signs and the test for an offset below 4,096 come from compares
-  // and equalities.
+  // and equalities, because a 32-bit carry did not fit into cycle 1.
   logic         a_sign;
   logic         em1_sign;
   logic         a_high_zero;
@@ -380,14 +360,14 @@ module tre_lane
   logic [12:0]  em1_rel;
   logic [6:0]   seq_position_rel;
 
-  assign a_sign = p1_a_sign;
-  assign em1_sign = p1_em1_sign;
-  assign a_high_zero = p1_a_high_zero;
-  assign a_rel = p1_a_rel;
-  assign am1 = p1_am1;
-  assign e_rel = p1_e_rel;
-  assign em1_rel = p1_em1_rel;
-  assign seq_position_rel = p1_seq_position_rel;
+  assign a_sign = negative32(p1_seq, rp_old);
+  assign em1_sign = p1_end[31] ^ rp_old[31] ^ !below31(rp_old[30:0], p1_end[30:0]);
+  assign a_high_zero = (p1_seq[11:0] < rp_old[11:0]) ? (p1_seq_high_less == rp_old[31:12]) : (p1_seq[31:12] == rp_old[31:12]);
+  assign a_rel = p1_seq[12:0] - p1_rp_compare;
+  assign am1 = p1_seq[12:0] + ~p1_rp_compare;
+  assign e_rel = p1_end[12:0] - p1_rp_compare;
+  assign em1_rel = p1_end[12:0] + ~p1_rp_compare;
+  assign seq_position_rel = p1_seq[12:6] - p1_rp_compare[12:6];
 
   // Trim against the release point and the window
   logic         a_neg;
@@ -413,7 +393,7 @@ module tre_lane
   assign e_low = p1_open ? p1_len : e_rel[11:0];
   assign em1_low = p1_open ? (p1_len - 12'd1) : em1_rel[11:0];
   assign nonempty = c1_live && !a_ge_w && !e_le0 && (p1_len != 12'd0);
-  assign lo_zero = p1_open || a_sign || p1_seq_at_rp;
+  assign lo_zero = p1_open || a_sign || (p1_seq == rp_old);
   assign in_order = nonempty && lo_zero;
   assign out_order = nonempty && !lo_zero;
 
@@ -648,6 +628,35 @@ module tre_lane
     endcase
   end
 
+  // Chunk need of the kept range and the reserve, negative, for either side of the window end
+  // Only the low six bits are subtracted, and the high part is chosen by their borrow, so that the window
+  // end test selects last.
+  logic [13:0]  chunk_base;
+
+  function automatic logic [13:0] reserve_less(input logic [13:0] reserve_neg, input logic [13:6] reserve_neg_less,
+                                               input logic [6:0] positions);
+    logic [6:0] low;
+    low = 7'(reserve_neg[5:0]) - 7'(positions[5:0]);
+    reserve_less = {low[6] ? reserve_neg_less : reserve_neg[13:6], low[5:0]};
+  endfunction
+
+  always_comb begin
+    logic       seq_below;
+    logic [6:0] inside_positions;
+    logic [6:0] beyond_positions;
+    seq_below = a_rel[12] && !p1_open;
+    inside_positions = seq_below ? (p1_span_end + seq_position_rel) : p1_span_end;
+    if (seq_below) begin
+      beyond_positions = span_window;
+    end else if (p1_open) begin
+      beyond_positions = p1_span_open_window;
+    end else begin
+      beyond_positions = span_window - seq_position_rel;
+    end
+    chunk_base = e_gt_w ? reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, beyond_positions)
+                        : reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, inside_positions);
+  end
+
   // Close point relative to the release point, with the sign one position up
   // The low 12 bits are subtracted alone and the sign of the high 20 comes from narrow compares, so that
   // no carry runs over all 32. The sign of the high part less or plus one follows from that sign and two
@@ -786,7 +795,7 @@ module tre_lane
     p2_tree_rest <= tree_rest;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
-    p2_chunk_base <= cfg_reserve_neg - 14'(kept_positions[5:0]);
+    p2_chunk_base <= chunk_base;
     p2_close_armed <= c1_live && pend_eff;
     p2_base_open <= base_ctx.open;
     p2_base_close_pending <= base_ctx.close_pending;
