@@ -817,6 +817,23 @@ module tre_lane
   assign reclaim_old = p1_ctx.open && ((c1_segment && p1_open) || c1_error);
   assign reclaim_fixed = reclaim_old ? valid_old : 8'd0;
 
+  // Copies of the clearing flag for the write data, each for a few dozen bits
+  logic         init_clear_count;
+  logic [1:0]   init_clear_ctx;
+  logic [7:0]   init_clear_ivl;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      init_clear_count <= 1'b1;
+      init_clear_ctx <= '1;
+      init_clear_ivl <= '1;
+    end else if (init_busy && (init_row == 8'hff)) begin
+      init_clear_count <= 1'b0;
+      init_clear_ctx <= '0;
+      init_clear_ivl <= '0;
+    end
+  end
+
   // Cycle 2: chunk, byte and interval limits
   logic [11:0]  merged_end;
   logic         chunk_ok;
@@ -965,18 +982,20 @@ module tre_lane
 
   // New context word
   // Every field but the count, the held bytes and the close point comes from stage 2 registers. The close
-  // point is chosen between two held stage 1 registers. The accept decision
-  // selects last between the joined and the kept count and bytes, both already cleared by a close.
+  // point is chosen between two held stage 1 registers. The accept decision selects last between the
+  // joined and the kept count and bytes, which a close and the row clearing have already set to zero.
   context_t     new_ctx;
   logic [3:0]   count_kept;
   logic [11:0]  held_kept;
   logic [3:0]   count_joined;
   logic [11:0]  held_joined;
+  logic         count_clear;
 
-  assign count_kept = close_now ? 4'd0 : p2_base_count;
-  assign held_kept = close_now ? 12'd0 : p2_base_held;
-  assign count_joined = close_now ? 4'd0 : count_new;
-  assign held_joined = close_now ? 12'd0 : held_new;
+  assign count_clear = close_now || init_clear_count;
+  assign count_kept = count_clear ? 4'd0 : p2_base_count;
+  assign held_kept = count_clear ? 12'd0 : p2_base_held;
+  assign count_joined = count_clear ? 4'd0 : count_new;
+  assign held_joined = count_clear ? 12'd0 : held_new;
 
   always_comb begin
     new_ctx.open = p2_base_open && !close_now;
@@ -989,19 +1008,6 @@ module tre_lane
     new_ctx.close_point = p2_close_update ? p1_end : p1_ctx.close_point;
   end
 
-  // Copies of the clearing flag for the write data, one per group of about 30 bits
-  logic [2:0]   init_clear_ctx;
-  logic [7:0]   init_clear_ivl;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      init_clear_ctx <= '1;
-      init_clear_ivl <= '1;
-    end else if (init_busy && (init_row == 8'hff)) begin
-      init_clear_ctx <= '0;
-      init_clear_ivl <= '0;
-    end
-  end
 
   // Memory pins
   logic         ctx_ce;
@@ -1025,7 +1031,11 @@ module tre_lane
     list_bits = new_list;
     ctx_wdata = '0;
     for (int b = 0; b < 85; b++) begin
-      ctx_wdata[b] = ctx_bits[b] && !init_clear_ctx[b / 29];
+      if (b >= 64 && b < 80) begin
+        ctx_wdata[b] = ctx_bits[b];
+      end else begin
+        ctx_wdata[b] = ctx_bits[b] && !init_clear_ctx[b / 43];
+      end
     end
     for (int b = 0; b < 256; b++) begin
       ivl_wdata[b] = list_bits[b] && !init_clear_ivl[b / 32];
