@@ -931,17 +931,6 @@ module tre_lane
   logic [10:0]  rebase [4];
   logic [7:0]   insert_slot;
 
-  // Add the rebase in two halves, choosing the high half by the carry out of the low one
-  function automatic logic [10:0] rebase_add(input logic [10:0] offset, input logic [10:0] amount);
-    logic [6:0] low;
-    logic [4:0] high;
-    logic [4:0] high_carry;
-    low = 7'(offset[5:0]) + 7'(amount[5:0]);
-    high = offset[10:6] + amount[10:6];
-    high_carry = offset[10:6] + amount[10:6] + 5'd1;
-    rebase_add = {low[6] ? high_carry : high, low[5:0]};
-  endfunction
-
   // Gate the rebase in cycle 2 by its own copies of the in-order flag, one per pair of intervals
   // This keeps the in-order test out of the cycle 1 path and gives each gated bit only four adders.
   always_comb begin
@@ -958,8 +947,8 @@ module tre_lane
     interval_t [7:0] rebased;
     interval_t shifted;
     for (int j = 0; j < 8; j++) begin
-      rebased[j].start = rebase_add(p1_ivl[j].start, rebase[j / 2]);
-      rebased[j].last = rebase_add(p1_ivl[j].last, rebase[j / 2]);
+      rebased[j].start = p1_ivl[j].start + rebase[j / 2];
+      rebased[j].last = p1_ivl[j].last + rebase[j / 2];
       rebased[j].head = p1_ivl[j].head;
     end
     for (int k = 0; k < 8; k++) begin
