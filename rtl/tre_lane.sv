@@ -191,7 +191,8 @@ module tre_lane
   logic [3:0]   cfg_intervals [4];
   logic [1:0]   cfg_default_class;
   logic         cfg_default_policy;
-  logic [11:0]  cfg_reserve;
+  logic [13:0]  cfg_reserve_neg;
+  logic [13:6]  cfg_reserve_neg_less;
 
   always_ff @(posedge clk) begin
     if (loop_free) begin
@@ -203,7 +204,8 @@ module tre_lane
       end
       cfg_default_class <= default_class;
       cfg_default_policy <= default_policy;
-      cfg_reserve <= 12'(reserve);
+      cfg_reserve_neg <= 14'd0 - 14'(reserve);
+      cfg_reserve_neg_less <= 8'd0 - 8'(reserve[10:6]) - 8'(reserve[5:0] != 6'd0) - 8'd1;
     end
   end
 
@@ -315,7 +317,6 @@ module tre_lane
   logic [1:0]   class_eff;
   logic         policy_eff;
   logic         pend_eff;
-  logic [31:0]  close_eff;
   logic [11:0]  window;
   logic [11:0]  window_old;
   logic [11:0]  window_old_m1;
@@ -334,7 +335,6 @@ module tre_lane
   assign class_eff = p1_open ? cfg_default_class : p1_ctx.limit_class;
   assign policy_eff = p1_open ? cfg_default_policy : p1_ctx.policy;
   assign pend_eff = (p1_ctx.close_pending && !p1_open) || p1_close;
-  assign close_eff = p1_close ? p1_end : p1_ctx.close_point;
   assign window = cfg_window[class_eff];
   assign window_old = cfg_window[p1_class_window];
   assign window_old_m1 = cfg_window_m1[p1_class_window];
@@ -628,6 +628,35 @@ module tre_lane
     endcase
   end
 
+  // Chunk need of the kept range and the reserve, negative, for either side of the window end
+  // Only the low six bits are subtracted, and the high part is chosen by their borrow, so that the window
+  // end test selects last.
+  logic [13:0]  chunk_base;
+
+  function automatic logic [13:0] reserve_less(input logic [13:0] reserve_neg, input logic [13:6] reserve_neg_less,
+                                               input logic [6:0] positions);
+    logic [6:0] low;
+    low = 7'(reserve_neg[5:0]) - 7'(positions[5:0]);
+    reserve_less = {low[6] ? reserve_neg_less : reserve_neg[13:6], low[5:0]};
+  endfunction
+
+  always_comb begin
+    logic       seq_below;
+    logic [6:0] inside_positions;
+    logic [6:0] beyond_positions;
+    seq_below = a_rel[12] && !p1_open;
+    inside_positions = seq_below ? (p1_span_end + seq_position_rel) : p1_span_end;
+    if (seq_below) begin
+      beyond_positions = span_window;
+    end else if (p1_open) begin
+      beyond_positions = p1_span_open_window;
+    end else begin
+      beyond_positions = span_window - seq_position_rel;
+    end
+    chunk_base = e_gt_w ? reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, beyond_positions)
+                        : reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, inside_positions);
+  end
+
   // Close point relative to the release point, with the sign one position up
   // The low 12 bits are subtracted alone and the sign of the high 20 comes from narrow compares, so that
   // no carry runs over all 32. The sign of the high part less or plus one follows from that sign and two
@@ -662,6 +691,38 @@ module tre_lane
     end
   end
 
+  // Context word before the join and the close, apart from the release point
+  context_t     base_ctx;
+
+  always_comb begin
+    base_ctx = p1_ctx;
+    case (p1_kind)
+      KIND_SEGMENT: begin
+        if (c1_live) begin
+          base_ctx.open = 1'b1;
+          base_ctx.close_pending = pend_eff;
+          base_ctx.policy = policy_eff;
+          base_ctx.limit_class = class_eff;
+          base_ctx.count = count_eff;
+          base_ctx.held = held_eff;
+        end
+      end
+      KIND_ERROR: begin
+        base_ctx.open = 1'b0;
+        base_ctx.close_pending = 1'b0;
+        base_ctx.count = 4'd0;
+        base_ctx.held = 12'd0;
+      end
+      KIND_SET: begin
+        base_ctx.limit_class = p1_cmd_class;
+        base_ctx.policy = p1_cmd_policy;
+      end
+      default: begin
+        base_ctx = p1_ctx;
+      end
+    endcase
+  end
+
   // Stage 2 registers, reloaded in every cycle
   logic [31:0]  p2_rp;
   logic [31:12] p2_rp_high_next;
@@ -683,13 +744,23 @@ module tre_lane
   logic [9:0]   p2_first_head;
   logic         p2_keep_head;
   logic [9:0]   p2_shift_select;
-  logic         p2_intervals_ok;
+  logic         p2_out_ok;
+  logic         p2_take_in_order;
+  logic         p2_take_out_order;
   logic [13:0]  p2_tree_sum;
   logic [13:0]  p2_tree_carry;
   logic [13:0]  p2_tree_rest;
-  logic [11:0]  p2_held;
   logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
+  logic [13:0]  p2_chunk_base;
+  logic         p2_close_armed;
+  logic         p2_base_open;
+  logic         p2_base_close_pending;
+  logic         p2_base_policy;
+  logic [1:0]   p2_base_class;
+  logic [3:0]   p2_base_count;
+  logic [11:0]  p2_base_held;
+  logic         p2_close_update;
   logic [11:0]  p2_close_low;
   logic         p2_close_sign_low;
   logic         p2_close_sign_high;
@@ -716,51 +787,27 @@ module tre_lane
     p2_first_head <= first_head;
     p2_keep_head <= keep_head;
     p2_shift_select <= shift_select;
-    p2_intervals_ok <= intervals_ok;
+    p2_out_ok <= out_order && intervals_ok;
+    p2_take_in_order <= in_order && !keep_head;
+    p2_take_out_order <= out_order && intervals_ok && !keep_head;
     p2_tree_sum <= tree_sum;
     p2_tree_carry <= tree_carry;
     p2_tree_rest <= tree_rest;
-    p2_held <= held_eff;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions[5:0];
+    p2_chunk_base <= chunk_base;
+    p2_close_armed <= c1_live && pend_eff;
+    p2_base_open <= base_ctx.open;
+    p2_base_close_pending <= base_ctx.close_pending;
+    p2_base_policy <= base_ctx.policy;
+    p2_base_class <= base_ctx.limit_class;
+    p2_base_count <= base_ctx.count;
+    p2_base_held <= base_ctx.held;
+    p2_close_update <= c1_live && p1_close;
     p2_close_low <= close_low;
     p2_close_sign_low <= close_sign_low;
     p2_close_sign_high <= close_sign_high;
     p2_positions <= interval_positions;
-  end
-
-  // Context word before the join and the close
-  context_t     base_ctx;
-
-  always_comb begin
-    base_ctx = p1_ctx;
-    case (p1_kind)
-      KIND_SEGMENT: begin
-        if (c1_live) begin
-          base_ctx.open = 1'b1;
-          base_ctx.close_pending = pend_eff;
-          base_ctx.policy = policy_eff;
-          base_ctx.limit_class = class_eff;
-          base_ctx.count = count_eff;
-          base_ctx.held = held_eff;
-          base_ctx.release_point = rp_eff;
-          base_ctx.close_point = close_eff;
-        end
-      end
-      KIND_ERROR: begin
-        base_ctx.open = 1'b0;
-        base_ctx.close_pending = 1'b0;
-        base_ctx.count = 4'd0;
-        base_ctx.held = 12'd0;
-      end
-      KIND_SET: begin
-        base_ctx.limit_class = p1_cmd_class;
-        base_ctx.policy = p1_cmd_policy;
-      end
-      default: begin
-        base_ctx = p1_ctx;
-      end
-    endcase
   end
 
   // Chains reclaimed whatever the join decides
@@ -770,12 +817,28 @@ module tre_lane
   assign reclaim_old = p1_ctx.open && ((c1_segment && p1_open) || c1_error);
   assign reclaim_fixed = reclaim_old ? valid_old : 8'd0;
 
+  // Copies of the clearing flag for the write data, each for a few dozen bits
+  logic         init_clear_count;
+  logic [1:0]   init_clear_ctx;
+  logic [7:0]   init_clear_ivl;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      init_clear_count <= 1'b1;
+      init_clear_ctx <= '1;
+      init_clear_ivl <= '1;
+    end else if (init_busy && (init_row == 8'hff)) begin
+      init_clear_count <= 1'b0;
+      init_clear_ctx <= '0;
+      init_clear_ivl <= '0;
+    end
+  end
+
   // Cycle 2: chunk, byte and interval limits
   logic [11:0]  merged_end;
   logic         chunk_ok;
   logic         bytes_ok;
   logic         accept;
-  logic         need_head;
   logic [11:0]  held_new;
 
   assign merged_end = p2_merged_last + 12'd1;
@@ -792,15 +855,13 @@ module tre_lane
     count_new = p2_count - joined + 4'(p2_out_order);
   end
 
-  // Add the chunks in flight last, since they arrive late from the other lanes
+  // Add the free chunks and the chunks in flight to the need of cycle 1 in one carry-save level
+  // The need holds the kept positions and the reserve, negative, and the carry in completes the
+  // negation of the chunks in flight.
   always_comb begin
-    logic [27:0] chunk_csa_a;
-    logic [27:0] chunk_csa_b;
-    logic [27:0] chunk_csa_c;
-    chunk_csa_a = csa14(14'(avail_chunks), ~14'(p2_kept_positions), ~14'(cfg_reserve));
-    chunk_csa_b = csa14(chunk_csa_a[27:14], chunk_csa_a[13:0], 14'd3);
-    chunk_csa_c = csa14(chunk_csa_b[27:14], chunk_csa_b[13:0], ~14'(reserve_inflight));
-    chunk_ok = !sum_negative14(chunk_csa_c[27:14], chunk_csa_c[13:0]);
+    logic [27:0] chunk_csa;
+    chunk_csa = csa14(14'(avail_chunks), p2_chunk_base, ~14'(reserve_inflight));
+    chunk_ok = !sum_negative14(chunk_csa[27:14], chunk_csa[13:0] | 14'd1);
   end
 
   // Held bytes after the join, and the room left under the byte limit
@@ -821,7 +882,7 @@ module tre_lane
     up_end = p2_out_order ? 14'(p2_merged_last) : 14'd0;
     up_start = p2_out_order ? ~14'(p2_merged_start) : 14'd0;
     tree_csa = csa14(p2_tree_sum, p2_tree_carry, p2_tree_rest);
-    held_csa_a = csa14(up_end, up_start, 14'(p2_held));
+    held_csa_a = csa14(up_end, up_start, 14'(p2_base_held));
     held_csa_b = csa14(tree_csa[27:14], tree_csa[13:0], held_csa_a[27:14]);
     held_csa_c = csa14(held_csa_b[27:14], held_csa_b[13:0], held_csa_a[13:0]);
     // Add two for an out-of-order join through the empty low carry bit and the carry in
@@ -836,15 +897,14 @@ module tre_lane
     bytes_ok = sum_negative14(byte_csa_c[27:14], byte_csa_c[13:0]);
   end
 
-  assign accept = p2_in_order || (p2_out_order && p2_intervals_ok && chunk_ok && bytes_ok);
-  assign need_head = accept && !p2_keep_head;
+  assign accept = p2_in_order || (p2_out_ok && chunk_ok && bytes_ok);
   // Wait for a head chunk whenever the kept range may need one, so that the write enables and the
   // stage flags do not wait for the limit checks. A refused segment waits too, but only for a chunk.
   // Wait also while an older lane waits in its decision stage, so that the lanes decide one at a time and in
   // the order of their headers, and never take one head chunk twice.
   assign stall = stage2 && (hold || ((p2_in_order || p2_out_order) && !p2_keep_head && !head_valid));
   assign fire = stage2 && !stall;
-  assign head_take = stage2 && !hold && c1_segment && need_head && head_valid;
+  assign head_take = stage2 && !hold && head_valid && (p2_take_in_order || (p2_take_out_order && chunk_ok && bytes_ok));
   assign deciding = stage2;
 
   // Release point and close check
@@ -862,7 +922,7 @@ module tre_lane
     logic sign;
     carry = p2_in_order && close_low_sum[12];
     sign = carry ? p2_close_sign_high : p2_close_sign_low;
-    close_now = c1_live && pend_eff && !sign;
+    close_now = p2_close_armed && !sign;
   end
 
   // New interval list
@@ -910,24 +970,33 @@ module tre_lane
   end
 
   // New context word
+  // Every field but the count, the held bytes and the close point comes from stage 2 registers. The close
+  // point is chosen between two held stage 1 registers. The accept decision selects last between the
+  // joined and the kept count and bytes, which a close and the row clearing have already set to zero.
   context_t     new_ctx;
+  logic [3:0]   count_kept;
+  logic [11:0]  held_kept;
+  logic [3:0]   count_joined;
+  logic [11:0]  held_joined;
+  logic         count_clear;
+
+  assign count_clear = close_now || init_clear_count;
+  assign count_kept = count_clear ? 4'd0 : p2_base_count;
+  assign held_kept = count_clear ? 12'd0 : p2_base_held;
+  assign count_joined = count_clear ? 4'd0 : count_new;
+  assign held_joined = count_clear ? 12'd0 : held_new;
 
   always_comb begin
-    new_ctx = base_ctx;
-    if (c1_live) begin
-      new_ctx.release_point = rp_new;
-      if (accept) begin
-        new_ctx.count = count_new;
-        new_ctx.held = held_new;
-      end
-      if (close_now) begin
-        new_ctx.open = 1'b0;
-        new_ctx.close_pending = 1'b0;
-        new_ctx.count = 4'd0;
-        new_ctx.held = 12'd0;
-      end
-    end
+    new_ctx.open = p2_base_open && !close_now;
+    new_ctx.close_pending = p2_base_close_pending && !close_now;
+    new_ctx.policy = p2_base_policy;
+    new_ctx.limit_class = p2_base_class;
+    new_ctx.count = accept ? count_joined : count_kept;
+    new_ctx.held = accept ? held_joined : held_kept;
+    new_ctx.release_point = rp_new;
+    new_ctx.close_point = p2_close_update ? p1_end : p1_ctx.close_point;
   end
+
 
   // Memory pins
   logic         ctx_ce;
@@ -944,11 +1013,27 @@ module tre_lane
   assign ctx_ce = init_write || read_go || stage2;
   assign ctx_we = init_write || (fire && (p1_kind != KIND_READ));
   assign ctx_addr = stage2 ? row_of(p1_session) : (init_busy ? init_row : read_row);
-  assign ctx_wdata = init_busy ? 128'd0 : {43'd0, new_ctx};
+  always_comb begin
+    logic [84:0]  ctx_bits;
+    logic [255:0] list_bits;
+    ctx_bits = new_ctx;
+    list_bits = new_list;
+    ctx_wdata = '0;
+    for (int b = 0; b < 85; b++) begin
+      if (b >= 64 && b < 80) begin
+        ctx_wdata[b] = ctx_bits[b];
+      end else begin
+        ctx_wdata[b] = ctx_bits[b] && !init_clear_ctx[b / 43];
+      end
+    end
+    for (int b = 0; b < 256; b++) begin
+      ivl_wdata[b] = list_bits[b] && !init_clear_ivl[b / 32];
+    end
+  end
+
   assign ivl_ce = init_write || read_go || stage2;
-  assign ivl_we = init_write || (fire && c1_live && accept);
+  assign ivl_we = init_write || (fire && accept);
   assign ivl_addr = ctx_addr;
-  assign ivl_wdata = init_busy ? 256'd0 : new_list;
 
   tre_sram_256x128 u_ctx_ram (
     .clk   (clk),
@@ -1057,7 +1142,7 @@ module tre_lane
     end else if (p2_in_order) begin
       reclaim_bytes <= held_new;
     end else begin
-      reclaim_bytes <= base_ctx.held;
+      reclaim_bytes <= p2_base_held;
     end
   end
 
