@@ -1,0 +1,109 @@
+Clock trees and global routing
+==============================
+
+This is the first pass of the block past placement: the clock trees, hold repair at the fast corner and
+global routing, on the RTL as the timing work of each unit came in. Detailed routing, the GDS and the full
+sign-off run are not reached, because global routing leaves overflow that detailed routing cannot absorb
+(Placement for routability).
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds both trees from LVT buffers with a skew bound of 25 ps, keeps the buffered trunk from
+the ``clk`` pin on M6 and M7, and then reads the constraints again, so that the port budgets count from the
+mean arrival of the built tree. The memories are sinks of the register tree. The first tree on ``714b55b``
+ended the ``axil_clk`` tree 419 ps ahead of ``clk`` at the control registers, because it has only 102 sinks.
+The stage now inserts buffers at the ``axil_clk`` root, beside the pin, until the two trees end within 8 ps
+at the slow corner (15 to 19 buffers in the runs so far).
+
+The project's clock tree check measured the tree of ``c9ecfb0`` after global routing, with propagated clocks
+and no derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - SS arrival (ps)
+     - SS largest distance from the group mean (ps)
+     - FF arrival (ps)
+     - FF largest distance from the group mean (ps)
+   * - Registers on ``clk``
+     - 24,575
+     - 455.5 to 477.6
+     - 13.3
+     - 277.8 to 302.6
+     - 13.8
+   * - Memories
+     - 32
+     - 462.4 to 477.1
+     - 10.0
+     - 278.9 to 298.6
+     - 10.1
+   * - Port registers, north edge
+     - 316
+     - 462.8 to 470.1
+     - 5.2
+     - 286.0 to 295.6
+     - 6.1
+   * - Port registers, south edge
+     - 349
+     - 459.6 to 470.3
+     - 6.4
+     - 282.6 to 296.2
+     - 10.0
+   * - ``axil_clk`` registers
+     - 102
+     - 478.0 to 479.9
+     - 1.1
+     - 282.3 to 284.9
+     - 1.8
+
+The ``axil_clk`` tree ends 15.6 ps after ``clk`` at the control registers at SS and 7.8 ps before it at FF,
+within the 30 ps of the plan. Hold repair at the fast corner with a 10 ps margin adds about 8,600 to 9,700
+buffers a run. Most of them sit on the scan paths into the flip-flops' scan inputs, which the flow times with
+``scan_en`` free; in the tree of ``714b55b`` about 4,000 of the 8,926 hold buffers drove a scan input.
+
+Global routing
+--------------
+
+Global routing now runs at a reserve of 0.15 on M2 to M7 with overflow allowed, then repairs timing on the
+routed wires and routes the changed nets again. The detours around the crowded rows cost far more than the
+placement estimate: the lanes' macro writes of lanes 2 and 3, which sit at the east end of the row, missed by
+890 ps on ``c9ecfb0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Placed WNS / TNS
+     - After the tree WNS / TNS, hold
+     - Global route WNS / TNS, hold
+     - Overflow after repair (tracks)
+   * - ``f2e8942``
+     - -140.7 ps / -41.3 ns
+     - -179.9 ps / -69.3 ns, +3.5 ps
+     - -563.1 ps / -1,056.3 ns, +1.6 ps
+     - 142,194
+   * - ``c9ecfb0``
+     - -114.7 ps / -18.7 ns
+     - -149.3 ps / -43.8 ns, +0.9 ps
+     - -890.0 ps / -1,943.9 ns, -5.7 ps
+     - 70,843
+
+The payload changes of ``c9ecfb0``, one read register per requester and word parity, halved the overflow.
+
+Checks on the globally routed netlist
+-------------------------------------
+
+The globally routed netlist of ``c9ecfb0`` is proved equal to the RTL (13 minutes on a loaded machine). The
+scan check traced all 16 chains and shifted a flush and a pattern through each once it followed the clock
+inverter cells that timing repair had used on a data path at the end of chain 7. The four-state reset check
+found ``egr_tlast`` unknown from the third cycle after reset, loaded while the port was idle from a flag that
+no reset reached, which ``84ac238`` mended in the RTL. The SLVT share of that netlist is 21.4%.
+
+Not run
+-------
+
+Detailed routing, antennas, the GDS, extraction, the full sign-off run in either mode, gate-level simulation,
+power and IR drop. The sign-off's layout, timing and decks groups need a routed database, which does not exist.
