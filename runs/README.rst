@@ -4,9 +4,13 @@ Runs
 Each row is a run of the flow that decided something. Its record, named in the last column, gives the paths or
 report lines, the cause, the fix and the figures before and after. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 26 ps of setup uncertainty, ideal clocks and wires estimated from placement. Memory
-timing rests on the typical-only SRAM views with their 10% derate, so every slack here is an estimate. Hold is
-at the fast corner with ideal clocks and no hold repair. No run has reached the clock tree, so overflow and
-router DRC counts are not measured yet.
+timing rests on the typical-only SRAM views with their 10% derate, so every slack here is an estimate. At
+placement, hold is at the fast corner with ideal clocks and no hold repair. Behind the clock tree, clocks are
+propagated, hold is repaired at the fast corner with a 10 ps margin, and global routes give the wires. The
+overflow column gives the router's own count of overflowing tracks at the end of its first global route where
+the row says before repair, and otherwise the sum over the router's congestion report after repair and the
+second route, which lists at most 20,000 gcell edges, so that figure is a lower bound. No run has reached the
+end of detailed routing, so router DRC counts are not measured.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +125,126 @@ router DRC counts are not measured yet.
      - not run
      - 62,659
      - Lane compare-cycle rewrite
+   * - Clock tree, then global routing at a reserve of 0.3
+     - ``714b55b``
+     - global route, stopped
+     - -177.1 (tree)
+     - -213.4 (tree)
+     - +1.2
+     - 424,989
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Density 0.55
+     - ``714b55b``
+     - global route
+     - -238.4 (tree)
+     - -365.7 (tree)
+     - +1.5
+     - 616,172
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Lane registers in fences over their macros, density 0.60
+     - ``714b55b``
+     - global route
+     - -187.4 (tree)
+     - -139.7 (tree)
+     - +1.1
+     - 605,261
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Lane and bank registers in channel fences
+     - ``714b55b``
+     - placement, stopped
+     - -802.1
+     - -408.2
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Lane timing, global routing at a reserve of 0.15
+     - ``f2e8942``
+     - detailed route, stopped
+     - -563.1
+     - -1,056.3
+     - +1.6
+     - at least 102,066
+     - 883,292 at the second iteration
+     - not recorded
+     - Clock trees and global routing
+   * - Bank registers in channel fences
+     - ``f2e8942``
+     - global route
+     - -206.0 (tree)
+     - -204.3 (tree)
+     - +1.9
+     - 405,355 (before repair)
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Data pins spread over the payload banks
+     - ``f2e8942``
+     - global route
+     - -197.2 (tree)
+     - -263.0 (tree)
+     - +0.8
+     - 266,397 (before repair)
+     - not run
+     - not recorded
+     - Placement for routability
+   * - Chunk manager, release and payload timing
+     - ``c9ecfb0``
+     - global route
+     - -890.0
+     - -1,943.9
+     - -5.7
+     - at least 85,686
+     - not run
+     - not recorded
+     - Clock trees and global routing
+   * - Synthesis reading the floorplan
+     - ``c9ecfb0``
+     - placement
+     - -247.0
+     - -70.9
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Synthesis settings at placement
+   * - High-effort synthesis
+     - ``c9ecfb0``
+     - placement
+     - -240.7
+     - -88.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Synthesis settings at placement
+   * - Resolver timing
+     - ``2b059ec``
+     - global route
+     - -668.0
+     - -837.7
+     - -76.5
+     - at least 100,117
+     - not run
+     - not recorded
+     - Clock trees and global routing
+   * - Scan chains stitched in bands that start and end by the scan pins
+     - ``2b059ec``
+     - placement
+     - -369.3
+     - -201.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Clock trees and global routing
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.

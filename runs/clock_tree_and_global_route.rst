@@ -79,19 +79,21 @@ placement estimate: the lanes' macro writes of lanes 2 and 3, which sit at the e
      - Placed WNS / TNS
      - After the tree WNS / TNS, hold
      - Global route WNS / TNS, hold
-     - Overflow after repair (tracks)
+     - Overflow after repair, from the congestion report (tracks)
    * - ``f2e8942``
      - -140.7 ps / -41.3 ns
      - -179.9 ps / -69.3 ns, +3.5 ps
      - -563.1 ps / -1,056.3 ns, +1.6 ps
-     - 142,194
+     - at least 102,066
    * - ``c9ecfb0``
      - -114.7 ps / -18.7 ns
      - -149.3 ps / -43.8 ns, +0.9 ps
      - -890.0 ps / -1,943.9 ns, -5.7 ps
-     - 70,843
+     - at least 85,686
 
-The payload changes of ``c9ecfb0``, one read register per requester and word parity, halved the overflow.
+The congestion report lists at most 20,000 gcell edges, so its sum is a lower bound. The router's own count
+at the start of its last pass fell from 142,194 tracks on ``f2e8942`` to 70,843 on ``c9ecfb0``, with one payload
+read register per requester and word parity.
 
 Checks on the globally routed netlist
 -------------------------------------
@@ -101,6 +103,17 @@ scan check traced all 16 chains and shifted a flush and a pattern through each o
 inverter cells that timing repair had used on a data path at the end of chain 7. The four-state reset check
 found ``egr_tlast`` unknown from the third cycle after reset, loaded while the port was idle from a flag that
 no reset reached, which ``84ac238`` mended in the RTL. The SLVT share of that netlist is 21.4%.
+
+Scan ports in the functional mode
+---------------------------------
+
+The functional mode times the scan ports with the specification's 350 ps port budget, and chains stitched as
+snakes in slices along the row end far from the scan pins on the west edge. On ``2b059ec`` four paths from
+``scan_in`` missed by up to 108.7 ps and two into ``scan_out`` by up to 166.9 ps at placement. Stitching each
+chain in a band across the height instead, east along its lower half and back west along its upper half,
+put both ends by the pins and removed those misses, but the same netlist then placed at -369.3 ps and
+-201.5 ns against -266.7 ps and -69.4 ns, because the bands through the macro row join flops in channels far
+apart. It was not kept, and the scan port misses stand in the pending list with the placed slack.
 
 Not run
 -------
