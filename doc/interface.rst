@@ -200,11 +200,13 @@ Chunks and the reserve
 Held bytes are stored in 1,024 chunks of 64 bytes, each holding the bytes of one 64-byte aligned stream
 position (sequence number divided by 64) of one interval. An interval that spans *n* positions holds *n*
 chunks, and two intervals never share a chunk. ``STATUS.FREE_CHUNKS`` reads the free count, which is 1,024
-after initialization and whenever nothing is held and no segment is in the block.
+after initialization and whenever nothing is held and no segment is in the block. The register follows the
+count two cycles late.
 
 The chunk check of step 5 passes when the free count, less the chunks promised to earlier accepted
 segments that are still in the block, is at least the count of 64-byte positions that the kept range
-touches plus ``RESERVE``. When the block is idle, the promised count is 0. An in-order segment is never
+touches plus ``RESERVE``. A segment's unused promise is returned one cycle after it leaves the resolver, and
+until then it still counts as promised. When the block is idle, the promised count is 0. An in-order segment is never
 refused for chunks; it waits until chunks are free. Because an out-of-order segment never takes the free
 count below the reserve, and the reserve is at least 33, an in-order segment of the largest size always
 finds its chunks.
