@@ -76,7 +76,7 @@ Units
      - 10,000
    * - Release
      - ``u_release``, ``tre_release``
-     - Release queue, chain walk, rotation to byte 0, egress registers and two-entry skid buffer, frees
+     - Release queue, chain walk, rotation to byte 0, egress queue and port registers, frees
      - 7,000
    * - Control
      - ``u_csr``, ``tre_csr``
@@ -374,7 +374,9 @@ numbers in the descriptor, and for a longer run it follows the chain from the he
 chunk. It reads the two words of a chunk in one cycle, rotates the run back to byte 0, sends it on
 egress with ``egr_tkeep``, ``egr_session``, ``egr_seq`` and ``egr_tlast``, and frees every chunk it has
 passed. A run whose segment is still arriving is sent cut-through, and a word is read only after the
-resolver has written it. The egress outputs come from a two-entry skid buffer.
+resolver has written it. The egress outputs come from port registers behind a four-entry queue, which takes
+every beat that leaves the rotation. ``egr_tready`` only loads the port registers and moves the queue's read
+pointer, and the release unit sends no more beats into the pipeline than the queue can still take.
 
 Each payload bank is single-ported. The bank arbiter in ``tre_payload`` serves resolver writes, overlap
 reads and release reads, and their order changes only the timing, never the bytes sent.
