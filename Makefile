@@ -184,7 +184,7 @@ ci-layout: $(FLOW)/10_route.odb
 .PHONY: check-groute check-overflow-bad
 check-groute: $(FLOW)/9_groute.odb
 	tclsh flow/check_overflow.tcl $(FLOW)/reports/groute_congestion_final.rpt $(SIGNOFF_PENDING) groute_overflow
-	tclsh flow/check_slack.tcl $(FLOW)/reports/groute_wns.rpt $(SIGNOFF_PENDING) groute_setup_slack
+	tclsh flow/check_slack.tcl $(FLOW)/reports/groute_wns.rpt $(SIGNOFF_PENDING) groute_setup_slack groute_hold_slack
 
 check-overflow-bad:
 	@if tclsh flow/check_overflow.tcl tests/cases/overflow_bad/congestion.rpt tests/cases/overflow_bad/pending groute_overflow; then \
@@ -199,6 +199,9 @@ check-slack-bad:
 	@if tclsh flow/check_slack.tcl tests/cases/slack_bad/place_wns.rpt tests/cases/slack_bad/pending place_setup_slack; then \
 	  echo "check-slack-bad: the check passed an unlisted miss"; exit 1; \
 	else echo "check-slack-bad: the check failed the unlisted miss, as it must"; fi
+	@if tclsh flow/check_slack.tcl tests/cases/hold_bad/groute_wns.rpt tests/cases/hold_bad/pending groute_setup_slack groute_hold_slack; then \
+	  echo "check-slack-bad: the check passed an unlisted hold miss"; exit 1; \
+	else echo "check-slack-bad: the check failed the unlisted hold miss, as it must"; fi
 
 
 clean:
