@@ -54,34 +54,42 @@ foreach port {clk axil_clk} {
 
 # Delay the axil_clk tree to the clk insertion at the control registers
 # The two clocks are synchronous and every path between them is timed, so their trees must end together.
-# Buffers go in at the root, beside the clock pin, until the means at the slow corner are within 8 ps.
-proc control_arrival {clock} {
+# Buffers go in at the root, beside the clock pin, until the gap averaged over the slow and fast corners is
+# within 8 ps. The short buffer chain speeds up less than the large clk tree from the slow corner to the fast
+# one, so matching at the slow corner alone left the fast corner 37 ps apart.
+proc control_arrival {clock edge} {
   set total 0.0
   set count 0
   foreach pin [get_pins -hierarchical u_csr.*/CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_${edge}_rise]}]
     incr count
   }
   return [expr {$total / $count}]
+}
+proc control_gaps {} {
+  set slow [expr {[control_arrival clk max] - [control_arrival axil_clk max]}]
+  set fast [expr {[control_arrival clk min] - [control_arrival axil_clk min]}]
+  return [list $slow $fast [expr {($slow + $fast) / 2}]]
 }
 estimate_parasitics -placement
 set pin_box [[[[ord::get_db_block] findBTerm axil_clk] getBPins] getBBox]
 set delay_location [list [expr {([$pin_box xMax] / 1000.0) + 3.0}] [expr {[$pin_box yMin] / 1000.0}]]
 set delay_cells {}
-set gap [expr {[control_arrival clk] - [control_arrival axil_clk]}]
-puts [format "Clock axil_clk: %.1f ps behind clk at the control registers" $gap]
+lassign [control_gaps] slow_gap fast_gap gap
+puts [format "Clock axil_clk: %.1f ps (slow) and %.1f ps (fast) behind clk at the control registers" $slow_gap $fast_gap]
 while {$gap > 8.0 && [llength $delay_cells] < 80} {
   lappend delay_cells [insert_buffer -net axil_clk -buffer_cell BUFx4_ASAP7_75t_L -location $delay_location \
     -buffer_name axil_clk_delay -net_name axil_clk_delay]
   estimate_parasitics -placement
-  set gap [expr {[control_arrival clk] - [control_arrival axil_clk]}]
+  lassign [control_gaps] slow_gap fast_gap gap
 }
 set_dont_touch $delay_cells
-puts [format "Clock axil_clk: %d delay buffers, %.1f ps behind clk at the control registers" [llength $delay_cells] $gap]
-if {$gap > 30.0 || $gap < -30.0} {
-  error "axil_clk insertion is $gap ps from clk at the control registers"
+puts [format "Clock axil_clk: %d delay buffers, %.1f ps (slow) and %.1f ps (fast) behind clk at the control registers" \
+  [llength $delay_cells] $slow_gap $fast_gap]
+if {abs($slow_gap) > 30.0 || abs($fast_gap) > 30.0} {
+  error "axil_clk insertion is $slow_gap ps (slow) and $fast_gap ps (fast) from clk at the control registers"
 }
 
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
