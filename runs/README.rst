@@ -245,6 +245,26 @@ end of detailed routing, so router DRC counts are not measured.
      - not run
      - not recorded
      - Clock trees and global routing
+   * - CI run with every unit's timing work in
+     - ``060d735``
+     - global route
+     - -758.9
+     - -985.1
+     - -81.7
+     - at least 131,592
+     - not run
+     - not recorded
+     - Clock trees and global routing
+   * - CI run, ``axil_clk`` matched on both corners
+     - ``552bba5``
+     - global route
+     - -598.8
+     - -766.4
+     - -172.9
+     - at least 121,718
+     - not run
+     - not recorded
+     - Clock trees and global routing
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.

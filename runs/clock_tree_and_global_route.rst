@@ -13,8 +13,11 @@ Clock trees
 the ``clk`` pin on M6 and M7, and then reads the constraints again, so that the port budgets count from the
 mean arrival of the built tree. The memories are sinks of the register tree. The first tree on ``714b55b``
 ended the ``axil_clk`` tree 419 ps ahead of ``clk`` at the control registers, because it has only 102 sinks.
-The stage now inserts buffers at the ``axil_clk`` root, beside the pin, until the two trees end within 8 ps
-at the slow corner (15 to 19 buffers in the runs so far).
+The stage now inserts buffers at the ``axil_clk`` root, beside the pin. Matched at the slow corner alone (15 to
+19 buffers), the two trees ended 3.2 ps apart there but 36.8 ps apart at the fast corner on ``060d735``,
+because a short buffer chain speeds up less than the large ``clk`` tree. Since ``552bba5`` the stage matches
+the mean of the two corners, and on the same placement the trees end 22.1 ps apart at each corner (17
+buffers), within the plan's 30 ps.
 
 The project's clock tree check measured the tree of ``c9ecfb0`` after global routing, with propagated clocks
 and no derates:
@@ -90,10 +93,24 @@ placement estimate: the lanes' macro writes of lanes 2 and 3, which sit at the e
      - -149.3 ps / -43.8 ns, +0.9 ps
      - -890.0 ps / -1,943.9 ns, -5.7 ps
      - at least 85,686
+   * - ``060d735`` (CI)
+     - -158.7 ps / -36.4 ns
+     - -142.8 ps / -12.2 ns, +1.3 ps
+     - -758.9 ps / -985.1 ns, -81.7 ps
+     - at least 131,592
+   * - ``552bba5`` (CI, same RTL)
+     - -158.7 ps / -36.4 ns
+     - -161.4 ps / -21.5 ns, +1.3 ps
+     - -598.8 ps / -766.4 ns, -172.9 ps
+     - at least 121,718
 
 The congestion report lists at most 20,000 gcell edges, so its sum is a lower bound. The router's own count
 at the start of its last pass fell from 142,194 tracks on ``f2e8942`` to 70,843 on ``c9ecfb0``, with one payload
 read register per requester and word parity.
+
+The tree of ``552bba5`` met hold at the fast corner (+1.3 ps), but after global routing hold missed by up to
+172.9 ps between registers of lane 2, where repair could not place its buffers in the packed rows around the
+overflow.
 
 Checks on the globally routed netlist
 -------------------------------------
@@ -102,7 +119,10 @@ The globally routed netlist of ``c9ecfb0`` is proved equal to the RTL (13 minute
 scan check traced all 16 chains and shifted a flush and a pattern through each once it followed the clock
 inverter cells that timing repair had used on a data path at the end of chain 7. The four-state reset check
 found ``egr_tlast`` unknown from the third cycle after reset, loaded while the port was idle from a flag that
-no reset reached, which ``84ac238`` mended in the RTL. The SLVT share of that netlist is 21.4%.
+no reset reached, which ``84ac238`` mended in the RTL. The SLVT share of that netlist is 21.4%. On the CI run of ``552bba5`` every one of the project's checks
+passes on the globally routed design: all 16 chains shift clean, the 12 control outputs are known from reset
+release on, the SLVT share is 27.1%, and the port registers on each long edge lie within 7.9 ps of their mean
+at both corners. Each check also failed its bad case in that run.
 
 Scan ports in the functional mode
 ---------------------------------
