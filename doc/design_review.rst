@@ -33,7 +33,7 @@ Verification plan.
      - Cycle 2 drives the macro write pins directly, so the macros write at E3 and the next loop reads
        at E4. Cycle 2 keeps about 670 ps.
      - overlap run with back-to-back segments of one session, pipeline model, placed timing of the
-       lane write path
+       lane write path (still missed at placement, listed as pending)
    * - R3. The link table needs six accesses a cycle on four macros
      - One-beat in-order segments covering two chunks, one a cycle. Each takes two pops, one link
        write, one walk read and two pushes.
