@@ -101,3 +101,8 @@ min = 950
 [[goal]]
 figure = "bench_inorder_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 62% starting utilization gave a die of 98,394 um2; the outline stays fixed from here on
+[[goal]]
+figure = "die_area_um2"
+max = 98400
