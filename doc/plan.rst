@@ -409,14 +409,17 @@ reset lengths and the exact behaviour at the ports are given in the Cancan-TRE i
 Floorplan
 ---------
 
-The outline is a rectangle with an aspect ratio of 5:1, long edges north and south. The floorplan script
-sizes the core from each synthesized netlist at the specification's starting utilization of 62%, with the
-macros counted in. The core width is rounded up to whole sites (0.054 um) and the core height to whole
-rows (0.27 um), and the die adds a core margin on every side. The figures below are derived from the cell
-area of the synthesis at ``e7ae174``, and the measured ones are kept in the runs records. The lane change
-after RTL freeze raised the cell area to 18,616.8 um², which gives a core of 691.85 by 138.51 um, a die of
-696.17 by 142.83 um and 13.122 um channels, with the row 2.16 um higher. The macro positions below move with
-the channel width.
+The outline is a rectangle with an aspect ratio of 5:1, long edges north and south. It was sized at RTL
+freeze (``e7ae174``) from the synthesized netlist at the specification's starting utilization of 62%, with
+the macros counted in, and has been fixed since then, so that the neighbours can place against it while the
+netlist changes. The die at freeze was 692.82 by 142.02 um (98,394 um², 4.88:1), because only the core was
+set to 5:1. The fixed outline is the largest die of exactly 5:1 on the placement grid within those
+98,400 um².
+
+The core is the die less a margin of 2.16 um (eight rows, 40 sites) on every side, so the die height is
+4.32 um plus a whole number of rows of 0.27 um. A 5:1 die of height H is 5H wide, and 5H − 4.32 is always a
+whole number of sites of 0.054 um for such an H, so every row count gives a die on the grid. The area limit
+5H² ≤ 98,400 um² gives H ≤ 140.28 um, or at most 503 rows.
 
 =====================  ==========================================  ====================
 Figure                 Arithmetic                                  Result
@@ -424,13 +427,19 @@ Figure                 Arithmetic                                  Result
 256x128 macros         28 × 16.72 × 84.0 um²                       39,325.4 um²
 256x32 macros          4 × 8.36 × 42.0 um²                         1,404.5 um²
 Macro area             39,325.4 + 1,404.5                          40,729.9 um²
-Cell area              synthesis at e7ae174                        18,047.9 um²
-Core area target       (40,729.9 + 18,047.9) / 0.62                94,802.9 um²
-Core width             √(5 × 94,802.9) = 688.49 um, up to 12,750   688.5 um
-                       sites
-Core height            688.49 / 5 = 137.70 um, up to 510 rows      137.7 um
-Die                    core plus 2 × 2.16 um each way              692.82 × 142.02 um
+Cell area at freeze    synthesis at e7ae174                        18,047.9 um²
+Die at freeze          core at 62% plus 2 × 2.16 um each way       692.82 × 142.02 um
+Rows                   (√(98,400 / 5) − 4.32) / 0.27, down         503 rows
+Core height            503 × 0.27                                  135.81 um
+Die height             135.81 + 4.32                               140.13 um
+Die width              5 × 140.13                                  700.65 um
+Core width             700.65 − 4.32, or 12,895 sites              696.33 um
+Die area               700.65 × 140.13                             98,182.1 um²
 =====================  ==========================================  ====================
+
+The settings hold the die as two constants, and the floorplan script fails when the core is not whole rows
+and sites. The floorplan check holds the die to 5:1 within one site and to 98,400 um², and reports the
+utilization that the current netlist gives. At ``5512b37`` (18,646.6 um² of cells) that is 62.8%.
 
 The macro row
 ~~~~~~~~~~~~~
@@ -449,19 +458,16 @@ a 10 um margin at the west end, the channel width follows from the core width an
 Figure                     Arithmetic                                     Result
 =========================  =============================================  ===========
 Macro row length           28 × 16.72 + 2 × 8.36 um                       484.9 um
-Channel width              (688.5 − 10 − 484.9) / 15, down to whole       12.906 um
+Channel width              (696.33 − 10 − 484.9) / 15, down to whole      13.392 um
                            sites
-Least cell area at 10 um   core width 484.9 + 15 × 10 + 10 = 644.9 um,    10,838 um²
-                           0.62 × 644.9² / 5 − 40,729.9
-Margin on cell area        18,047.9 − 10,838                              7,210 um²
-Row bottom                 (137.7 − 84.0) / 2 = 26.85 um, to the grid     25.92 um
+Row bottom                 (135.81 − 84.0) / 2 = 25.91 um, to the grid   25.92 um
 Rows south                 25.92 / 0.27                                   96 rows
-Rows north                 (137.7 − 25.92 − 84.0) / 0.27, whole rows      102 rows
-Channel area               12.906 × 84.0                                  1,084 um²
+Rows north                 (135.81 − 25.92 − 84.0) / 0.27, whole rows    95 rows
+Channel area               13.392 × 84.0                                  1,125 um²
 =========================  =============================================  ===========
 
 The floorplan script computes the channel width from the core, keeps it at 10 um or more, and fails when
-the row does not fit. The synthesized cells must therefore cover at least 10,838 um². A lane of 8,500
+the row does not fit. A lane of 8,500
 cells is about 1,490 um² at the estimated 0.175 um² a cell, more than its channel holds, so the lane's
 registers and cycle 2 logic go in the channel and the rest of the lane in the rows above and below.
 
@@ -471,18 +477,18 @@ for the channel width above and move with it.
 ========  ============================================================  ==================  ===========
 Pair      Macros (MY west of the channel, R0 east of it)                Channel holds       x, um
 ========  ============================================================  ==================  ===========
-1         lane 0 ``u_ivl_ram_lo``, lane 0 ``u_ivl_ram_hi``              lane 0 loop         10 to 56
-2         lane 0 ``u_ctx_ram``, lane 1 ``u_ctx_ram``                    context registers   56 to 103
-3         lane 1 ``u_ivl_ram_lo``, lane 1 ``u_ivl_ram_hi``              lane 1 loop         103 to 149
-4 to 7    payload banks 6, 4, 2 and 0, ``u_ram_lo`` and ``u_ram_hi``    bank registers      149 to 334
+1         lane 0 ``u_ivl_ram_lo``, lane 0 ``u_ivl_ram_hi``              lane 0 loop         10 to 57
+2         lane 0 ``u_ctx_ram``, lane 1 ``u_ctx_ram``                    context registers   57 to 104
+3         lane 1 ``u_ivl_ram_lo``, lane 1 ``u_ivl_ram_hi``              lane 1 loop         104 to 150
+4 to 7    payload banks 6, 4, 2 and 0, ``u_ram_lo`` and ``u_ram_hi``    bank registers      150 to 338
           of each
-8         links 0 and 1 stacked, links 2 and 3 stacked                  link registers      334 to 364
+8         links 0 and 1 stacked, links 2 and 3 stacked                  link registers      338 to 368
                                                                         and ready queues
-9 to 12   payload banks 1, 3, 5 and 7, ``u_ram_lo`` and ``u_ram_hi``    bank registers      364 to 549
+9 to 12   payload banks 1, 3, 5 and 7, ``u_ram_lo`` and ``u_ram_hi``    bank registers      368 to 555
           of each
-13        lane 2 ``u_ivl_ram_lo``, lane 2 ``u_ivl_ram_hi``              lane 2 loop         549 to 596
-14        lane 2 ``u_ctx_ram``, lane 3 ``u_ctx_ram``                    context registers   596 to 642
-15        lane 3 ``u_ivl_ram_lo``, lane 3 ``u_ivl_ram_hi``              lane 3 loop         642 to 688
+13        lane 2 ``u_ivl_ram_lo``, lane 2 ``u_ivl_ram_hi``              lane 2 loop         555 to 602
+14        lane 2 ``u_ctx_ram``, lane 3 ``u_ctx_ram``                    context registers   602 to 649
+15        lane 3 ``u_ivl_ram_lo``, lane 3 ``u_ivl_ram_hi``              lane 3 loop         649 to 696
 ========  ============================================================  ==================  ===========
 
 The flow does not place the lane loop's registers and cycle 2 logic, or the link registers and ready

@@ -21,7 +21,8 @@ proc check {name body} {
 }
 
 # Targets of the specification
-set target_utilization 0.62
+set target_aspect 5.0
+set target_die_area 98400.0
 set target_chains 16
 set target_signal_layers {M2 M3 M4 M5 M6 M7}
 set target_supply_layer M9
@@ -37,8 +38,12 @@ foreach file [concat $kit_cell_lefs $kit_macro_lefs] {
 # Flow settings
 check settings {
   source $::env(CHECK_SETTINGS)
-  verdict settings:utilization [expr {abs($floorplan_utilization - $target_utilization) < 1e-6}] \
-    "floorplan_utilization $floorplan_utilization, target $target_utilization"
+  set die_area [expr {$floorplan_die_width * $floorplan_die_height}]
+  verdict settings:outline [expr {abs($floorplan_die_width - $target_aspect * $floorplan_die_height) < 0.054 \
+    && $die_area <= $target_die_area}] \
+    [format "die %.3f x %.3f um, %.1f um2, aspect %.4f, target %.0f:1 within one site and at most %.0f um2" \
+      $floorplan_die_width $floorplan_die_height $die_area [expr {$floorplan_die_width / $floorplan_die_height}] \
+      $target_aspect $target_die_area]
   verdict settings:chains [expr {$scan_chain_count == $target_chains}] "scan_chain_count $scan_chain_count"
   verdict settings:channel [expr {$floorplan_min_channel >= $target_min_channel}] \
     "floorplan_min_channel $floorplan_min_channel um"
@@ -54,11 +59,23 @@ check settings {
   verdict settings:pin_layers [expr {[llength $outside] == 0}] "pin layers $pin_layers"
 }
 
-# Utilization at the floorplan, before taps and repair
-check utilization {
+# Outline at the floorplan, and the utilization that the netlist gives in it
+# The outline has been fixed since RTL freeze, so the utilization follows the netlist and is only reported.
+check outline {
   read_def $::env(CHECK_FLOORPLAN_DEF)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  verdict outline:aspect [expr {abs($width - $target_aspect * $height) < 0.054}] \
+    [format "die %.3f x %.3f um, aspect %.4f, target %.0f:1 within one site" $width $height \
+      [expr {$width / $height}] $target_aspect]
+  verdict outline:area [expr {$width * $height <= $target_die_area}] \
+    [format "die %.1f um2, at most %.0f um2" [expr {$width * $height}] $target_die_area]
+  verdict outline:settings [expr {abs($width - $floorplan_die_width) < 1e-6 && abs($height - $floorplan_die_height) < 1e-6}] \
+    [format "die %.3f x %.3f um, settings %.3f x %.3f um" $width $height $floorplan_die_width $floorplan_die_height]
+
   set core ""
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -79,10 +96,8 @@ check utilization {
     if {[string match TAPCELL* [$master getName]]} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
-  set utilization [expr {$used / $core_area}]
-  verdict utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
-    [format "%.2f%% of a %.1f x %.1f um core, target %.0f%%" [expr {100 * $utilization}] \
-      [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [expr {100 * $target_utilization}]]
+  puts [format "INFO utilization: %.2f%% of a %.1f x %.1f um core" [expr {100 * $used / $core_area}] \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 
 # Placed design, read afresh

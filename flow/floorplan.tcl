@@ -9,7 +9,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the synthesized cells and the macros
+# Measure the synthesized cells and the macros for the record
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization, with long edges north and south
+# Take the fixed outline, and fail where it leaves the placement grid
 set site ""
 foreach library [[ord::get_db] getLibs] {
   if {$site eq ""} {
@@ -33,16 +33,20 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set core_width_target [expr {sqrt($core_target * $floorplan_aspect)}]
-set site_count [expr {int(ceil($core_width_target / $site_width))}]
-set row_count [expr {int(ceil($core_width_target / $floorplan_aspect / $row_height))}]
-set core_width [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
 set margin $floorplan_core_margin
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $floorplan_die_width
+set die_height $floorplan_die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set site_count [expr {int(round($core_width / $site_width))}]
+set row_count [expr {int(round($core_height / $row_height))}]
+if {abs($site_count * $site_width - $core_width) > 1e-6 || abs($row_count * $row_height - $core_height) > 1e-6} {
+  error [format "floorplan: a core of %.3f x %.3f um is not whole sites of %.3f um and rows of %.3f um" \
+    $core_width $core_height $site_width $row_height]
+}
 puts [format "Cells: %d, %.1f um2; macros: %.1f um2" $cell_count $cell_area $macro_area]
+puts [format "Die: %.3f x %.3f um, %.1f um2, aspect %.4f" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts [format "Core: %.3f x %.3f um (%d rows of %d sites), %.1f um2, utilization %.1f%%" \
   $core_width $core_height $row_count $site_count [expr {$core_width * $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,8 +1,10 @@
 # Flow settings by stage
 
 # Floorplan
-set floorplan_utilization 0.62
-set floorplan_aspect 5.0
+# The outline is fixed since RTL freeze, so that the neighbours can place against it: the largest 5:1 die on
+# the placement grid within the 98,400 um2 that 62% starting utilization gave at freeze.
+set floorplan_die_width 700.65
+set floorplan_die_height 140.13
 set floorplan_core_margin 2.16
 set floorplan_west_margin 10.0
 set floorplan_min_channel 10.0

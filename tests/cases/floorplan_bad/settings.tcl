@@ -1,8 +1,8 @@
 # Flow settings by stage
 
 # Floorplan
-set floorplan_utilization 0.70
-set floorplan_aspect 5.0
+set floorplan_die_width 720.0
+set floorplan_die_height 140.13
 set floorplan_core_margin 2.16
 set floorplan_west_margin 10.0
 set floorplan_min_channel 6.0
