@@ -1,41 +1,43 @@
-# Pins: ingress north and egress south of the payload banks, the rest west
+# Pins: every pin at its place in the committed pin order
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_taps
 
-# Read the payload span from the floorplan figures
-set report [open $build_dir/floorplan.rpt]
-set figures [dict create {*}[read $report]]
-close $report
-set payload_west [dict get $figures payload_west_um]
-set payload_east [dict get $figures payload_east_um]
-
-proc ports_like {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# Read the order: pin, edge, layer, order, centre and shape in um
+set order_file $flow_dir/pin_order.txt
+set order [open $order_file]
+set entries {}
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 8} {
+    error "pins: cannot read line '$line' of $order_file"
   }
-  return $names
+  lappend entries $line
+}
+close $order
+
+# Check the order against the ports, both ways
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set listed [lmap entry $entries {lindex $entry 0}]
+set unlisted [lmap port $ports {expr {$port in $listed ? [continue] : $port}}]
+set unknown [lmap pin $listed {expr {$pin in $ports ? [continue] : $pin}}]
+if {[llength $unlisted] || [llength $unknown] || [llength [lsort -unique $listed]] != [llength $listed]} {
+  error "pins: [llength $unlisted] ports not in the order ([lrange $unlisted 0 3]), [llength $unknown] listed pins not ports ([lrange $unknown 0 3])"
 }
 
-set ingress [ports_like ing_*]
-set egress [ports_like egr_*]
-set west {}
-foreach pattern {clk rst_n axil_* scan_*} {
-  lappend west {*}[ports_like $pattern]
+# Place each pin
+set counts {north 0 south 0 west 0 east 0}
+foreach entry $entries {
+  lassign $entry pin edge layer position x y width height
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+  dict incr counts $edge
 }
-puts "Pins: [llength $ingress] north, [llength $egress] south, [llength $west] west"
-
-# Keep whole pin shapes over the banks: the placer may centre a pin on the region's end
-set inset 1.0
-set span [format "%.3f-%.3f" [expr {$payload_west + $inset}] [expr {$payload_east - $inset}]]
-set_io_pin_constraint -pin_names $ingress -region top:$span
-set_io_pin_constraint -pin_names $egress -region bottom:$span
-set_io_pin_constraint -pin_names $west -region left:*
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+puts "Pins: [dict get $counts north] north, [dict get $counts south] south, [dict get $counts west] west from [file tail $order_file]"
 
 save_stage 4_pins

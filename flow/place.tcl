@@ -9,8 +9,9 @@ read_stage 6_scan
 # and the setup repair.
 source $root_dir/tools/repair_settings.tcl
 
-# Hold the lanes' configuration copies in their loop channels
+# Hold the lanes' configuration copies in their loop channels, and the two queues under the link macros
 source $flow_dir/lane_config_regions.tcl
+source $flow_dir/queue_regions.tcl
 
 # Place once to learn where the flops sit, with the bank and lane registers held at their macro pins
 source $flow_dir/macro_registers.tcl
@@ -22,7 +23,7 @@ global_placement -incremental -timing_driven -density $place_density
 dict for {inst entry} $registers {
   $inst setPlacementStatus PLACED
 }
-source $flow_dir/lane_config_regions_remove.tcl
+source $flow_dir/placement_regions_remove.tcl
 
 # Buffer the ports and repair slew, capacitance and fanout with scan enable free, so that its net gets
 # a buffer tree; then repair setup at the slow corner in the functional mode
