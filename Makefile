@@ -86,31 +86,52 @@ $(FLOW)/final/cancan_tre.gds: $(FLOW)/11_eco.odb
 
 gds: $(FLOW)/final/cancan_tre.gds
 
-# Hand-off views: abstract, a timing model and parasitics per corner, and the constraints of each mode
-# Each corner runs in a session of its own, and the first one also writes the abstract and the constraints.
+# Hand-off views: layout, abstract, netlist and pin order, the constraints of each mode, and a timing model and
+# parasitics per corner
+# A first session writes what the corners share, and each corner then runs in a session of its own.
 VIEWS := $(FLOW)/views
+VIEWS_WORK := $(FLOW)/views_work
 VIEW_CORNERS := SS FF TT
-VIEW_FILES := cancan_tre.lef cancan_tre_func.sdc cancan_tre_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),cancan_tre_$(corner).lib cancan_tre_$(corner).spef)
+VIEW_FILES := cancan_tre.gds cancan_tre.lef cancan_tre.v cancan_tre_pin_order.txt cancan_tre_func.sdc \
+  cancan_tre_shift.sdc $(foreach corner,$(VIEW_CORNERS),cancan_tre_$(corner).lib cancan_tre_$(corner).spef)
+CHECK_VIEWS = tclsh flow/check_views.tcl
+.PHONY: views-bad
 
-views: $(FLOW)/11_eco.odb
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(FLOW)/logs
-	awk 'FNR == NR { if ($$1 != "set_driving_cell") common = common $$0 "\n"; next } \
-	  /^source .*common\.sdc/ { printf "%s", common; next } { print }' \
-	  constraints/common.sdc constraints/func.sdc > $(VIEWS)/model_func.sdc
-	@if grep -q set_driving_cell $(VIEWS)/model_func.sdc || ! grep -q '^set_load' $(VIEWS)/model_func.sdc; then \
-	  echo "views: model_func.sdc still drives the inputs or lacks the common constraints"; exit 1; fi
-	@shared=1; for corner in $(VIEW_CORNERS); do \
+views: $(FLOW)/final/cancan_tre.gds
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW)/logs
+	cp $(FLOW)/final/cancan_tre.gds $(FLOW)/final/cancan_tre.v $(VIEWS)/
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(FLOW) $(ROUTER_RUN) flow/views_shared.tcl > $(FLOW)/logs/views_shared.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/views_shared.log; exit 1; }; \
+	grep -E '^pin order: ' $(FLOW)/logs/views_shared.log; \
+	echo "views: shared views in $$(( $$(date +%s) - start )) s"
+	rm -f $(VIEWS_WORK)/shared.spef
+	grep -v '^set_driving_cell' $(VIEWS)/cancan_tre_func.sdc > $(VIEWS_WORK)/model_func.sdc
+	@if ! grep -q '^set_load' $(VIEWS_WORK)/model_func.sdc; then echo "views: model_func.sdc has no loads"; exit 1; fi
+	@for corner in $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
-	  FLOW_BUILD=$(FLOW) VIEWS_CORNER=$$corner VIEWS_SHARED=$$shared $(ROUTER_RUN) flow/views.tcl \
+	  FLOW_BUILD=$(FLOW) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func.sdc $(ROUTER_RUN) flow/views.tcl \
 	    > $(FLOW)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/views_$$corner.log; exit 1; }; \
 	  echo "views: corner $$corner in $$(( $$(date +%s) - start )) s"; \
-	  shared=0; \
 	done
-	@for file in $(VIEW_FILES); do \
-	  if [ ! -s $(VIEWS)/$$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	$(CHECK_VIEWS) $(VIEWS) $(VIEW_FILES)
+
+# The bad case lacks one view, holds an empty one, reads constraints from outside and has a broken pin line
+VIEWS_BAD := tests/cases/views_bad
+VIEWS_BAD_FAULTS := 'cancan_tre_TT.spef is missing' 'cancan_tre_FF.lib is empty' \
+  'cancan_tre_func.sdc line [0-9]* reads /opt/signoff/sdc.tcl, outside' \
+  'cancan_tre_shift.sdc line [0-9]* reads ../../../constraints/common.sdc, outside' \
+  'cancan_tre_pin_order.txt line [0-9]* cannot be read'
+views-bad:
+	@mkdir -p build/views_bad
+	@if $(CHECK_VIEWS) $(VIEWS_BAD) $(VIEW_FILES) > build/views_bad/check.log; then \
+	  cat build/views_bad/check.log; echo "views-bad: the check passed the bad views"; exit 1; fi
+	@cat build/views_bad/check.log
+	@for fault in $(VIEWS_BAD_FAULTS); do \
+	  if ! grep -q "^check-views: $$fault" build/views_bad/check.log; then \
+	    echo "views-bad: the check did not report: $$fault"; exit 1; fi; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+	@echo "views-bad: the check failed each fault of the bad views, as it must"
 
 # Checks of the floorplan and scan targets, on the placed design and on a bad case that must fail
 PICTURE = openroad -no_splash -exit -threads 4 flow/picture.tcl

@@ -1,0 +1,3 @@
+module cancan_tre (clk);
+  input clk;
+endmodule

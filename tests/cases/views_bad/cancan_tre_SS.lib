@@ -1,0 +1,2 @@
+library (cancan_tre_SS) {
+}
