@@ -110,11 +110,29 @@ views: $(FLOW)/final/cancan_tre.gds
 	@if ! grep -q '^set_load' $(VIEWS_WORK)/model_func.sdc; then echo "views: model_func.sdc has no loads"; exit 1; fi
 	@for corner in $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
-	  FLOW_BUILD=$(FLOW) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func.sdc $(ROUTER_RUN) flow/views.tcl \
+	  FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func.sdc $(ROUTER_RUN) flow/views.tcl \
 	    > $(FLOW)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/views_$$corner.log; exit 1; }; \
 	  echo "views: corner $$corner in $$(( $$(date +%s) - start )) s"; \
 	done
 	$(CHECK_VIEWS) $(VIEWS) $(VIEW_FILES)
+
+# Model arcs against the block's own paths at one corner, and the same model written with the input drivers
+# Reads the views of the last make views.
+VIEWS_ARCS_CORNER ?= SS
+VIEWS_DRIVEN := $(VIEWS_WORK)/driven
+.PHONY: views-arcs
+views-arcs:
+	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) $(ROUTER_RUN) flow/views_arcs.tcl > $(FLOW)/logs/views_arcs.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/views_arcs.log; exit 1; }
+	@grep '^views arcs: ' $(FLOW)/logs/views_arcs.log
+	rm -rf $(VIEWS_DRIVEN) && mkdir -p $(VIEWS_DRIVEN)
+	FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS_DRIVEN) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) VIEWS_MODEL_SDC=$(VIEWS)/cancan_tre_func.sdc \
+	  $(ROUTER_RUN) flow/views.tcl > $(FLOW)/logs/views_driven.log 2>&1 || { tail -20 $(FLOW)/logs/views_driven.log; exit 1; }
+	@if cmp -s $(VIEWS)/cancan_tre_$(VIEWS_ARCS_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_ARCS_CORNER).lib; then \
+	  echo "views-arcs: the $(VIEWS_ARCS_CORNER) model written with the input drivers is the same file"; \
+	else echo "views-arcs: the $(VIEWS_ARCS_CORNER) model written with the input drivers differs in \
+	  $$(diff $(VIEWS)/cancan_tre_$(VIEWS_ARCS_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_ARCS_CORNER).lib | grep -c '^<') lines"; fi
+	rm -f $(VIEWS_DRIVEN)/*.spef
 
 # The bad case lacks one view, holds an empty one, reads constraints from outside and has a broken pin line
 VIEWS_BAD := tests/cases/views_bad

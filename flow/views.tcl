@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir [file normalize $::env(FLOW_BUILD)]
-set views_dir $build_dir/views
+set views_dir [file normalize $::env(VIEWS_DIR)]
 set model_sdc [file normalize $::env(VIEWS_MODEL_SDC)]
 set corner $::env(VIEWS_CORNER)
 source $flow_dir/kit.tcl
