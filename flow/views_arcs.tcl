@@ -18,7 +18,7 @@ read_db $build_dir/11_eco.odb
 set ::clock_tree_built 1
 read_spef $views_dir/cancan_tre_$corner.spef
 
-# Zero the port delays and uncertainty of the model constraints, so that a path's slack gives its arc
+# Zero the port delays and uncertainty of the model constraints, so that each path gives its arc
 # The model counts its arcs from the clock port, so the reference pins go too.
 set source [open $work_dir/model_func.sdc]
 set target [open $work_dir/arcs_func.sdc w]
@@ -178,5 +178,19 @@ foreach port $outputs {
   lassign [liberty_table $port rising_edge cell_rise] index rows clock
   set load [expr {[pin_capacitance $port] + [dict get $loads $port]}]
   report_arc output $port [first_row_at $index $rows $load]
+}
+# Time the register paths between the clocks on the whole model constraints again
+# Their port delays come back beside the zero ones, so paths from and to ports are left out.
+read_sdc $work_dir/model_func.sdc
+foreach {from to} {clk axil_clk axil_clk clk} {
+  set starts [all_registers -clock $from -clock_pins]
+  set ends [all_registers -clock $to -data_pins]
+  foreach {check delay} {setup max hold min} {
+    with_output_to_variable text [list report_checks -from $starts -to $ends -path_delay $delay -format end -digits 1]
+    if {![regexp -line {^\s*(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)} $text -> end slack]} {
+      error "views arcs: no $check path from $from to $to\n$text"
+    }
+    puts [format "views arcs: %-5s from %-8s to %-8s slack %7.1f at %s" $check $from $to $slack $end]
+  }
 }
 puts "views arcs: $corner done"
