@@ -116,9 +116,11 @@ views: $(FLOW)/final/cancan_tre.gds
 	done
 	$(CHECK_VIEWS) $(VIEWS) $(VIEW_FILES)
 
-# Model arcs against the block's own paths at one corner, and the same model written with the input drivers
+# Model arcs against the block's own paths at one corner, the same model written with the input drivers, and
+# the model in a top of one instance
 # Reads the views of the last make views.
 VIEWS_ARCS_CORNER ?= SS
+VIEWS_TOP = sta -no_splash -exit flow/views_top.tcl
 VIEWS_DRIVEN := $(VIEWS_WORK)/driven
 .PHONY: views-arcs
 views-arcs:
@@ -133,6 +135,9 @@ views-arcs:
 	else echo "views-arcs: the $(VIEWS_ARCS_CORNER) model written with the input drivers differs in \
 	  $$(diff $(VIEWS)/cancan_tre_$(VIEWS_ARCS_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_ARCS_CORNER).lib | grep -c '^<') lines"; fi
 	rm -f $(VIEWS_DRIVEN)/*.spef
+	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) $(VIEWS_TOP) > $(FLOW)/logs/views_top.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/views_top.log; exit 1; }
+	@grep '^views top: ' $(FLOW)/logs/views_top.log
 
 # The bad case lacks one view, holds an empty one, reads constraints from outside and has a broken pin line
 VIEWS_BAD := tests/cases/views_bad
