@@ -116,26 +116,30 @@ views: $(FLOW)/final/cancan_tre.gds
 	done
 	$(CHECK_VIEWS) $(VIEWS) $(VIEW_FILES)
 
-# Model arcs against the block's own paths at one corner, the same model written with the input drivers, and
-# the model in a top of one instance
+# Timing of the views at one corner: model arcs against the block's own paths, the slack at the ports and
+# between the clocks on the written constraints, the model written with the input drivers, and the model in a
+# top of one instance
 # Reads the views of the last make views.
-VIEWS_ARCS_CORNER ?= SS
-VIEWS_TOP = sta -no_splash -exit flow/views_top.tcl
+VIEWS_TIMING_CORNER ?= SS
 VIEWS_DRIVEN := $(VIEWS_WORK)/driven
-.PHONY: views-arcs
-views-arcs:
-	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) $(ROUTER_RUN) flow/views_arcs.tcl > $(FLOW)/logs/views_arcs.log 2>&1 \
+VIEWS_TOP = sta -no_splash -exit flow/views_top.tcl
+.PHONY: views-timing
+views-timing:
+	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_arcs.tcl > $(FLOW)/logs/views_arcs.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/views_arcs.log; exit 1; }
 	@grep '^views arcs: ' $(FLOW)/logs/views_arcs.log
+	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_ports.tcl > $(FLOW)/logs/views_ports.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/views_ports.log; exit 1; }
+	@grep '^views ports: ' $(FLOW)/logs/views_ports.log
 	rm -rf $(VIEWS_DRIVEN) && mkdir -p $(VIEWS_DRIVEN)
-	FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS_DRIVEN) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) VIEWS_MODEL_SDC=$(VIEWS)/cancan_tre_func.sdc \
+	FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS_DRIVEN) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) VIEWS_MODEL_SDC=$(VIEWS)/cancan_tre_func.sdc \
 	  $(ROUTER_RUN) flow/views.tcl > $(FLOW)/logs/views_driven.log 2>&1 || { tail -20 $(FLOW)/logs/views_driven.log; exit 1; }
-	@if cmp -s $(VIEWS)/cancan_tre_$(VIEWS_ARCS_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_ARCS_CORNER).lib; then \
-	  echo "views-arcs: the $(VIEWS_ARCS_CORNER) model written with the input drivers is the same file"; \
-	else echo "views-arcs: the $(VIEWS_ARCS_CORNER) model written with the input drivers differs in \
-	  $$(diff $(VIEWS)/cancan_tre_$(VIEWS_ARCS_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_ARCS_CORNER).lib | grep -c '^<') lines"; fi
+	@if cmp -s $(VIEWS)/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_TIMING_CORNER).lib; then \
+	  echo "views-timing: the $(VIEWS_TIMING_CORNER) model written with the input drivers is the same file"; \
+	else echo "views-timing: the $(VIEWS_TIMING_CORNER) model written with the input drivers differs in \
+	  $$(diff $(VIEWS)/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_TIMING_CORNER).lib | grep -c '^<') lines"; fi
 	rm -f $(VIEWS_DRIVEN)/*.spef
-	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_ARCS_CORNER) $(VIEWS_TOP) > $(FLOW)/logs/views_top.log 2>&1 \
+	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(VIEWS_TOP) > $(FLOW)/logs/views_top.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/views_top.log; exit 1; }
 	@grep '^views top: ' $(FLOW)/logs/views_top.log
 

@@ -179,18 +179,4 @@ foreach port $outputs {
   set load [expr {[pin_capacitance $port] + [dict get $loads $port]}]
   report_arc output $port [first_row_at $index $rows $load]
 }
-# Time the register paths between the clocks on the whole model constraints again
-# Their port delays come back beside the zero ones, so paths from and to ports are left out.
-read_sdc $work_dir/model_func.sdc
-foreach {from to} {clk axil_clk axil_clk clk} {
-  set starts [all_registers -clock $from -clock_pins]
-  set ends [all_registers -clock $to -data_pins]
-  foreach {check delay} {setup max hold min} {
-    with_output_to_variable text [list report_checks -from $starts -to $ends -path_delay $delay -format end -digits 1]
-    if {![regexp -line {^\s*(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)} $text -> end slack]} {
-      error "views arcs: no $check path from $from to $to\n$text"
-    }
-    puts [format "views arcs: %-5s from %-8s to %-8s slack %7.1f at %s" $check $from $to $slack $end]
-  }
-}
 puts "views arcs: $corner done"
