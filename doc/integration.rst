@@ -1,0 +1,424 @@
+Cancan-TRE integration notes
+============================
+
+Cancan-TRE is one flat hard block, ``cancan_tre``, on ASAP7. It holds about 133,000 standard cells and 32
+SRAM macros in one row along its long axis, and it runs its core at 1.15 GHz. It sits in the slice's column
+with the flow classifier abutting its north edge and the inspection engine abutting its south edge, and it
+takes configuration from the distant control hub on its west edge. What the ports do is specified in the
+Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE plan.
+
+Unless a figure says otherwise, it comes from the flow at ``5512b37`` and from the full sign-off of that
+design, recorded at ``2e24389``. Figures read from the hand-off views come from the views of that flow,
+written and timed by the scripts of ``bcc824b``. The block is not signed off (see `Open items`_). Every
+timing and power figure rests on the typical-only SRAM views, so each one is an estimate.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 696.33 by 142.83 um (99,457 um2), with its origin at the lower left corner. The
+core lies 2.16 um inside the die on every side (692.01 by 138.51 um). Signals use M1 to M7 inside the block,
+and M8 and M9 carry its power grid. The abstract obstructs the shapes that the block uses on every layer
+from M1 to M9, so you should route no top-level wire across the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+   * - North
+     - ``ing_*``, to the flow classifier
+     - 316
+     - M5, M7
+     - over the payload banks, x from 152.846 to 553.184 um
+   * - South
+     - ``egr_*``, to the inspection engine
+     - 333
+     - M5, M7
+     - over the payload banks, x from 152.846 to 553.184 um
+   * - West
+     - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``, ``axil_*``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 143
+     - M4, M6
+     - the whole edge, 2 um clear of each corner
+   * - East
+     - none
+     - 0
+     -
+     -
+
+The span of the north and south pins is the span of the payload banks less 1 um at each end, so that no pin
+shape overhangs it. Each pin is one rectangle that touches the die edge. Its centre lies on a routing track
+of its layer, and two pins of one layer on one edge are at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch (um)
+     - Least pin spacing (um)
+     - Pin shape, along by into the edge (um)
+   * - M4 (west)
+     - 0.048
+     - 0.096
+     - 0.024 by 0.084
+   * - M5 (north, south)
+     - 0.048
+     - 0.096
+     - 0.024 by 0.084
+   * - M6 (west)
+     - 0.064
+     - 0.128
+     - 0.032 by 0.069
+   * - M7 (north, south)
+     - 0.064
+     - 0.128
+     - 0.032 by 0.069
+
+The order and places of the pins within each span are chosen by the pin placer and will change when the
+scripted pin order lands, so these notes give no positions. You place against the pin order file that
+``make views`` writes, ``cancan_tre_pin_order.txt``. Its first line starts with ``#`` and names the columns,
+and every other line holds one signal pin, with lengths in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Holds
+   * - 1
+     - the port name, with the bit in brackets for a bus (``ing_tdata[17]``)
+   * - 2
+     - the edge: ``north``, ``south``, ``west`` or ``east``
+   * - 3
+     - the layer of the pin shape
+   * - 4
+     - the centre of the shape along its edge (x on the north and south edges, y on the west and east edges)
+   * - 5 to 8
+     - the shape, as its lower left and upper right corners (x, y, x, y)
+   * - 9
+     - the order along the edge, counted from 1 at the west end of the north and south edges and at the south
+       end of the west and east edges
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Source
+   * - ``clk``
+     - 869 ps
+     - functional
+     - the core clock, 1.15 GHz
+   * - ``axil_clk``
+     - 1,738 ps
+     - functional
+     - ``clk`` divided by two outside the block, by the chip's control fabric
+   * - both clock ports
+     - 10 ns
+     - scan shift
+     - the 100 MHz scan clock
+
+The two functional clocks are synchronous and every path between them is timed, so the block has no
+synchronizer. Each rising edge of ``axil_clk`` must fall on a rising edge of ``clk`` at the block's pins.
+Inside the block the ``axil_clk`` root is delayed by a buffer chain so that it reaches the control registers
+at the same time as ``clk``, within 30 ps (+22.0 ps at SS and -6.9 ps at FF on the final database). The
+chip therefore delivers the two clocks aligned at the block's pins, not at its registers.
+
+The register paths between the two clocks leave the margin below, with the derates and uncertainty of the
+functional constraints and the wires extracted (``make views-timing``). An ``axil_clk`` edge that arrives
+later than the ``clk`` edge at the pins takes from the hold of the paths from ``clk`` and from the setup of
+the paths from ``axil_clk``, and an earlier one takes from the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup slack, SS (ps)
+     - Hold slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - ``clk`` to ``axil_clk``
+     - 135.0
+     - 95.2
+     - 43.3
+   * - ``axil_clk`` to ``clk``
+     - 247.4
+     - 129.6
+     - 43.6
+
+The ``axil_clk`` edge must therefore arrive within 43 ps of the ``clk`` edge at the pins, either way, with
+hold at FF binding in both directions. That window belongs to the chip's clock tree and must also hold the
+skew that the chip adds between the two pins. The window is that of the functional mode,
+since the crossings were not timed in scan shift.
+
+The mean clock arrival at the block's registers, from sign-off, is given below. The timing models hold
+these trees as clock tree arcs, so you must time the top with propagated clocks. With ideal clocks a timer
+takes the block's tree out of every arc. In a top of one instance the SS clock-to-output
+of ``egr_tvalid`` then read 181.3 ps instead of 709.3 ps, and the setup slack of ``ing_tvalid`` moved from
+1,044.8 ps to 628.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 477.3
+     - 367.2
+     - 304.5
+   * - ``axil_clk``
+     - 515.2
+     - 381.3
+     - 301.7
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Each is registered at its port and once more
+before it reaches the logic, so the minimum lengths below count at the port. No port accepts a transfer
+while the logic behind it is in reset, as the Cancan-TRE interface, section Resets, states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - closes every session, frees every chunk, clears the counters and registers, and ends the AXI4-Lite
+       transaction in flight with SLVERR
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - 4 ``axil_clk`` cycles
+     - ends the AXI4-Lite transaction in flight without a response and keeps the configuration, counters
+       and sessions
+   * - both
+     -
+     - the longer of the two
+     - both effects
+
+After ``rst_n`` rises the block initializes its contexts and free lists in 300 ``clk`` cycles or fewer.
+``ing_tready`` stays low and ``STATUS.READY`` reads 0 until then. Both resets are timed inputs. ``rst_n`` has
+the core budget of 350 ps on ``clk``, and ``axil_rst_n`` the AXI4-Lite budget of 950 ps on ``axil_clk``.
+
+Port budgets
+------------
+
+The external delays are the specification's, and the neighbours must meet them. The block takes the rest of
+the period, which holds the clock uncertainty of 26 ps for setup. Every port delay counts from the block's
+mean clock arrival at its registers, not from its clock pin, so the neighbour's own port registers must be
+clocked at that arrival (see `Clocks`_). The inputs are timed with the drive of a ``BUFx4_ASAP7_75t_L`` and
+the outputs with the loads below. The minimum external delays are 0, so the block meets hold at its ports
+without help from the neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay (ps)
+     - Block's share (ps)
+     - Load (fF)
+   * - ``ing_*`` in and out
+     - ``clk``
+     - 350
+     - 519
+     - 4
+   * - ``egr_*`` in and out
+     - ``clk``
+     - 350
+     - 519
+     - 4
+   * - ``axil_*`` in and out
+     - ``axil_clk``
+     - 950
+     - 788
+     - 10
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 350
+     - 519
+     - 4
+
+In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each
+port group, timed by the router on the written functional constraints with the extracted wires
+(``make views-timing``), is given below. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack (ps)
+     - Worst setup end
+     - Hold slack (ps)
+   * - ``ing_*`` inputs
+     - 31.2
+     - ``u_ingress.port_beat[203]``
+     - 13.8
+   * - ``ing_tready``
+     - 139.4
+     - ``ing_tready``
+     - 127.7
+   * - ``egr_tready``
+     - -7.5
+     - ``u_release.egr_tdata[154]``
+     - 42.2
+   * - ``egr_*`` outputs
+     - 36.8
+     - ``egr_tdata[82]``
+     - 36.5
+   * - ``axil_*`` inputs
+     - 430.9
+     - ``u_csr.doomed``
+     - 9.9
+   * - ``axil_*`` outputs
+     - 520.5
+     - ``axil_awready``
+     - 50.2
+   * - ``rst_n``, ``scan_in``
+     - 189.5
+     - ``u_csr.w_data[21]``
+     - 47.7
+   * - ``scan_out``
+     - 61.6
+     - ``scan_out[13]``
+     - 34.9
+
+Sign-off times the same ends with its own extraction and reads more slack. It gives ``egr_tready`` 6.2 ps
+at ``u_release.egr_tdata[154]``, where the router reads -7.5 ps, and the egress outputs 79.5 ps at
+``egr_tdata[82]``, where the router reads 36.8 ps. Sign-off's figures are the ones that count, but
+``egr_tready`` has almost no margin in either, so the inspection engine should not take more than its
+350 ps.
+
+Power
+-----
+
+The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 32 for ``VSS``. Each strap is 1.6 um wide
+and runs north to south from y = 2.151 to 140.679 um. The straps repeat at a pitch of 21.6 um, with ``VDD``
+from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um). You connect the
+chip's grid to the straps along their length. Below them the block has M8 straps at the same pitch, M7, M6
+and M5 straps over the core, denser M5 straps over the link macros, and M1 and M2 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload (run ``workload``, seed 1, functional mode, TT)
+     - 306.9 mW
+   * - Of which macros
+     - 221.9 mW
+   * - Sequential cells
+     - 37.9 mW
+   * - Combinational cells
+     - 27.9 mW
+   * - Clock trees
+     - 19.2 mW
+   * - Leakage, in the figures above
+     - 4.9 mW
+   * - Static drop on ``VDD``
+     - 3.003% (21.0 mV of 0.7 V), at the input buffers in the top row near x = 547 um
+   * - Static drop on ``VSS``
+     - 2.96% (20.7 mV), near x = 551 um in the top row
+
+Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
+stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
+add to 188.9 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
+replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high.
+
+The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
+every M9 strap. The block is one level, so it takes the whole limit of the specification, 3% per rail, and leaves nothing for the chip's grid
+above the straps. Any drop between the bumps and the straps adds to the figures above, and ``VDD`` already
+misses the limit.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views/`` and fails on a missing or empty view, on a
+constraint file that reads a file outside the folder, and on an unreadable pin order line. The flow guide,
+section Hand-off views, describes how each is made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``cancan_tre.gds``
+     - the layout, with the memory cells empty (the kit has no layout of them)
+   * - ``cancan_tre.lef``
+     - the abstract, with the 792 signal pins, the M9 straps as ``VDD`` and ``VSS``, and obstructions
+   * - ``cancan_tre.v``
+     - the final netlist, without supply pins
+   * - ``cancan_tre_pin_order.txt``
+     - the pin order, described in `Outline and pins`_
+   * - ``cancan_tre_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of the functional mode at each corner
+   * - ``cancan_tre_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the extracted wires of the block, for flat timing
+   * - ``cancan_tre_func.sdc``, ``cancan_tre_shift.sdc``
+     - the block's constraints of each mode, which stand alone
+
+Each model was written in a session with only its corner loaded. It holds setup and hold arcs at the 395
+inputs, early and late clock-to-output arcs at the 390 outputs, the clock tree delays, the minimum period and
+the pin capacitances. No model of the scan shift mode is written. The load tables of an output start at the
+port's own capacitance inside the block, and a timer adds your load to it.
+
+The setup and hold arcs carry the block's derates (5% on cells and wires, 10% on the memories), and the
+clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 33 to 39 ps below the block's
+derated paths, and at FF 18 to 23 ps below. To give them the block's derate, set a cell delay derate on the
+model's cell (``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
+``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and hold arcs as they
+are. In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 709.3 to 744.8 ps,
+against 744.2 ps in the block's own derated timing, and the FF one from 435.0 to 456.7 ps, against 456.4 ps.
+The early clock-to-output arcs were not compared with the block.
+
+The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
+twice. Written with the drivers, the SS and FF models were the same files. The memory views are typical
+only, so every arc through a memory and the minimum period of ``clk`` (982.4 ps at SS) are estimates. That
+minimum period is above the 869 ps clock, which is the setup miss of `Open items`_.
+
+Kit update
+----------
+
+The foundry's late kit update bans every SLVT flip-flop and latch and the lowest drive strength of every
+combinational function that has more than one, and it raises wire capacitance by 8% on M1 to M4 and by 5%
+on M5 to M7. ``eco/kit_update.py`` derives the banned list, the layer RC and the extraction rules from the
+installed kit at build time. A trial on a placed design of an earlier RTL (``143c64c``) found 49,484 banned
+instances, a third of the cells, most of them the x1 drive of AND-OR and OR-AND cells. The swap cost 4.4% of
+cell area, and the swap and the new capacitance together cost 90.9 ps of setup slack at placement (runs
+record Kit update trial on the placed design).
+
+The ECO itself is planned and not yet built. It will start from the frozen routed database, swap each banned
+cell for the nearest allowed cell of its function, legalize, repair timing at the new capacitance, reroute
+the touched nets and extract again, and it will be signed off with the same limits. The outline, the pins and
+the grid are not meant to change, but the netlist, the timing models and the SPEF will, and the models'
+arcs will carry the raised capacitance. None of the ECO database, its views or its sign-off exists yet, so
+every view in these notes is of the frozen design before the update.
+
+Open items
+----------
+
+The open items of the block that reach the integrator are listed below. The full list is in the README,
+section What is open.
+
+- Setup misses by 81.9 ps at SS on 168 ends in sign-off. The port arcs hide this, since the misses lie on
+  paths inside the block, but the minimum period of the SS model shows it.
+- ``egr_tready`` meets its setup share by only 6.2 ps at SS in sign-off, and misses it by 7.5 ps in the
+  router's timing of the views (see `Port budgets`_).
+- The static drop on ``VDD`` is 3.003%, over the 3% limit, and no share of the limit is left for the chip's
+  grid.
+- The pins gather each bus at the east end of its span. A scripted pin order is being made, and it will
+  change every position in the pin order file.
+- The kit update ECO is not built beyond its trial on the placed design.
+- The memory views are typical only, so every timing and power figure is an estimate.
