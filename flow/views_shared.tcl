@@ -25,7 +25,7 @@ read_spef $work_dir/shared.spef
 # Write the pin order and the abstract
 puts "views: pin order"
 set pin_order_file $views_dir/cancan_tre_pin_order.txt
-source $flow_dir/pin_order.tcl
+source $flow_dir/views_pins.tcl
 puts "views: abstract"
 write_abstract_lef $views_dir/cancan_tre.lef
 
