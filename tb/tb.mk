@@ -45,3 +45,61 @@ sim-one: $(TB_BIN)
 	grep -E '^(FIGURE|BENCH)' $(TB_BUILD)/$(TEST).log | head -20; \
 	echo "run $(TEST) took $$(( (end - start) / 1000000 )) ms"; \
 	grep -v '^- ' $(TB_BUILD)/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# Resolver stall causes on the workload, from a monitor bound to the resolver
+# The monitor is not part of the sign-off bench, so its build stays apart from the one above.
+STALL_BUILD ?= build/tb_stalls
+STALL_BIN := $(STALL_BUILD)/obj/Vcancan_tre_tb
+STALL_LOG := $(STALL_BUILD)/workload.log
+STALL_TRACE := $(STALL_BUILD)/stall_trace.txt
+
+# Cut the trace to the testbench's steady window and count each cause, with the cycles in which a word item
+# was offered and not taken
+define STALL_TABLE
+FNR == NR {
+  if (match($$0, /beats in [0-9]+ cycles from cycle [0-9]+/)) { window = $$(NF - 4); first = $$NF + 1 }
+  next
+}
+function add(upto,   lo, hi) {
+  lo = since > first ? since : first
+  hi = upto < first + window ? upto : first + window
+  if (hi > lo) { cycles[cause] += hi - lo; held[cause] += waiting * (hi - lo); total += hi - lo }
+}
+$$1 == "cause" { causes = $$2 + 1; line = $$0; sub(/^cause [0-9]+ /, "", line); name[$$2] = line; next }
+$$1 == "end" { if (started) add($$2); ended = 1; next }
+{ if (started) add($$1); since = $$1; cause = $$2; waiting = $$3; started = 1 }
+END {
+  if (!window) { print "stalls: no steady window in the workload log"; exit 1 }
+  if (!ended || !causes) { print "stalls: the trace is incomplete"; exit 1 }
+  if (total != window) { printf "stalls: the trace covers %d of the %d window cycles\n", total, window; exit 1 }
+  printf "stalls: steady window of %d cycles from cycle %d\n", window, first
+  printf "%-30s %8s %8s %12s\n", "cause", "cycles", "share", "item waiting"
+  for (i = 0; i < causes; i++)
+    printf "%-30s %8d %7.2f%% %12d\n", name[i], cycles[i], 100 * cycles[i] / window, held[i]
+}
+endef
+export STALL_TABLE
+
+.PHONY: stalls
+
+$(STALL_BIN): $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) tb/stall_monitor.sv
+	@mkdir -p $(STALL_BUILD)
+	@echo "stalls: building the testbench with the stall monitor"
+	$(TB_VERILATOR) $(TB_FLAGS) --top-module cancan_tre_tb -Mdir $(STALL_BUILD)/obj $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) tb/stall_monitor.sv > $(STALL_BUILD)/build.log 2>&1 || (tail -40 $(STALL_BUILD)/build.log; exit 1)
+
+stalls: $(STALL_BIN)
+	@echo "stalls: run workload: $(TB_RUN_workload)"
+	@rm -f $(STALL_TRACE)
+	@$(STALL_BIN) $(TB_RUN_workload) +period_ns=$(TB_PERIOD) +stall_trace=$(STALL_TRACE) > $(STALL_LOG) 2>&1; \
+	grep -v '^- ' $(STALL_LOG) | tail -n 1 | grep -qx 'BENCH PASS' || { echo "stalls: the workload run did not pass"; tail -5 $(STALL_LOG); exit 1; }
+	@grep '^FIGURE beats_per_kcycle' $(STALL_LOG)
+	@test -s $(STALL_TRACE) || { echo "stalls: the monitor wrote no trace"; exit 1; }
+	@awk "$$STALL_TABLE" $(STALL_LOG) $(STALL_TRACE)
+
+# The table must refuse a trace that ends inside the steady window
+STALL_BAD := tests/cases/stall_trace_cut
+.PHONY: stalls-bad
+stalls-bad:
+	@if awk "$$STALL_TABLE" $(STALL_BAD)/workload.log $(STALL_BAD)/stall_trace.txt; then \
+	  echo "stalls-bad: the table passed a trace cut inside the window"; exit 1; \
+	else echo "stalls-bad: the table refused the cut trace, as it must"; fi
