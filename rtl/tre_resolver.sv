@@ -603,8 +603,10 @@ module tre_resolver (
     end
     mask_b = word_mask1 & keep_b;
     data_ready = items_done || match0 || match1 || (has_item && signed'(item_word) > signed'({3'd0, slot}));
-    // the odd slot after the last kept one is merged too when the position holds bytes
-    end_odd = !head.slot_hi[0] && at_last && cur_cov != 8'd0;
+    // The odd slot after the last kept one is merged too when a later interval
+    // meets the position's own, for the junction copy. With one interval there
+    // the merge would write nothing, so the run skips its read.
+    end_odd = !head.slot_hi[0] && at_last && (cur_cov & (cur_cov - 8'd1)) != 8'd0;
     slots_left = end_odd ? (!slot_past || slot_after) : !slot_past;
     last_one = end_odd ? slot_past : (slot_last || slot_past);
     last_two = end_odd ? (slot_last || slot_past) : (b_last || b_past);
