@@ -100,7 +100,6 @@ module tre_resolver (
   } entry_t;
 
   localparam logic [3:0] ST_IDLE = 4'd0;
-  localparam logic [3:0] ST_PREP = 4'd1;
   localparam logic [3:0] ST_FIRST = 4'd2;
   localparam logic [3:0] ST_WALK = 4'd3;
   localparam logic [3:0] ST_RUN = 4'd4;
@@ -429,17 +428,14 @@ module tre_resolver (
   // interval bounds and fixed facts of a joining decision, and the held bytes gathered for a merge
   always_ff @(posedge clk) begin
     if (head_load) begin
-      joined <= 8'd0;
-    end else if (state == ST_PREP) begin
       for (int i = 0; i < 8; i++) begin
-        ivl_lo[i] <= {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
-        ivl_hi[i] <= {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
-        joined[i] <= (3'(i) >= head.d.join_first) && (3'(i) <= head.d.join_last);
+        ivl_lo[i] <= {1'b0, load_entry.d.intervals[i].start} + {6'd0, load_entry.d.release_point[5:0]};
+        ivl_hi[i] <= {1'b0, load_entry.d.intervals[i].last} + {6'd0, load_entry.d.release_point[5:0]};
+        joined[i] <= load_entry.d.join_valid && (3'(i) >= load_entry.d.join_first)
+                     && (3'(i) <= load_entry.d.join_last);
       end
-    end
-    if (state == ST_PREP) begin
-      first_head <= head.d.intervals[head.d.join_first].head;
-      last_head <= head.d.intervals[head.d.join_last].head;
+      first_head <= load_entry.d.intervals[load_entry.d.join_first].head;
+      last_head <= load_entry.d.intervals[load_entry.d.join_last].head;
     end
     if (state == ST_SIZE) begin
       first_case <= prep_case;
@@ -749,7 +745,7 @@ module tre_resolver (
     ahead_pos = cur_pos + 6'd2;
     first_cov = covered_by(ahead_base);
     if (state == ST_FIRST || state == ST_WALK) begin
-      ahead_base_cov = (first_case == FIRST_BEFORE) ? 8'd0 : first_cov;
+      ahead_base_cov = first_cov;
     end else begin
       ahead_base_cov = ahead_cov;
     end
@@ -768,7 +764,8 @@ module tre_resolver (
     // current one's lowest interval exactly when that interval covers it.
     ahead_natural_next = (lowest_bit(ahead_base_cov) & ahead_hits) != 8'd0;
     ahead_head_next = head_of(ahead_low);
-    ahead_load = state == ST_FIRST || state == ST_WALK || (advance && !pop);
+    // loaded in the sizing cycle too, for a run that starts before its first interval
+    ahead_load = state == ST_SIZE || state == ST_FIRST || state == ST_WALK || (advance && !pop);
   end
 
   always_comb begin
@@ -1155,7 +1152,8 @@ module tre_resolver (
       b_last <= load_entry.two_slots;
       b_past <= load_entry.one_slot;
       keep_last <= 32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]);
-      cur_pos <= load_entry.pos_lo;
+      // a joining decision sizes itself one position below its first
+      cur_pos <= load_entry.pos_lo - {5'd0, load_entry.d.join_valid};
       cur_chunk <= load_entry.d.merged_head;
       cur_cov <= 8'd0;
       at_last <= load_entry.single;
@@ -1185,7 +1183,7 @@ module tre_resolver (
         state <= load_entry.d.has_words ? ST_DROP : ST_FIN;
         fin_step <= FIN_FREE;
       end else if (load_entry.d.join_valid) begin
-        state <= ST_PREP;
+        state <= ST_SIZE;
       end else begin
         state <= ST_RUN;
       end
@@ -1320,25 +1318,22 @@ module tre_resolver (
       end
 
       case (state)
-        ST_PREP: begin
-          state <= ST_SIZE;
-        end
-
-        // place the kept range against the first joined interval
+        // Place the kept range against the first joined interval. A range that starts
+        // before it has its first chunk already, so it runs from the next cycle.
         ST_SIZE: begin
-          cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
-          state <= ST_FIRST;
+          if (prep_case == FIRST_BEFORE) begin
+            cur_pos <= cur_pos + 6'd1;
+            state <= ST_RUN;
+          end else begin
+            cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
+            state <= ST_FIRST;
+          end
         end
 
         // find the chunk of the first position
         ST_FIRST: begin
           if (!first_wait) begin
-            if (first_case == FIRST_BEFORE) begin
-              cur_pos <= cur_pos + 6'd1;
-              cur_chunk <= head.d.merged_head;
-              cur_cov <= 8'd0;
-              state <= ST_RUN;
-            end else if (!first_read) begin
+            if (!first_read) begin
               cur_pos <= cur_pos + 6'd1;
               cur_chunk <= first_head;
               cur_cov <= first_cov;

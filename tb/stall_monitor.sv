@@ -1,6 +1,5 @@
 // Resolver stall monitor
 module tre_stall_monitor #(
-  parameter logic [3:0] ST_PREP = 4'd1,
   parameter logic [3:0] ST_FIRST = 4'd2,
   parameter logic [3:0] ST_WALK = 4'd3,
   parameter logic [3:0] ST_RUN = 4'd4,
@@ -114,7 +113,7 @@ module tre_stall_monitor #(
       return BANK_CONFLICT;
     end
     case (state)
-      ST_PREP, ST_SIZE: begin
+      ST_SIZE: begin
         return JOIN_SETUP;
       end
       ST_FIRST: begin
@@ -209,7 +208,7 @@ endmodule
 
 // Attach to the resolver, with its own state codes
 bind tre_resolver tre_stall_monitor #(
-  .ST_PREP(ST_PREP), .ST_FIRST(ST_FIRST), .ST_WALK(ST_WALK), .ST_RUN(ST_RUN), .ST_MERGE(ST_MERGE),
+  .ST_FIRST(ST_FIRST), .ST_WALK(ST_WALK), .ST_RUN(ST_RUN), .ST_MERGE(ST_MERGE),
   .ST_FIN(ST_FIN), .ST_DROP(ST_DROP), .ST_SIZE(ST_SIZE), .FIN_TRANS(FIN_TRANS),
   .FIN_TRANS_WRITE(FIN_TRANS_WRITE), .FIN_HEAD(FIN_HEAD), .FIN_FREE(FIN_FREE), .RES_IDLE(RES_IDLE),
   .FIRST_AFTER(FIRST_AFTER), .FIRST_HEAD(FIRST_HEAD), .FIRST_INSIDE(FIRST_INSIDE), .MG_WRITE(MG_WRITE)
