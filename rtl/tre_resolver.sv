@@ -215,6 +215,8 @@ module tre_resolver (
   logic [9:0]  last_next;
   logic [9:0]  last_tail;
   logic        head_write_needed;
+  logic        head_early;
+  logic        quiet;
   logic        tail_here;
   logic        last_single;
   logic [9:0]  last_head;
@@ -451,6 +453,8 @@ module tre_resolver (
                                 && head.pos_hi <= ivl_hi[head.d.join_first][11:6]);
       tail_here <= head.pos_hi >= head.pos_mlast;
       last_single <= ivl_lo[head.d.join_last][11:6] == ivl_hi[head.d.join_last][11:6];
+    end else if (head_early && rl_grant) begin
+      head_write_needed <= 1'b0;
     end
     if (state == ST_RUN) begin
       old_mask <= 32'd0;
@@ -948,8 +952,18 @@ module tre_resolver (
       rl_valid = 1'b1;
       rl_write = 1'b1;
       rl_wdata = {2'b01, head.d.session, 10'd0, res_target};
+    end else if (head_early) begin
+      rl_valid = 1'b1;
+      rl_write = 1'b1;
+      rl_chunk = head.d.merged_head;
+      rl_wdata = {2'b01, head.d.session, cur_chunk, head_next};
     end
   end
+
+  // A new interval knows its tail and second chunk once its run reaches the last
+  // position, and no resolution uses the link port there, so its head is written
+  // during the last slots instead of in a finish step.
+  assign head_early = (state == ST_RUN) && !head.d.join_valid && head_write_needed && at_last;
 
   // Enter the finish steps at the first one with work. A decision without joined
   // intervals goes there from its last slot, since its last position has no junction.
@@ -958,12 +972,17 @@ module tre_resolver (
   assign early_fin = (state == ST_RUN) && !plain && !head.d.join_valid && slot_step && !advance
                      && (run_b ? last_two : last_one);
 
-  // finish in the slot cycle when a plain run has nothing left to do
+  // Finish in the last slot cycle when no finish step has work: a plain run, a new
+  // interval whose head is written, or a join without link writes or frees.
   assign plain = head.plain;
   assign frees_left = (junction_free != 8'd0) || (reclaim_left != 8'd0);
+  assign quiet = plain || (!head_write_needed && reclaim_left == 8'd0
+                           && (!head.d.join_valid || (!(trans_needed && !ahead_natural) && junction_free == 8'd0
+                                                      && (cur_cov & (cur_cov - 8'd1)) == 8'd0)));
 
   always_comb begin
-    fast_finish = (state == ST_RUN) && plain && ((slot_step && (run_b ? last_two : last_one)) || run_to_fin)
+    fast_finish = (state == ST_RUN || state == ST_MERGE) && quiet
+                  && ((slot_step && (run_b ? last_two : last_one)) || run_to_fin)
                   && (items_done || (consume && word_last && !word_short))
                   && !(desc_pending && !desc_ready) && !(cur_push && !chunk_ready) && end_ready;
     finish_now = fast_finish || fin_pop;
@@ -1402,7 +1421,7 @@ module tre_resolver (
             state <= ST_MERGE;
             merge_phase <= (merge_start == 8'd0) ? MG_WRITE : MG_SCAN;
             merge_request <= merge_start != 8'd0;
-          end else if ((run_to_fin && !plain) || early_fin) begin
+          end else if (((run_to_fin && !plain) || early_fin) && !pop) begin
             state <= ST_FIN;
             fin_step <= fin_first;
           end
@@ -1432,8 +1451,10 @@ module tre_resolver (
             default: begin
               if (merge_done) begin
                 merging <= 1'b0;
-                state <= ST_RUN;
                 merge_phase <= MG_SCAN;
+                if (!pop) begin
+                  state <= ST_RUN;
+                end
               end
             end
           endcase
