@@ -973,10 +973,10 @@ module tre_resolver (
                      && (run_b ? last_two : last_one);
 
   // Finish in the last slot cycle when no finish step has work: a plain run, a new
-  // interval whose head is written, or a join without link writes or frees.
+  // interval whose head is written or granted now, or a join without link writes or frees.
   assign plain = head.plain;
   assign frees_left = (junction_free != 8'd0) || (reclaim_left != 8'd0);
-  assign quiet = plain || (!head_write_needed && reclaim_left == 8'd0
+  assign quiet = plain || (reclaim_left == 8'd0 && (head_early ? rl_grant : !head_write_needed)
                            && (!head.d.join_valid || (!(trans_needed && !ahead_natural) && junction_free == 8'd0
                                                       && (cur_cov & (cur_cov - 8'd1)) == 8'd0)));
 
