@@ -557,6 +557,9 @@ module tre_resolver (
   logic [3:0]  differ_quarter [4];
   logic        merge_write;
   logic        merge_done;
+  logic        merge_now;
+  logic [255:0] old_view;
+  logic [31:0] old_view_mask;
 
   // finish
   logic        trans_needed;
@@ -828,18 +831,26 @@ module tre_resolver (
     end
     merge_range = byte_range(merge_lo, merge_hi, slot);
     merge_data_new = merge_second ? word_data1 : word_data0;
+    // merge the word's last read in the cycle it returns, without waiting for the held register
+    merge_now = (state == ST_MERGE) && (merge_phase == MG_WAIT) && rr_rvalid && (merge_rest == 8'd0);
+    old_view = old_data;
+    old_view_mask = old_mask;
+    if (merge_now) begin
+      old_view = (old_data & ~expand(merge_taken)) | (rr_rdata & expand(merge_taken));
+      old_view_mask = old_mask | merge_taken;
+    end
     merge_differ = 32'd0;
     for (int b = 0; b < 32; b++) begin
-      if (merge_mask[b] && old_mask[b] && (merge_data_new[8 * b +: 8] != old_data[8 * b +: 8])) begin
+      if (merge_mask[b] && old_view_mask[b] && (merge_data_new[8 * b +: 8] != old_view[8 * b +: 8])) begin
         merge_differ[b] = 1'b1;
       end
-      merge_result[8 * b +: 8] = old_data[8 * b +: 8];
-      if (merge_mask[b] && !(old_mask[b] && !head.d.policy)) begin
+      merge_result[8 * b +: 8] = old_view[8 * b +: 8];
+      if (merge_mask[b] && !(old_view_mask[b] && !head.d.policy)) begin
         merge_result[8 * b +: 8] = merge_data_new[8 * b +: 8];
       end
     end
-    merge_write = (merge_mask != 32'd0) || (old_mask != 32'd0 && (cur_cov & (cur_cov - 8'd1)) != 8'd0);
-    merge_done = (state == ST_MERGE) && (merge_phase == MG_WRITE) && data_ready
+    merge_write = (merge_mask != 32'd0) || (old_view_mask != 32'd0 && (cur_cov & (cur_cov - 8'd1)) != 8'd0);
+    merge_done = (state == ST_MERGE) && (merge_phase == MG_WRITE || merge_now) && data_ready
                  && (!slot[0] || at_last || (nxt_valid && (chunk_ready || !head.releases)));
   end
 
@@ -1436,7 +1447,7 @@ module tre_resolver (
                 merge_phase <= MG_WAIT;
               end
             end
-            // go straight to the write after the last read
+            // write with the last read, or in MG_WRITE when the slot must wait
             MG_WAIT: begin
               if (rr_rvalid) begin
                 merge_left <= merge_rest;
@@ -1446,6 +1457,13 @@ module tre_resolver (
                 rr_chunk <= head_of(merge_rest_pick);
                 merge_request <= merge_rest != 8'd0;
                 merge_phase <= (merge_rest == 8'd0) ? MG_WRITE : MG_SCAN;
+                if (merge_done) begin
+                  merging <= 1'b0;
+                  merge_phase <= MG_SCAN;
+                  if (!pop) begin
+                    state <= ST_RUN;
+                  end
+                end
               end
             end
             default: begin
