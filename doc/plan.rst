@@ -347,6 +347,16 @@ byte and the last policy writes the new one. When a segment joins two intervals 
 frees the later chunk. Gap positions take new chunks from the chunk manager, and an append reads the
 interval's tail from the link table.
 
+A joining decision loads its interval bounds together with the decision and spends one sizing cycle placing
+its kept range against the first joined interval. A gap fill, whose kept range starts before that interval,
+runs from the next cycle, and the other joins read their first chunk first. A shared word is merged in the
+cycle in which its last held read returns, so it stalls the run for about four cycles. The odd word after the
+last kept slot is merged only when two intervals meet in that position, because with one interval there the
+merge would write nothing. A new interval writes its head link, with its tail and second chunk, during its
+last position. A decision finishes in its last slot cycle unless it still needs a transition link, a head
+write or a free, and only then does it take the finish steps. The stall cycles by cause are kept in the runs
+records.
+
 A segment that begins inside a held interval needs the chunk of its first position. The walker starts at
 the tail chunk when the target lies in the tail's position, which is the usual retransmission, and
 otherwise follows the chain from the head. A walk must not start before every older decision of the same

@@ -429,6 +429,16 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
+   * - Resolver stalls on the workload, five resolver changes, 908 to 950 beats per 1,000 cycles
+     - ``4f47118``
+     - testbench only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Resolver stalls on the workload
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
