@@ -161,7 +161,8 @@ What was not checked
 - No placement was run. The interval bounds are now added on the decision's load path, the head write and the
   grant of the link port now feed the pop, and the merge takes the payload's read register straight into the
   write data. Each of these lengthens a path of the resolver, and none has been timed.
-- The coverage and mutant checks were not run, and nor was the full sign-off.
+- Sign-off's coverage check passed at ``73d4076`` (the RTL of ``4f47118``), with the same two points left out
+  as before. The mutant check and the full sign-off were not run.
 - The pipeline model was run (``make model``, every check as before) but not changed. It already writes a new
   interval's tail link with its last unit and has no set-up or merge cycles, so these changes do not show in it.
 - The lock group of the sign-off command failed at every commit, as it does at ``571c067``, because the locked
