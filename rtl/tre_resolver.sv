@@ -100,7 +100,6 @@ module tre_resolver (
   } entry_t;
 
   localparam logic [3:0] ST_IDLE = 4'd0;
-  localparam logic [3:0] ST_PREP = 4'd1;
   localparam logic [3:0] ST_FIRST = 4'd2;
   localparam logic [3:0] ST_WALK = 4'd3;
   localparam logic [3:0] ST_RUN = 4'd4;
@@ -216,6 +215,8 @@ module tre_resolver (
   logic [9:0]  last_next;
   logic [9:0]  last_tail;
   logic        head_write_needed;
+  logic        head_early;
+  logic        quiet;
   logic        tail_here;
   logic        last_single;
   logic [9:0]  last_head;
@@ -429,17 +430,14 @@ module tre_resolver (
   // interval bounds and fixed facts of a joining decision, and the held bytes gathered for a merge
   always_ff @(posedge clk) begin
     if (head_load) begin
-      joined <= 8'd0;
-    end else if (state == ST_PREP) begin
       for (int i = 0; i < 8; i++) begin
-        ivl_lo[i] <= {1'b0, head.d.intervals[i].start} + {6'd0, head.d.release_point[5:0]};
-        ivl_hi[i] <= {1'b0, head.d.intervals[i].last} + {6'd0, head.d.release_point[5:0]};
-        joined[i] <= (3'(i) >= head.d.join_first) && (3'(i) <= head.d.join_last);
+        ivl_lo[i] <= {1'b0, load_entry.d.intervals[i].start} + {6'd0, load_entry.d.release_point[5:0]};
+        ivl_hi[i] <= {1'b0, load_entry.d.intervals[i].last} + {6'd0, load_entry.d.release_point[5:0]};
+        joined[i] <= load_entry.d.join_valid && (3'(i) >= load_entry.d.join_first)
+                     && (3'(i) <= load_entry.d.join_last);
       end
-    end
-    if (state == ST_PREP) begin
-      first_head <= head.d.intervals[head.d.join_first].head;
-      last_head <= head.d.intervals[head.d.join_last].head;
+      first_head <= load_entry.d.intervals[load_entry.d.join_first].head;
+      last_head <= load_entry.d.intervals[load_entry.d.join_last].head;
     end
     if (state == ST_SIZE) begin
       first_case <= prep_case;
@@ -455,6 +453,8 @@ module tre_resolver (
                                 && head.pos_hi <= ivl_hi[head.d.join_first][11:6]);
       tail_here <= head.pos_hi >= head.pos_mlast;
       last_single <= ivl_lo[head.d.join_last][11:6] == ivl_hi[head.d.join_last][11:6];
+    end else if (head_early && rl_grant) begin
+      head_write_needed <= 1'b0;
     end
     if (state == ST_RUN) begin
       old_mask <= 32'd0;
@@ -557,6 +557,9 @@ module tre_resolver (
   logic [3:0]  differ_quarter [4];
   logic        merge_write;
   logic        merge_done;
+  logic        merge_now;
+  logic [255:0] old_view;
+  logic [31:0] old_view_mask;
 
   // finish
   logic        trans_needed;
@@ -603,8 +606,10 @@ module tre_resolver (
     end
     mask_b = word_mask1 & keep_b;
     data_ready = items_done || match0 || match1 || (has_item && signed'(item_word) > signed'({3'd0, slot}));
-    // the odd slot after the last kept one is merged too when the position holds bytes
-    end_odd = !head.slot_hi[0] && at_last && cur_cov != 8'd0;
+    // The odd slot after the last kept one is merged too when a later interval
+    // meets the position's own, for the junction copy. With one interval there
+    // the merge would write nothing, so the run skips its read.
+    end_odd = !head.slot_hi[0] && at_last && (cur_cov & (cur_cov - 8'd1)) != 8'd0;
     slots_left = end_odd ? (!slot_past || slot_after) : !slot_past;
     last_one = end_odd ? slot_past : (slot_last || slot_past);
     last_two = end_odd ? (slot_last || slot_past) : (b_last || b_past);
@@ -747,7 +752,7 @@ module tre_resolver (
     ahead_pos = cur_pos + 6'd2;
     first_cov = covered_by(ahead_base);
     if (state == ST_FIRST || state == ST_WALK) begin
-      ahead_base_cov = (first_case == FIRST_BEFORE) ? 8'd0 : first_cov;
+      ahead_base_cov = first_cov;
     end else begin
       ahead_base_cov = ahead_cov;
     end
@@ -766,7 +771,8 @@ module tre_resolver (
     // current one's lowest interval exactly when that interval covers it.
     ahead_natural_next = (lowest_bit(ahead_base_cov) & ahead_hits) != 8'd0;
     ahead_head_next = head_of(ahead_low);
-    ahead_load = state == ST_FIRST || state == ST_WALK || (advance && !pop);
+    // loaded in the sizing cycle too, for a run that starts before its first interval
+    ahead_load = state == ST_SIZE || state == ST_FIRST || state == ST_WALK || (advance && !pop);
   end
 
   always_comb begin
@@ -825,18 +831,26 @@ module tre_resolver (
     end
     merge_range = byte_range(merge_lo, merge_hi, slot);
     merge_data_new = merge_second ? word_data1 : word_data0;
+    // merge the word's last read in the cycle it returns, without waiting for the held register
+    merge_now = (state == ST_MERGE) && (merge_phase == MG_WAIT) && rr_rvalid && (merge_rest == 8'd0);
+    old_view = old_data;
+    old_view_mask = old_mask;
+    if (merge_now) begin
+      old_view = (old_data & ~expand(merge_taken)) | (rr_rdata & expand(merge_taken));
+      old_view_mask = old_mask | merge_taken;
+    end
     merge_differ = 32'd0;
     for (int b = 0; b < 32; b++) begin
-      if (merge_mask[b] && old_mask[b] && (merge_data_new[8 * b +: 8] != old_data[8 * b +: 8])) begin
+      if (merge_mask[b] && old_view_mask[b] && (merge_data_new[8 * b +: 8] != old_view[8 * b +: 8])) begin
         merge_differ[b] = 1'b1;
       end
-      merge_result[8 * b +: 8] = old_data[8 * b +: 8];
-      if (merge_mask[b] && !(old_mask[b] && !head.d.policy)) begin
+      merge_result[8 * b +: 8] = old_view[8 * b +: 8];
+      if (merge_mask[b] && !(old_view_mask[b] && !head.d.policy)) begin
         merge_result[8 * b +: 8] = merge_data_new[8 * b +: 8];
       end
     end
-    merge_write = (merge_mask != 32'd0) || (old_mask != 32'd0 && (cur_cov & (cur_cov - 8'd1)) != 8'd0);
-    merge_done = (state == ST_MERGE) && (merge_phase == MG_WRITE) && data_ready
+    merge_write = (merge_mask != 32'd0) || (old_view_mask != 32'd0 && (cur_cov & (cur_cov - 8'd1)) != 8'd0);
+    merge_done = (state == ST_MERGE) && (merge_phase == MG_WRITE || merge_now) && data_ready
                  && (!slot[0] || at_last || (nxt_valid && (chunk_ready || !head.releases)));
   end
 
@@ -949,8 +963,18 @@ module tre_resolver (
       rl_valid = 1'b1;
       rl_write = 1'b1;
       rl_wdata = {2'b01, head.d.session, 10'd0, res_target};
+    end else if (head_early) begin
+      rl_valid = 1'b1;
+      rl_write = 1'b1;
+      rl_chunk = head.d.merged_head;
+      rl_wdata = {2'b01, head.d.session, cur_chunk, head_next};
     end
   end
+
+  // A new interval knows its tail and second chunk once its run reaches the last
+  // position, and no resolution uses the link port there, so its head is written
+  // during the last slots instead of in a finish step.
+  assign head_early = (state == ST_RUN) && !head.d.join_valid && head_write_needed && at_last;
 
   // Enter the finish steps at the first one with work. A decision without joined
   // intervals goes there from its last slot, since its last position has no junction.
@@ -959,12 +983,17 @@ module tre_resolver (
   assign early_fin = (state == ST_RUN) && !plain && !head.d.join_valid && slot_step && !advance
                      && (run_b ? last_two : last_one);
 
-  // finish in the slot cycle when a plain run has nothing left to do
+  // Finish in the last slot cycle when no finish step has work: a plain run, a new
+  // interval whose head is written or granted now, or a join without link writes or frees.
   assign plain = head.plain;
   assign frees_left = (junction_free != 8'd0) || (reclaim_left != 8'd0);
+  assign quiet = plain || (reclaim_left == 8'd0 && (head_early ? rl_grant : !head_write_needed)
+                           && (!head.d.join_valid || (!(trans_needed && !ahead_natural) && junction_free == 8'd0
+                                                      && (cur_cov & (cur_cov - 8'd1)) == 8'd0)));
 
   always_comb begin
-    fast_finish = (state == ST_RUN) && plain && ((slot_step && (run_b ? last_two : last_one)) || run_to_fin)
+    fast_finish = (state == ST_RUN || state == ST_MERGE) && quiet
+                  && ((slot_step && (run_b ? last_two : last_one)) || run_to_fin)
                   && (items_done || (consume && word_last && !word_short))
                   && !(desc_pending && !desc_ready) && !(cur_push && !chunk_ready) && end_ready;
     finish_now = fast_finish || fin_pop;
@@ -1153,7 +1182,8 @@ module tre_resolver (
       b_last <= load_entry.two_slots;
       b_past <= load_entry.one_slot;
       keep_last <= 32'hffff_ffff >> (5'd31 - load_entry.khi[4:0]);
-      cur_pos <= load_entry.pos_lo;
+      // a joining decision sizes itself one position below its first
+      cur_pos <= load_entry.pos_lo - {5'd0, load_entry.d.join_valid};
       cur_chunk <= load_entry.d.merged_head;
       cur_cov <= 8'd0;
       at_last <= load_entry.single;
@@ -1183,7 +1213,7 @@ module tre_resolver (
         state <= load_entry.d.has_words ? ST_DROP : ST_FIN;
         fin_step <= FIN_FREE;
       end else if (load_entry.d.join_valid) begin
-        state <= ST_PREP;
+        state <= ST_SIZE;
       end else begin
         state <= ST_RUN;
       end
@@ -1318,25 +1348,22 @@ module tre_resolver (
       end
 
       case (state)
-        ST_PREP: begin
-          state <= ST_SIZE;
-        end
-
-        // place the kept range against the first joined interval
+        // Place the kept range against the first joined interval. A range that starts
+        // before it has its first chunk already, so it runs from the next cycle.
         ST_SIZE: begin
-          cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
-          state <= ST_FIRST;
+          if (prep_case == FIRST_BEFORE) begin
+            cur_pos <= cur_pos + 6'd1;
+            state <= ST_RUN;
+          end else begin
+            cur_pos <= (prep_case == FIRST_AFTER) ? head.pos_lo - 6'd2 : head.pos_lo - 6'd1;
+            state <= ST_FIRST;
+          end
         end
 
         // find the chunk of the first position
         ST_FIRST: begin
           if (!first_wait) begin
-            if (first_case == FIRST_BEFORE) begin
-              cur_pos <= cur_pos + 6'd1;
-              cur_chunk <= head.d.merged_head;
-              cur_cov <= 8'd0;
-              state <= ST_RUN;
-            end else if (!first_read) begin
+            if (!first_read) begin
               cur_pos <= cur_pos + 6'd1;
               cur_chunk <= first_head;
               cur_cov <= first_cov;
@@ -1405,7 +1432,7 @@ module tre_resolver (
             state <= ST_MERGE;
             merge_phase <= (merge_start == 8'd0) ? MG_WRITE : MG_SCAN;
             merge_request <= merge_start != 8'd0;
-          end else if ((run_to_fin && !plain) || early_fin) begin
+          end else if (((run_to_fin && !plain) || early_fin) && !pop) begin
             state <= ST_FIN;
             fin_step <= fin_first;
           end
@@ -1420,7 +1447,7 @@ module tre_resolver (
                 merge_phase <= MG_WAIT;
               end
             end
-            // go straight to the write after the last read
+            // write with the last read, or in MG_WRITE when the slot must wait
             MG_WAIT: begin
               if (rr_rvalid) begin
                 merge_left <= merge_rest;
@@ -1430,13 +1457,22 @@ module tre_resolver (
                 rr_chunk <= head_of(merge_rest_pick);
                 merge_request <= merge_rest != 8'd0;
                 merge_phase <= (merge_rest == 8'd0) ? MG_WRITE : MG_SCAN;
+                if (merge_done) begin
+                  merging <= 1'b0;
+                  merge_phase <= MG_SCAN;
+                  if (!pop) begin
+                    state <= ST_RUN;
+                  end
+                end
               end
             end
             default: begin
               if (merge_done) begin
                 merging <= 1'b0;
-                state <= ST_RUN;
                 merge_phase <= MG_SCAN;
+                if (!pop) begin
+                  state <= ST_RUN;
+                end
               end
             end
           endcase
