@@ -23,6 +23,8 @@ package tre_bench_pkg;
   // A variant with this bit set carries the complement of the stream bytes
   localparam int COMPLEMENT = 1 << 30;
 
+  `include "tre_resets.svh"
+
   // Stimulus of the ingress port, framed into the model as it is queued
   class tre_stimulus;
     tre_model      model;
@@ -2304,7 +2306,7 @@ module cancan_tre_tb;
     // power-on leaves the framer discarding
     note("framing: beats before the first header");
     ingress_enable = 0;
-    core_reset(8);
+    core_reset(CORE_RESET_MIN_CYCLES);
     emit_stray(3, 0);
     emit_stray(2, 1);
     emit_stray(1, 0);
@@ -2871,7 +2873,7 @@ module cancan_tre_tb;
             reg_check(12'h014);
             begin
               tick(urange(0, 3));
-              axil_reset(4);
+              axil_reset(AXIL_RESET_MIN_CYCLES);
             end
           join
           released = cycle;
@@ -2882,7 +2884,7 @@ module cancan_tre_tb;
           reg_check(12'h014);
         end else begin
           note($sformatf("reset: %s in mid-traffic", kind == 0 ? "core reset alone" : "both resets"));
-          core_reset(8, kind == 2);
+          core_reset(CORE_RESET_MIN_CYCLES, kind == 2);
           for (int i = 0; i < 4; i++) begin
             stim.stream_epoch[1020 + i]++;
             emit(stim.segment(1020 + i, rand32(), urange(1, 300), 1));
@@ -2923,8 +2925,8 @@ module cancan_tre_tb;
       end
       begin
         repeat (offset) @(posedge clk);
-        if (kind == 1) axil_reset(4);
-        else core_reset(8, kind == 2);
+        if (kind == 1) axil_reset(AXIL_RESET_MIN_CYCLES);
+        else core_reset(CORE_RESET_MIN_CYCLES, kind == 2);
       end
     join
     if (kind != 1) wait_ready();

@@ -4,10 +4,11 @@ TB_BUILD ?= build/tb
 TB_RTL ?= rtl/tre_pkg.sv $(filter-out rtl/tre_pkg.sv,$(wildcard rtl/*.sv))
 TB_MODELS ?= $(wildcard tb/models/*.sv)
 TB_SOURCES ?= tb/tre_model.sv tb/cancan_tre_tb.sv
+TB_INCLUDES ?= $(wildcard tb/*.svh)
 TB_BIN := $(TB_BUILD)/obj/Vcancan_tre_tb
 TB_PERIOD ?= 0.869
 TB_VERILATOR ?= verilator
-TB_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
+TB_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j 4
 
 # one entry per run, exactly as the sign-off runs them
 TB_RUN_workload := +test=workload +seed=1
@@ -28,7 +29,7 @@ TB_TESTS := workload headers latency overlap limits framing csr close reset rese
 
 sim-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_SOURCES) $(TB_RTL) $(TB_MODELS)
+$(TB_BIN): $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL) $(TB_MODELS)
 	@mkdir -p $(TB_BUILD)
 	$(TB_VERILATOR) $(TB_FLAGS) --top-module cancan_tre_tb -Mdir $(TB_BUILD)/obj $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 || (tail -40 $(TB_BUILD)/build.log; exit 1)
 
