@@ -109,18 +109,32 @@ check-clocks-bad:
 	  else tail -12 $(CHECKS)/$(CLOCK_BAD)/$$corner.log; echo "check-clocks-bad: the check passed $(CLOCK_BAD) at $$corner"; exit 1; fi; \
 	done
 
-# Proof that the lanes' chunk check equals the specification's arithmetic over the range of the need;
-# without that range the proof must fail
+# Proofs, each with a variant that must fail
+PROOFS := chunk_fits finish_wait
+
+# The lanes' chunk check equals the arithmetic over the range of the need, and fails without that range
+PROOF_BAD_chunk_fits := wide
+
+# The resolver waits for the finish's link read only in that step, and fails from any start state
+PROOF_BAD_finish_wait := anystart
+
 check-proof:
 	@mkdir -p $(CHECKS)
-	cd checks && sby -f -d $(abspath $(CHECKS))/chunk_fits_proof chunk_fits_proof.sby proof > $(abspath $(CHECKS))/chunk_fits_proof.log 2>&1 \
-	  || (tail -5 $(CHECKS)/chunk_fits_proof.log; echo "check-proof: FAIL"; exit 1)
-	@echo "check-proof: the chunk check equals the arithmetic over the range of the need"
+	@failed=0; for proof in $(PROOFS); do \
+	  echo "check-proof: $$proof"; \
+	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${proof}_proof $${proof}_proof.sby proof) > $(CHECKS)/$${proof}_proof.log 2>&1; then \
+	    echo "check-proof: $$proof holds"; \
+	  else tail -5 $(CHECKS)/$${proof}_proof.log; echo "check-proof: $$proof FAIL"; failed=1; fi; \
+	done; exit $$failed
 
 check-proof-bad:
 	@mkdir -p $(CHECKS)
-	@if (cd checks && sby -f -d $(abspath $(CHECKS))/chunk_fits_wide chunk_fits_proof.sby wide) > $(CHECKS)/chunk_fits_wide.log 2>&1; then \
-	  echo "check-proof-bad: the proof passed without the range of the need"; exit 1; \
-	elif grep -q 'DONE (FAIL' $(CHECKS)/chunk_fits_wide.log; then \
-	  echo "check-proof-bad: the proof failed without the range of the need, as it must"; \
-	else tail -5 $(CHECKS)/chunk_fits_wide.log; echo "check-proof-bad: the proof did not run"; exit 1; fi
+	@failed=0; for pair in $(foreach proof,$(PROOFS),$(proof):$(PROOF_BAD_$(proof))); do \
+	  proof=$${pair%%:*}; bad=$${pair#*:}; \
+	  log=$(CHECKS)/$${proof}_$$bad.log; \
+	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${proof}_$$bad $${proof}_proof.sby $$bad) > $$log 2>&1; then \
+	    echo "check-proof-bad: $$proof passed its variant $$bad"; failed=1; \
+	  elif grep -q 'DONE (FAIL' $$log; then \
+	    echo "check-proof-bad: $$proof failed its variant $$bad, as it must"; \
+	  else tail -5 $$log; echo "check-proof-bad: $$proof did not run its variant $$bad"; failed=1; fi; \
+	done; exit $$failed
