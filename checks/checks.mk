@@ -110,13 +110,16 @@ check-clocks-bad:
 	done
 
 # Proofs, each with a variant that must fail
-PROOFS := chunk_fits finish_wait
+PROOFS := chunk_fits finish_wait byte_gate
 
 # The lanes' chunk check equals the arithmetic over the range of the need, and fails without that range
 PROOF_BAD_chunk_fits := wide
 
 # The resolver waits for the finish's link read only in that step, and fails from any start state
 PROOF_BAD_finish_wait := anystart
+
+# A byte count's amount is zero while its gate is shut, and fails with a one-cycle core reset
+PROOF_BAD_byte_gate := short
 
 check-proof:
 	@mkdir -p $(CHECKS)
