@@ -110,7 +110,7 @@ check-clocks-bad:
 	done
 
 # Proofs, each with a variant that must fail
-PROOFS := chunk_fits finish_wait byte_gate
+PROOFS := chunk_fits finish_wait byte_gate interval_limit
 
 # The lanes' chunk check equals the arithmetic over the range of the need, and fails without that range
 PROOF_BAD_chunk_fits := wide
@@ -120,6 +120,9 @@ PROOF_BAD_finish_wait := anystart
 
 # A byte count's amount is zero while its gate is shut, and fails with a one-cycle core reset
 PROOF_BAD_byte_gate := short
+
+# No held interval lies both below and above an out-of-order segment, and fails on unordered intervals
+PROOF_BAD_interval_limit := invalid
 
 check-proof:
 	@mkdir -p $(CHECKS)
