@@ -802,6 +802,18 @@ and each counterexample becomes a testbench case.
 A scan shift simulation runs through every chain, and a short four-state simulation checks that no
 control output is unknown after reset.
 
+Three mutants of sign-off's mutant check change nothing that the ports can show, and a proof beside the
+testbench shows this for each (``make check-proof``). The resolver sets its wait for the finish's link read
+only in the read step of the finish, so clearing the wait in the other steps (mutant 98) changes nothing. The
+amount of the sent byte count is zero whenever the gate of its low word is shut, once the core reset has
+lasted its minimum length, so that gate held open (mutant 11) adds nothing. Only a core reset of one cycle
+would let it add a stale amount. That proof takes the release unit's clearing of its sent byte count in reset
+as given.
+No held interval lies both below and above the kept range of an out-of-order segment, so the interval limit
+term for an early count one below the limit (mutant 100) never finds the limit. That proof takes the
+registers of lane cycle 1 as stage 0 loads them and assumes that each held interval starts at or before its
+last byte, which no proof covers. Each proof has a variant that must fail (``make check-proof-bad``).
+
 Kit update ECO plan
 -------------------
 
