@@ -18,15 +18,17 @@ module byte_gate_proof (
 `endif
 
   // Count the cycles of the core reset so far
-  logic started = 1'b0;
-  logic [3:0] reset_cycles = 4'd0;
+  localparam int COUNT_WIDTH = $clog2(RESET_CYCLES + 1);
+
+  logic                   started = 1'b0;
+  logic [COUNT_WIDTH-1:0] reset_cycles = '0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
     if (!core_rst) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles < 4'(RESET_CYCLES)) begin
-      reset_cycles <= reset_cycles + 4'd1;
+      reset_cycles <= '0;
+    end else if (reset_cycles < COUNT_WIDTH'(RESET_CYCLES)) begin
+      reset_cycles <= reset_cycles + 1'b1;
     end
   end
 
@@ -36,10 +38,10 @@ module byte_gate_proof (
     if (!started) begin
       assume (core_rst);
     end
-    if (reset_cycles != 4'd0 && !core_rst) begin
-      assume (reset_cycles >= 4'(RESET_CYCLES));
+    if (reset_cycles != '0 && !core_rst) begin
+      assume (reset_cycles >= COUNT_WIDTH'(RESET_CYCLES));
     end
-    if (reset_cycles != 4'd0) begin
+    if (reset_cycles != '0) begin
       assume (tx_bytes == 6'd0);
     end
     assume (!scan_en);
