@@ -5,7 +5,9 @@ The Cancan-TRE plan was checked by working concrete cases through it step by ste
 fault that a case showed, with the case, its severity, the fix or the reason for none, and the test or
 run that covers it. Cases R1 to R10 are the findings of the design review, and cases C1 to C4 were found
 afterwards by reading the plan. Cases F1 to F5 are the findings of the review of the regrouped payload
-banks and the kept merges, which changed the floorplan and the read select. The runs are those of the testbench in the Cancan-TRE plan, section
+banks and the kept merges, which changed the floorplan and the read select. Cases W1 to W9 were worked in the
+review of the resolver's changed set-up, merge and finish, the five changes from ``d5fc745`` to ``4f47118``,
+and W1 to W7 showed no fault. The runs are those of the testbench in the Cancan-TRE plan, section
 Verification plan.
 
 .. list-table::
@@ -177,7 +179,110 @@ Verification plan.
      - The RTL builds four lanes only, which give exactly 256 rows a lane, and the plan no longer says that
        two lanes double their macros. Other lane counts were weighed by trial synthesis only.
      - testbench runs at ``LANES`` = 4, Lane count
+   * - W1. A gap fill reads its shared word before the last write of the decision ahead of it
+     - A one-word out-of-order segment writes its word and finishes in the same cycle, and a gap fill of the
+       same session that starts in that word comes next. With one sizing cycle, the gap fill's merge read can
+       be granted four cycles after that finish. The write enters the payload one cycle after the finish and
+       reaches its bank at the end of the second cycle after it, or of the third when a release read parks
+       it.
+     - none found
+     - The read reaches its bank at the end of the fifth cycle after the finish, two cycles after even a
+       parked write, and the bank arbiter refuses resolver reads on a bank while a write or a drain to it is
+       pending. A gap fill that starts a position below the interval reads one cycle later still.
+     - overlap run (release before overlap, back-to-back segments), random runs
+   * - W2. A walk or tail read follows an early head write too closely (case C1 with the early head write)
+     - A new interval's head write, with its tail and second chunk, is granted in the cycle in which the
+       interval finishes. A retransmission into its tail position or an append of the same session comes
+       next, sizes in the following cycle and asks for the head link one cycle later.
+     - none found
+     - The write reaches the link macro at the end of the cycle after the finish and the read two cycles
+       later, and a link bank serves its requests in grant order. Every link write of a decision is granted
+       no later than its finishing cycle, and only a joining decision reads links, so case C1 stays closed
+       with one cycle to spare.
+     - overlap run (walk stale tail, overlap walks, joins during walks)
+   * - W3. The early head write loses the resolver's link port
+     - The early head write is the last request of the resolver's link port, and it can be granted in the
+       cycle in which its decision finishes. It is asked in ``ST_RUN`` at the last position of a decision
+       without joins, while refills, spills, the reclaim walker and the release walk use the same banks.
+     - none found
+     - No other resolver request can be active there, because the first and walk reads and the finish steps
+       have states of their own, a resolution needs a later position and the absorbed link states need joined
+       intervals. The chunk manager grants the resolver ahead of its own requests and refuses it only in the
+       release walk's slot. A refused write keeps ``head_write_needed`` set, and ``FIN_HEAD`` then writes
+       the same word. A write granted in the finishing cycle clears ``head_write_needed`` on the edge that
+       loads the next decision, and the load wins.
+     - overlap, limits and random runs
+   * - W4. A merge done with its last read loses junction bytes or miscounts conflicts
+     - A segment joins two intervals whose chunks meet in one word, under the first and the last policy.
+       The first held read is captured in ``old_data``, and the merge is done in the cycle in which the
+       second read returns, from ``old_view``, which lays the returned bytes of ``merge_taken`` over
+       ``old_data``.
+     - none found
+     - The merged word, the differing bytes and ``merge_write`` are formed from the same bytes as in the
+       separate write step before the change. When the slot cannot be written in the cycle of the return,
+       the merge waits in ``MG_WRITE`` on the captured register.
+     - overlap run (join sweep, indexed joins, both policies), limits run, ``CONFLICT_BYTES`` at every
+       random checkpoint
+   * - W5. A join that finishes in its last slot leaves work undone
+     - A join finishes in its last slot cycle when its kept range ends inside the last joined interval and the
+       next position continues that chain, when its segment is short, and when its end or descriptor
+       handshake is held low in the cycle of its last merge.
+     - none found
+     - The chunk of the last position belongs to the interval that continues, so its next link exists and
+       the release walk starts on it. A short segment cannot finish in the cycle of its last item, so its end
+       length comes from the progress register. A merge held off by a handshake still writes, and the
+       decision then finishes from the run or from ``FIN_HEAD`` without a link write. Note that the
+       assertion that a run has reached its last position is made only in ``ST_FIN`` and no longer sees
+       these joins.
+     - overlap and close runs, random runs with egress held back
+   * - W6. The skipped odd word holds bytes that must be copied
+     - A kept range ends in the even slot of its last position, and one joined interval holds that position,
+       reached from a gap, along the interval's own chain or through the absorbed link read.
+     - none found
+     - ``cur_cov`` counts joined intervals only, and in each case ``cur_chunk`` is that interval's chunk
+       for the position. The absorbed read returns the second chunk of an interval that started one position
+       below. The odd word therefore already lies in ``cur_chunk``, and its merge would take no new byte and,
+       with one interval, write nothing. An interval that is not joined keeps its own chunk.
+     - overlap run (boundary joins, fifth interval ends), limits run
+   * - W7. Interval bounds loaded for every decision
+     - ``ivl_lo``, ``ivl_hi``, ``first_head`` and ``last_head`` are loaded with every decision, and
+       ``joined`` only under ``join_valid``. A gap fill at position 0 loads ``cur_pos`` as 63.
+     - none found
+     - Without joins every coverage term is zero, the lookahead stays a gap, and ``tail_here`` and
+       ``last_single`` keep their load value, so ``last_head`` and the transition steps are never used. A
+       joining decision reads the bounds in ``ST_SIZE``, one cycle after the load, and ``cur_pos`` wraps to
+       0 there.
+     - every run
+   * - W8. The workload goal rests on one seed
+     - The workload run of ``4f47118`` gives 950 beats per 1,000 cycles with seed 1, the seed that sign-off
+       runs. Seeds 2 to 9 give 941, 950, 943, 953, 946, 946, 948 and 950, so five of the eight fall below
+       the goal.
+     - medium
+     - Open. The goal is met by the mix of one seed, and the record of the resolver stalls gives that seed
+       only. The merge stalls that remain are the next cut, with a merge read issued a slot ahead.
+     - workload run, sign-off goals check
+   * - W9. The paths that the changes lengthen are untimed
+     - Synthesized at ``4f47118`` and at ``571c067`` and timed at SS with an ideal clock and no wires, the
+       slack of the resolver's worst end falls from +108.0 to +85.5 ps. The interval bounds, now formed in the load cycle,
+       fall from +173.0 to +88.6 ps, the conflict flags from +400.2 to +281.1 ps and the merge write data
+       from +307.8 to +289.9 ps. These figures are estimates.
+     - low
+     - Open. No end misses before wires are added, but no placement has been run on this RTL.
+     - CI synthesis
 
 The decisions listed in the Cancan-TRE plan, section Decisions after the review, were made to close cases
 C1 to C4. Cases M1 and M2 were found by the pipeline model, which is described in Verification models, and
 that document also says which fixes the models check.
+
+Cases W1 to W7 were worked cycle by cycle through the RTL of ``4f47118``, and none showed a fault. That RTL
+passed the random run with seeds 1 to 80, the overlap run with seeds 1 to 40, and the close, limits and
+framing runs with seeds 1 to 20. A monitor bound to the resolver and the payload, kept outside the repository,
+showed the condition of each case occurring in the random run with seeds 1 to 41 and the overlap and close
+runs with seeds 1 to 21. In the overlap and limits runs with seeds 1 to 6 it saw a head link read two cycles
+after its early head write was granted, the earliest that the change allows. In a second set of runs with it
+(random seeds 1 to 30, overlap, limits and close seeds 1 to 20, workload and reset seeds 1 to 4), all 280,124
+merge reads of a word written since reset returned the last write accepted for it. A directed variant of the
+testbench, also kept outside, put a gap fill right behind a one-word out-of-order segment 400 times and saw
+the shared word read three cycles after its write register was loaded, the earliest that the change allows,
+but none of those writes was parked. The mutant check, the full sign-off and the flow were not run on this
+RTL.
