@@ -60,6 +60,11 @@ $(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl)
 $(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb,,ROUTER_RUN_WIDE))
 $(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,,ROUTER_RUN_WIDE))
 
+# Committed pin order, written again only on request
+.PHONY: pin-order
+pin-order:
+	python3 flow/pin_order.py flow/pin_order.txt
+
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
 cts: $(FLOW)/8_cts.odb

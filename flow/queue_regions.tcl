@@ -1,33 +1,26 @@
-# Queue regions under the link macros
+# Queue regions at the west end
 
-# The chunk manager's reclaim queue and the release unit's chunk queue are wide register files with few
-# connections, so the placer sets them wherever room is left, and with the pins spread they went to the ends
-# of the row. Both are read next to the link macros (the reclaim walk and the chain's frees), so they are held
-# in the south rows under the link macro pair while the cells are spread, at half the rows' area.
+# The chunk manager's reclaim queue and the release unit's chunk queue are wide register files with little
+# logic between them and their units, so the placer sets them wherever room is left, and with the pins
+# spread over the payload banks they moved to the east end of the row. They are held in the north rows at
+# the west end, where the placement with the pin placer's pins set them, while the cells are spread. Held in
+# the south rows under the link macros instead, their read muxes crowded the link channel and the global
+# route overflow rose sevenfold.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Find the link macro pair
-set link_west ""
-set link_east ""
-set row_bottom ""
+# Find the top of the macro row
+set row_top ""
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {^u_chunk_mgr\.g_link} [string map {\\ {}} [$inst getName]]]} continue
-  set box [$inst getBBox]
-  if {$link_west eq "" || [$box xMin] < $link_west} { set link_west [$box xMin] }
-  if {$link_east eq "" || [$box xMax] > $link_east} { set link_east [$box xMax] }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set bottom [[$inst getBBox] yMin]
-  if {[[$inst getMaster] getName] eq "fakeram_256x128" && ($row_bottom eq "" || $bottom < $row_bottom)} {
-    set row_bottom $bottom
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set top [[$inst getBBox] yMax]
+  if {$row_top eq "" || $top > $row_top} {
+    set row_top $top
   }
 }
-if {$link_west eq "" || $row_bottom eq ""} {
-  error "queue regions: no link macros or no macro row"
+if {$row_top eq ""} {
+  error "queue regions: no macro row"
 }
 
 # Collect each queue's registers
@@ -45,14 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size each region at twice its registers' area, side by side under the pair, the reclaim queue west
+# Size each region for its registers at 30% of its area, west to east from the core's edge
 set mouth [expr {round(6.0 * $dbu)}]
-set bottom [$core yMin]
-set top [expr {$row_bottom - $mouth}]
-set middle [expr {($link_west + $link_east) / 2}]
-set queue_fill 0.5
-set x $middle
-foreach queue {reclaim_queue release_chunks} side {west east} {
+set bottom [expr {$row_top + $mouth}]
+set top [$core yMax]
+set queue_fill 0.3
+set x [$core xMin]
+foreach queue {reclaim_queue release_chunks} {
   if {![dict exists $queue_members $queue]} {
     error "queue regions: no registers of $queue"
   }
@@ -62,11 +54,8 @@ foreach queue {reclaim_queue release_chunks} side {west east} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set width [expr {round($area / $queue_fill / ($top - $bottom))}]
-  if {$side eq "west"} {
-    set box [list [expr {$middle - $width}] $bottom $middle $top]
-  } else {
-    set box [list $middle $bottom [expr {$middle + $width}] $top]
-  }
+  set box [list $x $bottom [expr {$x + $width}] $top]
+  set x [expr {$x + $width}]
   set region [odb::dbRegion_create $block ${queue}_region]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region ${queue}_group]
