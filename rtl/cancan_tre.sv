@@ -51,7 +51,9 @@ module cancan_tre
   output logic [15:0]  scan_out
 );
 
-  // Core reset, registered at the port and once more for fan-out
+  // Core reset, registered at the port
+  // Each unit registers its own copy from the port register, so that no reset tree spans the block. The
+  // copy below serves the lane order and the block ready flag here.
   logic rst_n_port;
   logic core_rst;
 
@@ -113,7 +115,7 @@ module cancan_tre
 
   tre_ingress u_ingress (
     .clk             (clk),
-    .core_rst        (core_rst),
+    .rst_n_port      (rst_n_port),
     .scan_en         (scan_en),
     .init_done       (init_done),
     .ing_tvalid      (ing_tvalid),
@@ -191,7 +193,7 @@ module cancan_tre
       .LANES (LANES)
     ) u_lane (
       .clk                 (clk),
-      .core_rst            (core_rst),
+      .rst_n_port          (rst_n_port),
       .start               (lane_start[i]),
       .hdr                 (hdr),
       .start_ready         (lane_start_ready[i]),
@@ -410,7 +412,7 @@ module cancan_tre
 
   tre_resolver u_resolver (
     .clk                  (clk),
-    .core_rst             (core_rst),
+    .rst_n_port           (rst_n_port),
     .decision_valid       (decision_valid),
     .decision             (decision),
     .decision_space       (decision_space),
@@ -472,7 +474,7 @@ module cancan_tre
 
   tre_chunk_mgr u_chunk_mgr (
     .clk                  (clk),
-    .core_rst             (core_rst),
+    .rst_n_port           (rst_n_port),
     .init_done            (chunks_ready),
     .head_valid           (head_valid),
     .head_chunk           (head_chunk),
@@ -512,7 +514,7 @@ module cancan_tre
 
   tre_payload u_payload (
     .clk           (clk),
-    .core_rst      (core_rst),
+    .rst_n_port    (rst_n_port),
     .wr_even_valid (wr_even_valid),
     .wr_even_chunk (wr_even_chunk),
     .wr_even_data  (wr_even_data),
@@ -536,7 +538,7 @@ module cancan_tre
 
   tre_release u_release (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .rst_n_port     (rst_n_port),
     .desc_valid     (desc_valid),
     .desc_session   (desc_session),
     .desc_rp        (desc_rp),
@@ -590,7 +592,7 @@ module cancan_tre
   tre_csr u_csr (
     .clk               (clk),
     .axil_clk          (axil_clk),
-    .core_rst          (core_rst),
+    .rst_n_port        (rst_n_port),
     .axil_rst          (axil_rst),
     .scan_en           (scan_en),
     .axil_awvalid      (axil_awvalid),

@@ -1,7 +1,7 @@
 // Chunk manager
 module tre_chunk_mgr (
   input  logic              clk,
-  input  logic              core_rst,
+  input  logic              rst_n_port,
   output logic              init_done,
 
   // lanes
@@ -50,6 +50,13 @@ module tre_chunk_mgr (
   output logic              ll_rvalid,
   output logic [9:0]        ll_next
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   localparam int QDEPTH = 8;
   localparam int RQ = 32;

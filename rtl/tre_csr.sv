@@ -2,7 +2,7 @@
 module tre_csr (
   input  logic                         clk,
   input  logic                         axil_clk,
-  input  logic                         core_rst,
+  input  logic                         rst_n_port,
   input  logic                         axil_rst,
   input  logic                         scan_en,
 
@@ -58,6 +58,13 @@ module tre_csr (
   input  logic                         reclaim_valid,
   input  logic [11:0]                  reclaim_bytes
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;

@@ -3,7 +3,7 @@ module tre_ingress #(
   parameter int DEPTH = 8
 ) (
   input  logic              clk,
-  input  logic              core_rst,
+  input  logic              rst_n_port,
   input  logic              scan_en,
   input  logic              init_done,
 
@@ -38,6 +38,13 @@ module tre_ingress #(
   output logic              rx_valid,
   output logic [11:0]       rx_bytes
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   typedef struct packed {
     logic [255:0] data;

@@ -6,7 +6,7 @@ module tre_lane
   parameter int LANES = 4
 ) (
   input  logic                   clk,
-  input  logic                   core_rst,
+  input  logic                   rst_n_port,
 
   input  logic                   start,
   input  header_t                hdr,
@@ -111,6 +111,13 @@ module tre_lane
     carry = ((x & y) | (x & z) | (y & z)) << 1;
     csa14 = {sum, carry};
   endfunction
+
+  // Own copy of the core reset
+  logic        core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   // Loop control
   logic        init_busy;

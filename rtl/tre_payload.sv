@@ -1,7 +1,7 @@
 // Payload banks
 module tre_payload (
   input  logic         clk,
-  input  logic         core_rst,
+  input  logic         rst_n_port,
 
   // resolver writes, one even and one odd word, never refused
   input  logic         wr_even_valid,
@@ -28,6 +28,13 @@ module tre_payload (
   output logic [255:0] ld_even_rdata,
   output logic [255:0] ld_odd_rdata
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   logic [7:0]   drain_hit;
   logic [7:0]   write_hit;

@@ -1,7 +1,7 @@
 // Release unit
 module tre_release (
   input  logic         clk,
-  input  logic         core_rst,
+  input  logic         rst_n_port,
 
   // release descriptors from the resolver
   input  logic         desc_valid,
@@ -71,6 +71,13 @@ module tre_release (
   // counter increment
   output logic [5:0]   tx_bytes
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   localparam int DQ = 4;
   // The chunk list holds every listed position of a run, since a short segment's run

@@ -1,7 +1,7 @@
 // Overlap resolver
 module tre_resolver (
   input  logic               clk,
-  input  logic               core_rst,
+  input  logic               rst_n_port,
 
   // decisions from the lanes
   input  logic               decision_valid,
@@ -72,6 +72,13 @@ module tre_resolver (
   // counter increment
   output logic [6:0]         conflict
 );
+
+  // Own copy of the core reset
+  logic core_rst;
+
+  always_ff @(posedge clk) begin
+    core_rst <= !rst_n_port;
+  end
 
   // decision with the sizes the resolver works from
   typedef struct packed {
