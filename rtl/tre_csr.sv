@@ -216,6 +216,7 @@ module tre_csr (
   } core_state_t;
 
   core_state_t core_state;
+  logic        response_load;
   logic        capture;
   logic        capture_gclk;
   logic        access;
@@ -232,7 +233,7 @@ module tre_csr (
   // Serve the request in the core clock domain
   assign capture = (core_state == CORE_IDLE) & request;
   assign access = core_state == CORE_ACCESS;
-  assign acknowledge = core_state == CORE_ACK;
+  assign acknowledge = (core_state == CORE_ACK) & !response_load;
   assign core_busy = core_state != CORE_IDLE;
 
   // Capture the request
@@ -606,19 +607,43 @@ module tre_csr (
     end
   end
 
-  // Hold the response until the request drops
+  // Register the read data beside its sources
+  logic        result_gclk;
+  logic [31:0] read_result;
+
+  tre_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gclk        (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk) begin
+    read_result <= read_data;
+  end
+
+  // Hold the response for the port registers until the request drops
+  // The response is loaded in the cycle after the access, and the acknowledge waits for it.
   logic response_gclk;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      response_load <= 1'b0;
+    end else begin
+      response_load <= access;
+    end
+  end
 
   tre_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (response_load),
     .test_enable (scan_en),
     .gclk        (response_gclk)
   );
 
   always_ff @(posedge response_gclk) begin
     response_error <= access_write ? !write_ok : !read_ok;
-    response_data <= access_write ? 32'd0 : read_data;
+    response_data <= access_write ? 32'd0 : read_result;
   end
 
 endmodule
