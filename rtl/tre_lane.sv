@@ -228,7 +228,8 @@ module tre_lane
     end
   end
 
-  // Stage 0: header or command captured at the read edge, length clamped on the way in
+  // Stage 0: header or command captured at the read edge
+  // The ingress has already clamped the length to 2,048.
   logic [1:0]  p0_kind;
   logic [9:0]  p0_session;
   logic [31:0] p0_seq;
@@ -244,7 +245,7 @@ module tre_lane
         p0_kind <= hdr.error_close ? KIND_ERROR : KIND_SEGMENT;
         p0_session <= hdr.session;
         p0_seq <= hdr.seq;
-        p0_len <= (hdr.len > 12'd2048) ? 12'd2048 : hdr.len;
+        p0_len <= hdr.len;
         p0_open <= hdr.open && !hdr.error_close;
         p0_close <= hdr.close && !hdr.error_close;
       end else begin
