@@ -201,7 +201,22 @@ module tre_lane
     end
   end
 
-  // Configuration, taken from the control unit only between loops
+  // Register the configuration beside the lane
+  // The control unit stands at the west end of the row, so its registers reach the lanes through one stage
+  // that does no arithmetic.
+  limit_class_t [3:0] class_stage;
+  logic [1:0]   default_class_stage;
+  logic         default_policy_stage;
+  logic [10:0]  reserve_stage;
+
+  always_ff @(posedge clk) begin
+    class_stage <= limit_class;
+    default_class_stage <= default_class;
+    default_policy_stage <= default_policy;
+    reserve_stage <= reserve;
+  end
+
+  // Configuration, taken from the stage only between loops
   // The stage 2 registers reload in every cycle from stage 1 state, so the configuration must hold still
   // from the start of a loop until its decision has been taken.
   logic [11:0]  cfg_window [4];
@@ -216,15 +231,15 @@ module tre_lane
   always_ff @(posedge clk) begin
     if (loop_free) begin
       for (int c = 0; c < 4; c++) begin
-        cfg_window[c] <= limit_class[c].window;
-        cfg_window_m1[c] <= limit_class[c].window - 12'd1;
-        cfg_byte_room[c] <= 14'd1 - 14'(limit_class[c].byte_limit);
-        cfg_intervals[c] <= limit_class[c].interval_limit;
+        cfg_window[c] <= class_stage[c].window;
+        cfg_window_m1[c] <= class_stage[c].window - 12'd1;
+        cfg_byte_room[c] <= 14'd1 - 14'(class_stage[c].byte_limit);
+        cfg_intervals[c] <= class_stage[c].interval_limit;
       end
-      cfg_default_class <= default_class;
-      cfg_default_policy <= default_policy;
-      cfg_reserve_neg <= 14'd0 - 14'(reserve);
-      cfg_reserve_neg_less <= 8'd0 - 8'(reserve[10:6]) - 8'(reserve[5:0] != 6'd0) - 8'd1;
+      cfg_default_class <= default_class_stage;
+      cfg_default_policy <= default_policy_stage;
+      cfg_reserve_neg <= 14'd0 - 14'(reserve_stage);
+      cfg_reserve_neg_less <= 8'd0 - 8'(reserve_stage[10:6]) - 8'(reserve_stage[5:0] != 6'd0) - 8'd1;
     end
   end
 
