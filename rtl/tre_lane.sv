@@ -227,6 +227,7 @@ module tre_lane
   logic         cfg_default_policy;
   logic [13:0]  cfg_reserve_neg;
   logic [13:6]  cfg_reserve_neg_less;
+  logic [13:6]  cfg_reserve_neg_least;
 
   always_ff @(posedge clk) begin
     if (loop_free) begin
@@ -240,7 +241,32 @@ module tre_lane
       cfg_default_policy <= default_policy_stage;
       cfg_reserve_neg <= 14'd0 - 14'(reserve_stage);
       cfg_reserve_neg_less <= 8'd0 - 8'(reserve_stage[10:6]) - 8'(reserve_stage[5:0] != 6'd0) - 8'd1;
+      cfg_reserve_neg_least <= 8'd0 - 8'(reserve_stage[10:6]) - 8'(reserve_stage[5:0] != 6'd0) - 8'd2;
     end
+  end
+
+  // Copy the free chunks beside the lane, less the reserve and the reservation in flight
+  // The copy is one cycle old when cycle 1 reads it, so cycle 2 also takes off the reservation that was in
+  // flight one cycle earlier. Frees and takes of the three cycles before a decision are not yet in it. The
+  // high parts less one and less two are summed apart, from reserves that hold them, so that no decrement
+  // follows the sum.
+  logic [13:0]  room_next;
+  logic [13:0]  room_next_less;
+  logic [13:0]  room_next_least;
+  logic [13:0]  avail_room;
+  logic [13:6]  avail_room_less;
+  logic [13:6]  avail_room_least;
+  logic [5:0]   reserve_earlier;
+
+  assign room_next = 14'(avail_chunks) - 14'(reserve_inflight) + cfg_reserve_neg;
+  assign room_next_less = 14'(avail_chunks) - 14'(reserve_inflight) + {cfg_reserve_neg_less, cfg_reserve_neg[5:0]};
+  assign room_next_least = 14'(avail_chunks) - 14'(reserve_inflight) + {cfg_reserve_neg_least, cfg_reserve_neg[5:0]};
+
+  always_ff @(posedge clk) begin
+    avail_room <= room_next;
+    avail_room_less <= room_next_less[13:6];
+    avail_room_least <= room_next_least[13:6];
+    reserve_earlier <= reserve_inflight;
   end
 
   // Stage 0: header or command captured at the read edge
@@ -681,20 +707,17 @@ module tre_lane
   assign window_positions = p1_window_span_less + p1_rp_compare[11:6] + 6'(window_carry[6]);
   assign kept_positions = e_gt_w ? window_positions : p1_span_end[5:0];
 
-  // Chunk need of the kept range and the reserve, negative, for either side of the window end
-  // Only the low six bits are subtracted, and the high part is chosen by their borrow, so that the window
-  // end test selects last.
-  logic [13:0]  chunk_base;
+  // Chunk room after the need of the kept range, for either side of the window end
+  // The window end test selects last, between two results that each subtract only six bits.
+  logic [21:0]  room_window;
+  logic [21:0]  room_span;
+  logic [13:0]  chunk_room;
+  logic [13:6]  chunk_room_less;
 
-  function automatic logic [13:0] reserve_less(input logic [13:0] reserve_neg, input logic [13:6] reserve_neg_less,
-                                               input logic [5:0] positions);
-    logic [6:0] low;
-    low = 7'(reserve_neg[5:0]) - 7'(positions);
-    reserve_less = {low[6] ? reserve_neg_less : reserve_neg[13:6], low[5:0]};
-  endfunction
-
-  assign chunk_base = e_gt_w ? reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, window_positions)
-                             : reserve_less(cfg_reserve_neg, cfg_reserve_neg_less, p1_span_end[5:0]);
+  assign room_window = chunk_room_after(avail_room, avail_room_less, avail_room_least, window_positions);
+  assign room_span = chunk_room_after(avail_room, avail_room_less, avail_room_least, p1_span_end[5:0]);
+  assign chunk_room = e_gt_w ? room_window[13:0] : room_span[13:0];
+  assign chunk_room_less = e_gt_w ? room_window[21:14] : room_span[21:14];
 
   // Close point relative to the release point, with the sign one position up
   // The low 12 bits are subtracted alone and the sign of the high 20 comes from narrow compares, so that
@@ -791,7 +814,8 @@ module tre_lane
   logic [13:0]  p2_tree_rest;
   logic [13:0]  p2_byte_room;
   logic [5:0]   p2_kept_positions;
-  logic [13:0]  p2_chunk_base;
+  logic [13:0]  p2_chunk_room;
+  logic [13:6]  p2_chunk_room_less;
   logic         p2_close_armed;
   logic         p2_base_open;
   logic         p2_base_close_pending;
@@ -834,7 +858,8 @@ module tre_lane
     p2_tree_rest <= tree_rest;
     p2_byte_room <= byte_room;
     p2_kept_positions <= kept_positions;
-    p2_chunk_base <= chunk_base;
+    p2_chunk_room <= chunk_room;
+    p2_chunk_room_less <= chunk_room_less;
     p2_close_armed <= c1_live && pend_eff;
     p2_base_open <= base_ctx.open;
     p2_base_close_pending <= base_ctx.close_pending;
@@ -894,8 +919,8 @@ module tre_lane
     count_new = p2_count - joined + 4'(p2_out_order);
   end
 
-  // Chunk check of the need of cycle 1 against the free chunks and those reserved in flight
-  assign chunk_ok = chunk_fits(avail_chunks, p2_chunk_base, reserve_inflight);
+  // Chunk check of the room of cycle 1 against the reservations in flight since the copy
+  assign chunk_ok = chunk_fits(p2_chunk_room, p2_chunk_room_less, reserve_earlier, reserve_inflight);
 
   // Held bytes after the join, and the room left under the byte limit
   // The byte check counts the merged interval unconditionally, since an in-order segment is never refused.

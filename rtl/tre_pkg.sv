@@ -72,15 +72,27 @@ package tre_pkg;
     reclaim_t [7:0]       reclaim;
   } decision_t;
 
-  // Chunk check of an out-of-order segment: the free chunks cover the need and the chunks reserved in
-  // flight. The need holds the kept positions and the reserve, negative, so with at most 2,047 free chunks
-  // the room lies within -2,110 and 2,047 and no sum wraps. The chunks in flight come from another lane's
-  // decision register, across the block, so they meet only a six-bit compare at the end.
-  function automatic logic chunk_fits(input logic [10:0] avail, input logic [13:0] need_neg,
-                                      input logic [5:0] inflight);
-    logic [13:0] room;
-    room = 14'(avail) + need_neg;
-    chunk_fits = !room[13] && ((room[12:6] != 7'd0) || (room[5:0] >= inflight));
+  // Chunk room after a need: the room less up to 63 positions, given the room's high part less one and
+  // less two. Only the low six bits are subtracted, and their borrow picks the high parts, so the result
+  // keeps its own high part less one for the check. The result is {high less one, room}.
+  function automatic logic [21:0] chunk_room_after(input logic [13:0] room, input logic [13:6] room_less,
+                                                   input logic [13:6] room_least, input logic [5:0] positions);
+    logic [6:0] low;
+    low = 7'(room[5:0]) - 7'(positions);
+    chunk_room_after = low[6] ? {room_least, room_less, low[5:0]} : {room_less, room[13:6], low[5:0]};
+  endfunction
+
+  // Chunk check of an out-of-order segment: the room left after the need and the reserve covers the
+  // chunks reserved in flight, one cycle earlier and now. The lane's copy lies within -1,087 and 2,047, so
+  // no sum wraps. The chunks in flight now come from another lane's decision register, across the block,
+  // so they meet only a six-bit compare at the end.
+  function automatic logic chunk_fits(input logic [13:0] room, input logic [13:6] room_less,
+                                      input logic [5:0] earlier, input logic [5:0] inflight);
+    logic [6:0] low;
+    logic [7:0] high;
+    low = 7'(room[5:0]) - 7'(earlier);
+    high = low[6] ? room_less : room[13:6];
+    chunk_fits = !high[7] && ((high[6:0] != 7'd0) || (low[5:0] >= inflight));
   endfunction
 
 endpackage
