@@ -206,7 +206,9 @@ count two cycles late.
 The chunk check of step 5 passes when the free count, less the chunks promised to earlier accepted
 segments that are still in the block, is at least the count of 64-byte positions that the kept range
 touches plus ``RESERVE``. A segment's unused promise is returned one cycle after it leaves the resolver, and
-until then it still counts as promised. When the block is idle, the promised count is 0. An in-order segment is never
+until then it still counts as promised. The check counts every promise of an earlier accepted segment, but
+it reads the free count as it stood before the three cycles that precede the decision, so chunks taken,
+freed or returned in those three cycles are not yet in it. When the block is idle, the promised count is 0. An in-order segment is never
 refused for chunks; it waits until chunks are free. Because an out-of-order segment never takes the free
 count below the reserve, and the reserve is at least 33, an in-order segment of the largest size always
 finds its chunks.
@@ -357,7 +359,10 @@ reset.
 
 ``DEFAULTS``, ``RESERVE`` and ``CLASS0`` to ``CLASS3`` can be written while segments are in the block.
 Which of those segments see the new value is free, but each segment is processed under one value of each
-register, the one before the write or the one after it, never a mix of the two.
+register, the one before the write or the one after it, never a mix of the two. A lane takes a new value
+into its loops two ``clk`` cycles after the register changes, and only between loops. Every segment whose
+first beat is accepted at ingress at or after the rising edge at which ``axil_bvalid`` of the write is
+first high is processed under the new value.
 
 Session commands
 ~~~~~~~~~~~~~~~~
@@ -399,9 +404,10 @@ After ``rst_n`` rises, the block clears the session contexts and builds the free
 ``clk`` cycles or fewer. Until then ``ing_tready`` stays low and ``STATUS.READY`` reads 0. During a core
 reset the egress outputs are low.
 
-Each reset input is registered at its port and once more before it reaches the logic. A reset therefore
-acts from the second rising edge of its clock after the edge that first samples it low, and it ends with
-the same delay after it rises. The minimum lengths above count at the port.
+Each reset input is registered at its port and once more before it reaches the logic. For ``rst_n`` the
+second register is one copy in each unit of the block, all loaded from the port register in the same
+cycle. A reset therefore acts from the second rising edge of its clock after the edge that first samples
+it low, and it ends with the same delay after it rises. The minimum lengths above count at the port.
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_tready`` is low from the third
 rising edge of ``clk`` after ``rst_n`` is first sampled low until initialization has ended. A beat
