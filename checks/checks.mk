@@ -109,18 +109,27 @@ check-clocks-bad:
 	  else tail -12 $(CHECKS)/$(CLOCK_BAD)/$$corner.log; echo "check-clocks-bad: the check passed $(CLOCK_BAD) at $$corner"; exit 1; fi; \
 	done
 
-# Proof that the lanes' chunk check equals the specification's arithmetic over the range of the need;
-# without that range the proof must fail
+# Proof that the lanes' chunk check equals the specification's arithmetic over the range of the lane's copy,
+# and a bounded check from reset that the copy's timing keeps the reserve; without that range the proof
+# must fail, and without the reservation of one cycle earlier the bounded check must fail
 check-proof:
 	@mkdir -p $(CHECKS)
 	cd checks && sby -f -d $(abspath $(CHECKS))/chunk_fits_proof chunk_fits_proof.sby proof > $(abspath $(CHECKS))/chunk_fits_proof.log 2>&1 \
 	  || (tail -5 $(CHECKS)/chunk_fits_proof.log; echo "check-proof: FAIL"; exit 1)
-	@echo "check-proof: the chunk check equals the arithmetic over the range of the need"
+	@echo "check-proof: the chunk check equals the arithmetic over the range of the copy"
+	cd checks && sby -f -d $(abspath $(CHECKS))/chunk_reserve_check chunk_reserve_check.sby bounded > $(abspath $(CHECKS))/chunk_reserve_check.log 2>&1 \
+	  || (tail -5 $(CHECKS)/chunk_reserve_check.log; echo "check-proof: FAIL"; exit 1)
+	@echo "check-proof: the reserve holds in every run of $$(awk '/^depth/ {print $$2}' checks/chunk_reserve_check.sby) cycles from reset"
 
 check-proof-bad:
 	@mkdir -p $(CHECKS)
 	@if (cd checks && sby -f -d $(abspath $(CHECKS))/chunk_fits_wide chunk_fits_proof.sby wide) > $(CHECKS)/chunk_fits_wide.log 2>&1; then \
-	  echo "check-proof-bad: the proof passed without the range of the need"; exit 1; \
+	  echo "check-proof-bad: the proof passed without the range of the copy"; exit 1; \
 	elif grep -q 'DONE (FAIL' $(CHECKS)/chunk_fits_wide.log; then \
-	  echo "check-proof-bad: the proof failed without the range of the need, as it must"; \
+	  echo "check-proof-bad: the proof failed without the range of the copy, as it must"; \
 	else tail -5 $(CHECKS)/chunk_fits_wide.log; echo "check-proof-bad: the proof did not run"; exit 1; fi
+	@if (cd checks && sby -f -d $(abspath $(CHECKS))/chunk_reserve_stale chunk_reserve_check.sby stale) > $(CHECKS)/chunk_reserve_stale.log 2>&1; then \
+	  echo "check-proof-bad: the reserve check passed without the earlier reservation"; exit 1; \
+	elif grep -q 'DONE (FAIL' $(CHECKS)/chunk_reserve_stale.log; then \
+	  echo "check-proof-bad: the reserve check failed without the earlier reservation, as it must"; \
+	else tail -5 $(CHECKS)/chunk_reserve_stale.log; echo "check-proof-bad: the reserve check did not run"; exit 1; fi
