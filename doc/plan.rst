@@ -391,12 +391,19 @@ command logic in the ``clk`` domain. The two clocks are synchronous, so the cros
 response handshake on timed paths, without synchronizers. The register file holds the limit classes, the
 defaults for an open, the reserve, the status and the counters. The byte counters are 64 bits wide and
 the high word is latched when the low word is read. A write to ``CMD`` starts a session command, and its
-write response comes after the command has taken effect in its lane.
+write response comes after the command has taken effect in its lane. The read data is registered beside
+the counters (``read_result``), and the response register (``response_data``) takes it a cycle later, so
+that the response and the port registers can sit at the west pins. Every access is therefore acknowledged
+to the ``axil_clk`` side one core cycle after the cycle that serves it.
 
-The top registers ``rst_n`` twice and sends ``core_rst`` (active high, synchronous) to every unit, and
-``axil_rst`` is made the same way in the ``axil_clk`` domain. Every flip-flop resets synchronously,
-because ASAP7 has no scan flop with an asynchronous reset. A synchronous reset reaches a register only
-through an open clock gate, so the enable of each ``tre_clock_gate`` is ORed with ``core_rst``.
+The top registers ``rst_n`` at its port, and each unit (the ingress, each lane, the resolver, the chunk
+manager, the payload banks, the release unit and the control unit) loads its own ``core_rst`` (active
+high, synchronous) from that register. The top keeps one more copy for the lane order and the ready
+flag. A single register had fanned out over the whole block, and its tree missed setup into the control
+unit's context capture. Every copy is a register named ``core_rst`` in its unit, so that a placement
+script can find it by name. ``axil_rst`` is made by two registers in the ``axil_clk`` domain. Every
+flip-flop resets synchronously, because ASAP7 has no scan flop with an asynchronous reset. A synchronous reset reaches a register only
+through an open clock gate, so the enable of each ``tre_clock_gate`` is ORed with its unit's ``core_rst``.
 
 A core reset closes every session, frees every chunk, clears the counters and returns the registers to
 their reset values. After it ends, the lanes write a closed context into every row and the chunk manager
@@ -519,7 +526,10 @@ The pin placer chooses the order and spacing within each span, and the ingress a
 at the east end of their spans.
 
 Each lane copies the class limits and the reserve from the control unit into registers of its own
-(``cfg_*``, 193 a lane). During global placement these copies stand in a region 30 um high in the middle of
+(``cfg_*``, 201 a lane). They arrive through a stage of plain registers (``class_stage``,
+``reserve_stage``, ``default_class_stage`` and ``default_policy_stage``, 126 a lane), which the flow leaves
+free, so that the wire from the west end ends at a register and the arithmetic of the copies stays in
+the lane. During global placement these copies stand in a region 30 um high in the middle of
 the lane's loop channel, between its two interval macros, and the region is dropped before repair. Left
 free, the copies of lanes 2 and 3 were drawn to the control unit at the west end, and part of those lanes'
 loop logic followed them across the block. A region for the whole lane was tried as well. It kept each
@@ -653,10 +663,21 @@ the macro pins to the read registers.
 
 One path of cycle 2 crosses the block twice. A lane's chunk check waits for the chunks reserved by the
 lane that decided in the cycle before, which may stand at the other end of the row, about 600 um away,
-and the lane's take of the head chunk then runs to the chunk manager in the middle of the row. The lane
-therefore adds its need to the free count first, and the reservation in flight meets only a six-bit
-compare at the end (``chunk_fits`` in ``tre_pkg``). The room lies within -2,110 and 2,047 chunks, so no
-sum wraps. ``checks/chunk_fits_proof.sv`` proves the check equal to the arithmetic over that range.
+and the lane's take of the head chunk then runs to the chunk manager in the middle of the row. The free
+count also comes from the middle of the row. Each lane therefore keeps a copy of the free count, less the
+reserve and the reservation in flight (``avail_room``), and subtracts its need from the copy in cycle 1.
+Cycle 2 takes off the reservation that was in flight one cycle earlier on six bits and compares the one
+in flight now (``chunk_room_after`` and ``chunk_fits`` in ``tre_pkg``). No 14-bit sum is left in cycle 2.
+The copy lies within -1,087 and 2,047 chunks, so no sum wraps, and ``checks/chunk_fits_proof.sv`` proves
+the check equal to the arithmetic over that range.
+
+The copy counts every reservation, but it misses the takes, frees and returns of the three cycles before a
+decision. A missed take is a chunk that data still holds, in-order data or an out-of-order head whose
+share of the reservation has not returned, so the chunks held or promised for out-of-order data still
+never exceed 1,024 less the reserve. ``checks/chunk_reserve_check.sv`` checks this on the chunk
+manager's count and the lane's copy as the RTL forms them, in every run of six cycles from reset with any
+reserve and any takes, frees and returns. It is a bounded check and not a proof, because no induction over
+it closed. Left without the reservation of one cycle earlier, it fails in the sixth cycle.
 
 In-order latency
 ~~~~~~~~~~~~~~~~
