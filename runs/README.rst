@@ -429,6 +429,16 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
+   * - Unit reset registers, read result register, lane configuration stage and free-count copy, placed
+     - ``f24d11a``
+     - placement
+     - -94.7
+     - -0.09
+     - not run
+     - not run
+     - not run
+     - 64,449
+     - Unit resets, the read result and the lanes' free-count copy
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
