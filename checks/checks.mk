@@ -109,38 +109,34 @@ check-clocks-bad:
 	  else tail -12 $(CHECKS)/$(CLOCK_BAD)/$$corner.log; echo "check-clocks-bad: the check passed $(CLOCK_BAD) at $$corner"; exit 1; fi; \
 	done
 
-# Proofs, each with a variant that must fail
-PROOFS := chunk_fits finish_wait byte_gate interval_limit
-
-# The lanes' chunk check equals the arithmetic over the range of the need, and fails without that range
-PROOF_BAD_chunk_fits := wide
-
-# The resolver waits for the finish's link read only in that step, and fails from any start state
-PROOF_BAD_finish_wait := anystart
-
-# A byte count's amount is zero while its gate is shut, and fails with a one-cycle core reset
-PROOF_BAD_byte_gate := short
-
-# No held interval lies both below and above an out-of-order segment, and fails on unordered intervals
-PROOF_BAD_interval_limit := invalid
+# Proofs, each as file, task and a variant task that must fail
+# chunk_fits: the lanes' chunk check equals the arithmetic over the range of the lane's copy, and fails
+# without that range. chunk_reserve: the copy's timing keeps the reserve in every run from reset, and fails
+# without the reservation of one cycle earlier. finish_wait: the resolver waits for the finish's link read
+# only in that step, and fails from any start state. byte_gate: a byte count's amount is zero while its
+# gate is shut, and fails with a one-cycle core reset. interval_limit: no held interval lies both below and
+# above an out-of-order segment, and fails on unordered intervals.
+PROOFS := chunk_fits_proof:proof:wide chunk_reserve_check:bounded:stale finish_wait_proof:proof:anystart \
+  byte_gate_proof:proof:short interval_limit_proof:proof:invalid
 
 check-proof:
 	@mkdir -p $(CHECKS)
-	@failed=0; for proof in $(PROOFS); do \
-	  echo "check-proof: $$proof"; \
-	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${proof}_proof $${proof}_proof.sby proof) > $(CHECKS)/$${proof}_proof.log 2>&1; then \
-	    echo "check-proof: $$proof holds"; \
-	  else tail -5 $(CHECKS)/$${proof}_proof.log; echo "check-proof: $$proof FAIL"; failed=1; fi; \
+	@failed=0; for entry in $(PROOFS); do \
+	  file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; \
+	  echo "check-proof: $$file"; \
+	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${file}_$$task $$file.sby $$task) > $(CHECKS)/$${file}_$$task.log 2>&1; then \
+	    echo "check-proof: $$file holds"; \
+	  else tail -5 $(CHECKS)/$${file}_$$task.log; echo "check-proof: $$file FAIL"; failed=1; fi; \
 	done; exit $$failed
 
 check-proof-bad:
 	@mkdir -p $(CHECKS)
-	@failed=0; for pair in $(foreach proof,$(PROOFS),$(proof):$(PROOF_BAD_$(proof))); do \
-	  proof=$${pair%%:*}; bad=$${pair#*:}; \
-	  log=$(CHECKS)/$${proof}_$$bad.log; \
-	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${proof}_$$bad $${proof}_proof.sby $$bad) > $$log 2>&1; then \
-	    echo "check-proof-bad: $$proof passed its variant $$bad"; failed=1; \
+	@failed=0; for entry in $(PROOFS); do \
+	  file=$${entry%%:*}; bad=$${entry##*:}; \
+	  log=$(CHECKS)/$${file}_$$bad.log; \
+	  if (cd checks && sby -f -d $(abspath $(CHECKS))/$${file}_$$bad $$file.sby $$bad) > $$log 2>&1; then \
+	    echo "check-proof-bad: $$file passed its variant $$bad"; failed=1; \
 	  elif grep -q 'DONE (FAIL' $$log; then \
-	    echo "check-proof-bad: $$proof failed its variant $$bad, as it must"; \
-	  else tail -5 $$log; echo "check-proof-bad: $$proof did not run its variant $$bad"; failed=1; fi; \
+	    echo "check-proof-bad: $$file failed its variant $$bad, as it must"; \
+	  else tail -5 $$log; echo "check-proof-bad: $$file did not run its variant $$bad"; failed=1; fi; \
 	done; exit $$failed
