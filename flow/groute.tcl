@@ -8,11 +8,13 @@ unset_case_analysis [get_ports scan_en]
 set reports $build_dir/reports
 file mkdir $reports
 
+# Price the global routes as the extraction will price the routed wires
+source $root_dir/tools/wire_estimate.tcl
+
 # Route on M2 to M7 with room left for the detailed router
-# Overflow is allowed, so that the detailed router and sign-off still run while the east-west buses overfill
-# the rows; the overflow is reported and must stand in the pending list.
-set groute_adjustment 0.15
-set_global_routing_layer_adjustment $routing_signal_layers $groute_adjustment
+# Overflow is allowed, so that the detailed router and sign-off still run where the east-west buses overfill
+# the rows. Any overflow is reported and must stand in the pending list.
+reserve_routing_capacity
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 100 -allow_congestion
 
 # Repair on the routed wires, then route the changed nets again

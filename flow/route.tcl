@@ -9,7 +9,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Route the guides again, since the database keeps no guides between sessions
-set_global_routing_layer_adjustment $routing_signal_layers 0.15
+reserve_routing_capacity
 global_route -congestion_iterations 100 -allow_congestion
 
 # Route in detail; the router also cures antenna violations

@@ -33,6 +33,17 @@ proc read_constraints {} {
   set_dont_use $::kit_dont_use
 }
 
+# Hold back routing capacity for the detailed router, layer by layer
+# M2 and M3 keep 15% for pin access in the rows. M4 keeps 5% and M6 none, because the east-west buses cross
+# the macro row on M6 alone (the macros block M1 to M4) and no cell or macro pin lies on it. A flat 15% left
+# 5,319 tracks of overflow on M2, M4 and M6 east of the link macros.
+set groute_reserve {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.0 M7 0.15}
+proc reserve_routing_capacity {} {
+  foreach {layer share} $::groute_reserve {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 # Limit routing to the signal layers, once the tracks exist
 proc set_layers {} {
   set_routing_layers -signal $::routing_signal_layers -clock $::routing_clock_layers
