@@ -155,6 +155,24 @@ picture-route: $(FLOW)/11_eco.odb
 	  PICTURE_HEATMAP="Placement Density" PICTURE_PNG=$(abspath $(FLOW))/final/route.png $(PICTURE) > $(FLOW)/logs/picture_route.log 2>&1
 	@ls $(FLOW)/final/route.png
 
+# Slack of every end on the global routes against the extracted routed design, and the layer values of both
+# The estimate routes the global-route database again as detailed routing does. Outside CI.
+CORRELATE := $(FLOW)/correlate
+CORRELATE_RUN = FLOW_BUILD=$(FLOW) $(ROUTER_RUN) flow/correlate.tcl
+.PHONY: correlate
+correlate: $(FLOW)/10_route.odb
+	@mkdir -p $(FLOW)/logs
+	CORRELATE_STAGE=9_groute CORRELATE_MODEL=estimate CORRELATE_NAME=estimate $(CORRELATE_RUN) \
+	  > $(FLOW)/logs/correlate_estimate.log 2>&1 || (tail -20 $(FLOW)/logs/correlate_estimate.log; exit 1)
+	CORRELATE_STAGE=10_route CORRELATE_MODEL=extract CORRELATE_NAME=extract $(CORRELATE_RUN) \
+	  > $(FLOW)/logs/correlate_extract.log 2>&1 || (tail -20 $(FLOW)/logs/correlate_extract.log; exit 1)
+	@grep -h '^correlate:' $(FLOW)/logs/correlate_estimate.log $(FLOW)/logs/correlate_extract.log
+	python3 flow/wire_fit.py ends $(CORRELATE)/extract/ends.txt $(CORRELATE)/estimate/ends.txt > $(CORRELATE)/ends.rpt
+	python3 flow/wire_fit.py compare $(CORRELATE)/estimate/wires_slow.spef $(CORRELATE)/extract/wires.spef \
+	  > $(CORRELATE)/nets.rpt
+	python3 flow/wire_fit.py fit $(FLOW)/10_route.def $(CORRELATE)/extract/wires.spef > $(CORRELATE)/layers.rpt
+	@cat $(CORRELATE)/ends.rpt $(CORRELATE)/nets.rpt $(CORRELATE)/layers.rpt | grep -v '^wire-fit: reading' 
+
 # Kit update trial on a copy of the placed design, which a later rebuild cannot change under it
 ECO := build/eco
 .PHONY: eco-trial
