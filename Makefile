@@ -173,6 +173,23 @@ correlate: $(FLOW)/10_route.odb
 	python3 flow/wire_fit.py fit $(FLOW)/10_route.def $(CORRELATE)/extract/wires.spef > $(CORRELATE)/layers.rpt
 	@cat $(CORRELATE)/ends.rpt $(CORRELATE)/nets.rpt $(CORRELATE)/layers.rpt | grep -v '^wire-fit: reading' 
 
+# Local cell density of the repaired routed design along the rows, held to the 70% that the kit update needs,
+# with the width that the kit update's swaps add in each bin
+DENSITY_RUN = $(ROUTER_RUN) flow/density.tcl
+.PHONY: density check-density-bad
+density: $(FLOW)/11_eco.odb
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	python3 eco/kit_update.py $(FLOW)/kit_update > $(FLOW)/logs/density_kit.log 2>&1 \
+	  || (tail -5 $(FLOW)/logs/density_kit.log; exit 1)
+	DENSITY_DESIGN=$(FLOW)/11_eco.odb DENSITY_SWAPS=$(FLOW)/kit_update/banned.tsv DENSITY_REPORT=$(FLOW)/reports/density.rpt \
+	  $(DENSITY_RUN) > $(FLOW)/logs/density.log 2>&1; status=$$?; grep '^density:' $(FLOW)/logs/density.log; exit $$status
+
+check-density-bad:
+	@mkdir -p build
+	@if DENSITY_DESIGN=tests/cases/density_bad/layout.def DENSITY_REPORT=build/density_bad.rpt $(DENSITY_RUN) > build/density_bad.log 2>&1; then \
+	  echo "check-density-bad: the check passed a row over the limit"; exit 1; \
+	else grep '^density: FAIL' build/density_bad.log; echo "check-density-bad: the check failed the crowded row, as it must"; fi
+
 # Kit update trial on a copy of the placed design, which a later rebuild cannot change under it
 ECO := build/eco
 .PHONY: eco-trial
