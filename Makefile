@@ -188,7 +188,9 @@ check-density-bad:
 	@mkdir -p build
 	@if DENSITY_DESIGN=tests/cases/density_bad/layout.def DENSITY_REPORT=build/density_bad.rpt $(DENSITY_RUN) > build/density_bad.log 2>&1; then \
 	  echo "check-density-bad: the check passed a row over the limit"; exit 1; \
-	else grep '^density: FAIL' build/density_bad.log; echo "check-density-bad: the check failed the crowded row, as it must"; fi
+	elif grep '^density: FAIL, 1 bins over 70%' build/density_bad.log; then \
+	  echo "check-density-bad: the check failed the crowded row, as it must"; \
+	else tail -5 build/density_bad.log; echo "check-density-bad: the check did not run to its end"; exit 1; fi
 
 # Kit update trial on a copy of the placed design, which a later rebuild cannot change under it
 ECO := build/eco
