@@ -192,6 +192,16 @@ check-density-bad:
 	  echo "check-density-bad: the check failed the crowded row, as it must"; \
 	else tail -5 build/density_bad.log; echo "check-density-bad: the check did not run to its end"; exit 1; fi
 
+# Picture of global route congestion, from OpenROAD's own global route of the routed stage's DEF at the flow's reserve
+GROUTE_RESERVE = $(shell sed -n 's/^set groute_reserve {\(.*\)}$$/\1/p' flow/setup.tcl)
+.PHONY: picture-congestion
+picture-congestion: $(FLOW)/9_groute.odb
+	@mkdir -p $(FLOW)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/9_groute.def PICTURE_RESERVE="$(GROUTE_RESERVE)" PICTURE_WIDTH=1400 \
+	  PICTURE_PNG=$(abspath $(FLOW))/9_groute_congestion.png openroad -no_splash -exit -threads 4 flow/congestion_picture.tcl \
+	  > $(FLOW)/logs/picture_congestion.log 2>&1 || (tail -20 $(FLOW)/logs/picture_congestion.log; exit 1)
+	@ls $(FLOW)/9_groute_congestion.png
+
 # Kit update trial on a copy of the placed design, which a later rebuild cannot change under it
 ECO := build/eco
 .PHONY: eco-trial
