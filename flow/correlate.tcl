@@ -8,27 +8,27 @@ set out_dir $build_dir/correlate/$::env(CORRELATE_NAME)
 file mkdir $out_dir
 read_stage $stage
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-if {$model in {estimate layers}} {
-  source $root_dir/tools/wire_estimate.tcl
-  reserve_routing_capacity
-}
-
-# Take wire values to try, given as a script
-if {[info exists ::env(CORRELATE_RC)]} {
-  source $::env(CORRELATE_RC)
-}
+unset_case_analysis [get_ports scan_en]
 
 # Time the wires as the stage that follows sees them
-# The estimate routes the guides again with the settings of detailed routing, so that it prices the routes
-# that the detailed router was given.
-if {$model eq "estimate"} {
+# The estimate routes the guides again exactly as detailed routing does, with the kit's layer values and scan
+# enable free, so that it prices the guides that the detailed router is given.
+if {$model in {estimate layers}} {
+  reserve_routing_capacity
   global_route -congestion_iterations 100 -allow_congestion
+}
+set_case_analysis 0 [get_ports scan_en]
+if {$model eq "estimate"} {
+  source $root_dir/tools/wire_estimate.tcl
+
+  # Take wire values to try, given as a script
+  if {[info exists ::env(CORRELATE_RC)]} {
+    source $::env(CORRELATE_RC)
+  }
   estimate_parasitics -global_routing -spef_file $out_dir/wires.spef
 } elseif {$model eq "layers"} {
   # Price one layer at 1 fF and 1 kohm per um and the others at nothing, so that each file holds the guide
   # length of every net on that layer
-  global_route -congestion_iterations 100 -allow_congestion
   set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
   foreach layer $layers {
     foreach other $layers {
