@@ -429,6 +429,17 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
+   * - Routing capacity held back by layer (none on M6, 5% on M4) and global routes priced by the extraction
+       rules, from the clock trees of ``5512b37``, through detailed routing
+     - ``9ebe269``
+     - detailed route
+     - -122.4
+     - -6.3
+     - +3.5
+     - 4
+     - 0
+     - 67,223
+     - Wire estimate and global route overflow
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
