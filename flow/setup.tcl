@@ -34,10 +34,9 @@ proc read_constraints {} {
 }
 
 # Hold back routing capacity for the detailed router, layer by layer
-# M2 and M3 keep 15% for pin access in the rows. M4 keeps 5% and M6 none, because the east-west buses cross
-# the macro row on M6 alone (the macros block M1 to M4) and no cell or macro pin lies on it. A flat 15% left
-# 5,319 tracks of overflow on M2, M4 and M6 east of the link macros.
-set groute_reserve {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.0 M7 0.15}
+# Every layer keeps 15%. Less on M4 and M6, where the east-west buses overflow east of the link macros,
+# cleared the global route overflow but left the setup after the repair ECO 14 to 81 ps worse.
+set groute_reserve {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 proc reserve_routing_capacity {} {
   foreach {layer share} $::groute_reserve {
     set_global_routing_layer_adjustment $layer $share
