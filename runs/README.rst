@@ -429,16 +429,26 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
-   * - Routing capacity held back by layer (none on M6, 5% on M4) and global routes priced by the extraction
-       rules, from the clock trees of ``5512b37``, through detailed routing
+   * - Global routes priced by the extraction rules, from the clock trees of ``5512b37``, through the repair
+       ECO
      - ``9ebe269``
-     - detailed route
-     - -122.4
-     - -6.3
-     - +3.5
+     - repair ECO
+     - -84.5
+     - -2.5
+     - +9.6
+     - 6,193
+     - 0
+     - 67,257
+     - Wire estimate and global route overflow
+   * - As above with 5% of M4 and none of M6 held back, through the repair ECO
+     - ``9ebe269``
+     - repair ECO
+     - -177.1
+     - -7.0
+     - +9.6
      - 4
      - 0
-     - 67,223
+     - 67,316
      - Wire estimate and global route overflow
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,

@@ -5,9 +5,8 @@ At ``5512b37`` the global routing stage read -302.7 ps of setup slack at SS (TNS
 design after detailed routing read -113.4 ps (TNS -7.7 ns) on wires extracted by the kit's rules. Repair after
 global routing therefore worked on paths that were not the routed design's worst, and its report could not
 be trusted. The stage also ended with 5,319 tracks of overflow on 5,205 gcell edges at a flat reserve of 15%
-on M2 to M7, although detailed routing ended clean. This record covers the wire estimate, the overflow, the
-cell area that repair adds stage by stage, and the local density of the routed rows. All timing rests on
-the typical-only SRAM views and is an estimate.
+on M2 to M7, although detailed routing ended clean. All timing
+rests on the typical-only SRAM views and is an estimate.
 
 Wire estimate
 -------------
@@ -130,54 +129,80 @@ took it 73 um on M2 and 28 um on M3, with 4.2 kohm against 2.0). The global rout
 setup of its session. ``9_groute`` routed again with scan enable held at 0 gave 6,082 tracks of overflow,
 and the detailed routing stage, with scan enable free, 6,382, so those guides were not the ones that the
 detailed router followed. ``flow/correlate.tcl`` now routes as the detailed routing stage does, and on the
-kept flow's ``9_groute`` (``t4`` below) it gave the stage's 288 tracks and the same slack to the tenth of a
+``9_groute`` of the attempt ``t4`` below it gave the stage's 288 tracks and the same slack to the tenth of a
 picosecond.
 
-On the detailed router's own guides the picture changes. The next table prices them in the detailed routing
-session itself, just before ``detailed_route``, for two detailed routes of the kept flow's ``9_groute``.
+On the detailed router's own guides the picture changes. The next table prices them for the kept flow
+(``t1`` below) with ``make correlate``, and for three detailed routes of the ``9_groute`` of ``t4``, the first
+with ``make correlate`` and the other two in the detailed routing session itself, just before
+``detailed_route``. The guides of ``t4`` were the same each time, and so was their rules estimate (-153.1 ps,
+TNS -14.8 ns).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run, wire model on the same guides
+   * - Route, wire model on its guides
      - WNS (ps)
      - TNS (ns)
      - Clock arrival against extraction, mean and deviation (ps)
      - 20 worst extracted ends, estimate less extraction, mean and largest (ps)
-   * - First run, extraction
+   * - Kept flow, extraction
+     - -90.0
+     - -2.8
+     - 0
+     - 0
+   * - Kept flow, extraction rules
+     - -130.2
+     - -14.6
+     - +0.8, 2.7
+     - +32.5, 130.5
+   * - First, extraction
+     - -122.4
+     - -6.3
+     - 0
+     - 0
+   * - First, extraction rules
+     - -153.1
+     - -14.8
+     - -0.4, 3.6
+     - +43.6, 173.0
+   * - Second, extraction
      - -142.7
      - -8.5
      - 0
      - 0
-   * - First run, extraction rules
+   * - Second, extraction rules
      - -153.1
      - -14.8
      - not read
      - +22.7, 38.8
-   * - Second run, extraction
+   * - Third, extraction
      - -110.7
      - -6.4
      - 0
      - 0
-   * - Second run, kit layer values
+   * - Third, kit layer values
      - -75.8
      - -2.0
      - +24.9, 7.0
      - +50.6, 90.7
-   * - Second run, layer values fitted to the guides
+   * - Third, layer values fitted to the guides
      - -74.4
      - -1.5
      - +38.0, 6.3
      - +49.1, 95.8
-   * - Second run, extraction rules
+   * - Third, extraction rules
      - -154.0
      - -14.8
      - -1.9, 6.6
      - -5.7, 47.8
 
-With the rules the worst ends agree within 48 ps each and 6 to 23 ps on average, and the worst slack within
-10 and 43 ps. Two detailed routes of the same guides differ by 32 ps in worst slack, so a closer agreement
-cannot be seen with one run. The rules read the total negative slack about twice as large as extraction.
+With the rules the worst slack agrees within 10 to 43 ps (40 ps in the kept flow) and the 20 worst ends
+within 6 to 44 ps on average, with the clock within 2 ps. What is left comes from the detailed router, whose
+three routes of the same guides differ by 32 ps in worst slack, and the first of them leaves one end
+(``u_csr.amount[5][11]``) 173 ps below its estimate. The rules read the total negative slack two to five times
+as large as extraction. The global routing stage's own report, read on its incremental routes after repair,
+stays further off (-188.2 ps in the kept flow against -90.0 ps routed).
 
 Global route overflow
 ---------------------
@@ -204,8 +229,9 @@ crosses that column. Over the macros, which block M1 to M4, M6 is the only horiz
 on M4 to M7 there. ``make picture-congestion`` draws the same column as the darkest band, from OpenROAD's own
 global route of ``9_groute.def``.
 
-Each attempt started from the reference ``8_cts`` and ran ``flow/groute.tcl`` and then ``flow/route.tcl``.
-The global route slack of each attempt is read under its own estimate, and the routed slack is extracted.
+Each attempt started from the reference ``8_cts`` and ran ``flow/groute.tcl``, ``flow/route.tcl`` and
+``flow/eco.tcl``. The global route slack of each attempt is read under its own estimate, and the later slacks
+are extracted. Reserves not named in the table stay at 15%.
 
 .. list-table::
    :header-rows: 1
@@ -215,78 +241,87 @@ The global route slack of each attempt is read under its own estimate, and the r
      - Estimate
      - Overflow, first route / after repair (tracks)
      - Global route WNS (ps), TNS (ns)
-     - Routed WNS (ps), TNS (ns)
-     - Routed hold (ps)
-     - Area (um2)
+     - Routed WNS (ps), TNS (ns), hold (ps)
+     - After the repair ECO, WNS (ps), TNS (ns)
+     - Area after the ECO (um2)
    * - Reference ``5512b37``
      - 15% on M2 to M7
      - kit layers
      - 6,134 / 5,319
      - -302.7, -38.3
-     - -113.4, -7.7
-     - +4.1
-     - 67,236
-   * - ``t1``
+     - -113.4, -7.7, +4.1
+     - -108.0, -7.1
+     - 67,316
+   * - ``t1``, kept
      - 15% on M2 to M7
      - rules
      - 6,552 / 6,193
      - -188.2, -12.3
-     - -90.0, -2.8
-     - +8.2
-     - 67,165
+     - -90.0, -2.8, +8.2
+     - -84.5, -2.5
+     - 67,257
    * - ``t2``
      - 5% on M4 and M6
      - rules
      - 371 / 307
      - -164.1, -11.6
-     - -171.4, -5.2
-     - -17.2
-     - 67,093
+     - -171.4, -5.2, -17.2
+     - not run
+     - not run
    * - ``t3``
      - 5% on M4 and M6
      - kit layers
      - 83 / 120
      - -229.3, -19.6
-     - -134.9, -9.0
-     - +4.8
-     - 67,208
-   * - ``t4``, kept
+     - -134.9, -9.0, +4.8
+     - not run
+     - not run
+   * - ``t4``
      - 5% on M4, none on M6
      - rules
      - 10 / 4
      - -140.5, -9.2
-     - -122.4, -6.3
-     - +3.5
-     - 67,223
-   * - ``t4``, detailed routing twice again
-     - as ``t4``
-     - rules
-     - as ``t4``
-     - as ``t4``
-     - -142.7, -8.5 and -110.7, -6.4
-     - -0.3 and -0.4
-     - 67,223
+     - -122.4, -6.3, +3.5
+     - -177.1, -7.0
+     - 67,316
    * - ``t5``
      - none on M4 and M6
      - rules
      - 154 / 19
      - -144.3, -8.1
-     - -177.3, -7.4
-     - -4.3
-     - 67,126
+     - -177.3, -7.4, -4.3
+     - not run
+     - not run
+   * - ``t6``
+     - 10% on M4, 5% on M6
+     - rules
+     - 139 / 140
+     - -178.9, -9.0
+     - -151.9, -2.9, +7.3
+     - -188.5, -2.7
+     - 67,278
 
-Reserves not named in the table stay at 15%. Every detailed route ended with no violation. The flow keeps
-``t4``: 15% on M2, M3, M5 and M7, 5% on M4 and none on M6, set as ``groute_reserve`` in ``flow/setup.tcl``
-and used by both routing stages. The 4 tracks left are on M2 and M3. The detailed routing stage routes the
-guides again from scratch at the same reserve, and there its route ends with 288 tracks on 286 edges, so
-the target of zero overflow before detailed routing is met only in the global routing stage's report.
+Every detailed route and every ECO ended with no violation, and every ECO left hold at +9.6 ps or better.
+Detailed routing repeats exactly (``t1`` routed a second time gave the same -90.0 ps and -2,757.6 ps), but it
+follows the timing of its session. The two extra routes of ``t4`` in the correlation table, with estimates
+made just before ``detailed_route``, ended at -142.7 and -110.7 ps, and the ECO took the second to -122.0 ps.
 
-Whether setup is no worse cannot be told from these runs. Detailed routing of one and the same ``9_groute``
-of ``t4`` gave -122.4, -142.7 and -110.7 ps (the last two with the estimates of the second table made in the
-session before it), and the attempts spread from -90.0 to -177.3 ps, more than any change between them.
-Their mean over the three routes of ``t4``, -125.3 ps, is 12 ps below the reference, and their TNS of -6.3
-to -8.5 ns is about the reference's -7.7 ns. The extracted hold went negative in three routed attempts (down to -17.2 ps), which the repair
-ECO stage repairs. That stage was not run on any attempt.
+Cutting the reserve on M4 and M6 clears the global route overflow, since the detailed router proves that it
+can use those tracks, but the routed and repaired setup came out worse in every such attempt. In ``t4`` the
+repair ECO took the class limit path from ``u_csr.g_class[1].stored[27]`` to
+``g_lane[2].u_lane.cfg_window[1][11]`` from -60.3 to -177.1 ps, with two of its 77 new slew buffers on the
+chain (5 in the reference). The flow therefore keeps 15% on every layer (``groute_reserve`` in
+``flow/setup.tcl``, used by both routing stages) and the rules estimate, which alone took the setup after the
+ECO from -108.0 to -84.5 ps and the TNS from -7.1 to -2.5 ns. The global route overflow rises from 5,319 to
+6,193 tracks, so the flow guide's aim of none before detailed routing is still missed. Note that the detailed
+routing stage routes the guides again from scratch, and at 15% its route ended with 6,158 tracks (288 for
+``t4``), so a reserve that clears the global routing stage's report alone would not clear what the detailed
+router is given.
+
+The cause of the overflow lies in the floorplan and pins, not in the reserve. The ingress and egress buses
+leave their pins between x = 500 and 554 um and cross the column of payload bank 1 on M6 alone. Spreading the
+pins over the span of the payload banks, as the plan asks (``flow/pins.tcl``), or widening the channel of
+bank 1 (``flow/floorplan.tcl``) would take load off that column. Neither was tried here.
 
 Cell area by stage
 ------------------
@@ -333,7 +368,7 @@ aside, from ``report_cell_usage`` with the slow corner read. Synthesis reports 5
 
 From synthesis to the repaired routed design the repairs add 5,556.8 um2, 29.8% of the synthesized cell
 area, and the scan swap another 1,985.7 um2. About 22,000 of the added cells are hold buffers. The kept flow
-ends global routing at 67,223 um2 of design area against 67,236 um2.
+ends global routing at 67,165 um2 of design area and the ECO at 67,257 um2, against 67,236 and 67,316 um2.
 
 Local density
 -------------
@@ -381,12 +416,12 @@ width that their swaps add, so those cannot be upsized in place.
 What was not done
 -----------------
 
-- The kept flow was run only from the reference ``8_cts``, not from synthesis, and the repair ECO, sign-off
-  and the checks against the pending list were not run on it. The pending rows ``groute_overflow`` and
-  ``groute_setup_slack`` still hold the reference figures.
-- ``make correlate`` was run on its parts by hand during the work, not as one target on a full build. Its
-  global route was checked against the detailed routing stage's own only on the ``t4`` database, and the
-  first correlation table was taken with an earlier form of it that held scan enable at 0 while routing.
+- The kept flow was run only from the reference ``8_cts``, not from synthesis, and neither sign-off nor the
+  checks against the pending list were run on it. The pending rows ``groute_overflow``,
+  ``groute_setup_slack``, ``route_setup_slack`` and ``eco_setup_slack`` still hold the reference figures.
+- Each attempt was run once, and the repair ECO was not run on ``t2``, ``t3`` and ``t5``.
+- ``make correlate`` was run as a target only on the ``t4`` databases. The first correlation table was taken
+  with an earlier form of it that held scan enable at 0 while routing and had no rules.
 - The congestion picture was drawn from OpenROAD's own global route after three rounds, which leaves far
   more overflow than the router, and it is not committed.
 - The local density target fails on the routed design and is outside CI.
