@@ -406,12 +406,14 @@ bin over 70%, and ``make check-density-bad`` shows it failing on a four-row case
      - 9.7%
 
 Of 19,104 bins, 4,922 (25.8%) are over 70% and the mean is 50.9%. 2,196 of them lie above y = 110 um, in the
-north rows over the ingress, 638 below y = 30 um, and 2,088 in the channels, where the registers set at the
-macro pins fill whole bins (the worst bins, at 100%, are in the channels between x = 172 and 492 um). Along the row
-they are spread from 199 to 503 bins per 50 um. On this database the kit update would swap 71,743 cells
+north rows over the ingress, 638 below y = 30 um, and 2,088 in the channels between the macros, which also
+hold the fullest bins (100%, between x = 172 and 492 um). Along the row they are spread from 199 to 503 bins
+per 50 um. On this database the kit update would swap 71,743 cells
 (the trial's 49,484 counted the placed design, before the hold and repair buffers) for 4,381.6 um of added
 width. 27,164 of them stand in bins over 70%, and 7,774 in 1,233 bins whose free row length is less than the
-width that their swaps add, so those cannot be upsized in place.
+width that their swaps add, so those cannot be upsized in place. The kept flow's repaired database
+(``t1``) measures the same: a mean of 50.7%, 4,951 bins over 70%, and 6,671 of its 66,645 swaps in 1,146
+bins without room.
 
 What was not done
 -----------------
@@ -419,8 +421,8 @@ What was not done
 - The kept flow was run only from the reference ``8_cts``, not from synthesis, and neither sign-off nor the
   checks against the pending list were run on it. The pending rows ``groute_overflow``,
   ``groute_setup_slack``, ``route_setup_slack`` and ``eco_setup_slack`` still hold the reference figures.
-- Each attempt was run once, and the repair ECO was not run on ``t2``, ``t3`` and ``t5``.
-- ``make correlate`` was run as a target only on the ``t4`` databases. The first correlation table was taken
+- Each attempt but ``t1`` was run once, and the repair ECO was not run on ``t2``, ``t3`` and ``t5``.
+- ``make correlate`` was run as a target only on the databases of ``t1`` and ``t4``. The first correlation table was taken
   with an earlier form of it that held scan enable at 0 while routing and had no rules.
 - The congestion picture was drawn from OpenROAD's own global route after three rounds, which leaves far
   more overflow than the router, and it is not committed.
