@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wire values per layer from an extracted design, and estimate against extraction."""
+"""Wire values against extraction"""
 
 import re
 import sys
