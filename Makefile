@@ -208,6 +208,53 @@ picture-route: $(FLOW)/11_eco.odb
 	  PICTURE_HEATMAP="Placement Density" PICTURE_PNG=$(abspath $(FLOW))/final/route.png $(PICTURE) > $(FLOW)/logs/picture_route.log 2>&1
 	@ls $(FLOW)/final/route.png
 
+# Slack of every end on the global routes against the extracted routed design, and the layer values of both
+# The estimate routes the global-route database again as detailed routing does. Outside CI.
+CORRELATE := $(FLOW)/correlate
+CORRELATE_RUN = FLOW_BUILD=$(FLOW) $(ROUTER_RUN) flow/correlate.tcl
+.PHONY: correlate
+correlate: $(FLOW)/10_route.odb
+	@mkdir -p $(FLOW)/logs
+	CORRELATE_STAGE=9_groute CORRELATE_MODEL=estimate CORRELATE_NAME=estimate $(CORRELATE_RUN) \
+	  > $(FLOW)/logs/correlate_estimate.log 2>&1 || (tail -20 $(FLOW)/logs/correlate_estimate.log; exit 1)
+	CORRELATE_STAGE=10_route CORRELATE_MODEL=extract CORRELATE_NAME=extract $(CORRELATE_RUN) \
+	  > $(FLOW)/logs/correlate_extract.log 2>&1 || (tail -20 $(FLOW)/logs/correlate_extract.log; exit 1)
+	@grep -h '^correlate:' $(FLOW)/logs/correlate_estimate.log $(FLOW)/logs/correlate_extract.log
+	python3 flow/wire_fit.py ends $(CORRELATE)/extract/ends.txt $(CORRELATE)/estimate/ends.txt > $(CORRELATE)/ends.rpt
+	python3 flow/wire_fit.py compare $(CORRELATE)/estimate/wires_slow.spef $(CORRELATE)/extract/wires.spef \
+	  > $(CORRELATE)/nets.rpt
+	python3 flow/wire_fit.py fit $(FLOW)/10_route.def $(CORRELATE)/extract/wires.spef > $(CORRELATE)/layers.rpt
+	@cat $(CORRELATE)/ends.rpt $(CORRELATE)/nets.rpt $(CORRELATE)/layers.rpt | grep -v '^wire-fit: reading' 
+
+# Local cell density of the repaired routed design along the rows, held to the 70% that the kit update needs,
+# with the width that the kit update's swaps add in each bin
+DENSITY_RUN = $(ROUTER_RUN) flow/density.tcl
+.PHONY: density check-density-bad
+density: $(FLOW)/11_eco.odb
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	python3 eco/kit_update.py $(FLOW)/kit_update > $(FLOW)/logs/density_kit.log 2>&1 \
+	  || (tail -5 $(FLOW)/logs/density_kit.log; exit 1)
+	DENSITY_DESIGN=$(FLOW)/11_eco.odb DENSITY_SWAPS=$(FLOW)/kit_update/banned.tsv DENSITY_REPORT=$(FLOW)/reports/density.rpt \
+	  $(DENSITY_RUN) > $(FLOW)/logs/density.log 2>&1; status=$$?; grep '^density:' $(FLOW)/logs/density.log; exit $$status
+
+check-density-bad:
+	@mkdir -p build
+	@if DENSITY_DESIGN=tests/cases/density_bad/layout.def DENSITY_REPORT=build/density_bad.rpt $(DENSITY_RUN) > build/density_bad.log 2>&1; then \
+	  echo "check-density-bad: the check passed a row over the limit"; exit 1; \
+	elif grep '^density: FAIL, 1 bins over 70%' build/density_bad.log; then \
+	  echo "check-density-bad: the check failed the crowded row, as it must"; \
+	else tail -5 build/density_bad.log; echo "check-density-bad: the check did not run to its end"; exit 1; fi
+
+# Picture of global route congestion, from OpenROAD's own global route of the routed stage's DEF at the flow's reserve
+GROUTE_RESERVE = $(shell sed -n 's/^set groute_reserve {\(.*\)}$$/\1/p' flow/setup.tcl)
+.PHONY: picture-congestion
+picture-congestion: $(FLOW)/9_groute.odb
+	@mkdir -p $(FLOW)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/9_groute.def PICTURE_RESERVE="$(GROUTE_RESERVE)" PICTURE_WIDTH=1400 \
+	  PICTURE_PNG=$(abspath $(FLOW))/9_groute_congestion.png openroad -no_splash -exit -threads 4 flow/congestion_picture.tcl \
+	  > $(FLOW)/logs/picture_congestion.log 2>&1 || (tail -20 $(FLOW)/logs/picture_congestion.log; exit 1)
+	@ls $(FLOW)/9_groute_congestion.png
+
 # Kit update trial on a copy of the placed design, which a later rebuild cannot change under it
 ECO := build/eco
 .PHONY: eco-trial

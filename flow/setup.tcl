@@ -33,6 +33,16 @@ proc read_constraints {} {
   set_dont_use $::kit_dont_use
 }
 
+# Hold back routing capacity for the detailed router, layer by layer
+# Every layer keeps 15%. Less on M4 and M6, where the east-west buses overflow east of the link macros,
+# cleared the global route overflow but left the setup after the repair ECO 14 to 81 ps worse.
+set groute_reserve {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+proc reserve_routing_capacity {} {
+  foreach {layer share} $::groute_reserve {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 # Limit routing to the signal layers, once the tracks exist
 proc set_layers {} {
   set_routing_layers -signal $::routing_signal_layers -clock $::routing_clock_layers

@@ -449,6 +449,27 @@ slack of the routed design, with wires extracted by the kit's rules.
      - not run
      - 64,449
      - Unit resets, the read result and the lanes' free-count copy
+   * - Global routes priced by the extraction rules, from the clock trees of ``5512b37``, through the repair
+       ECO
+     - ``9ebe269``
+     - repair ECO
+     - -84.5
+     - -2.5
+     - +9.6
+     - 6,193
+     - 0
+     - 67,257
+     - Wire estimate and global route overflow
+   * - As above with 5% of M4 and none of M6 held back, through the repair ECO
+     - ``9ebe269``
+     - repair ECO
+     - -177.1
+     - -7.0
+     - +9.6
+     - 4
+     - 0
+     - 67,316
+     - Wire estimate and global route overflow
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
