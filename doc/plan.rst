@@ -597,32 +597,81 @@ The real flip-flop count comes from synthesis and is kept in the runs records. T
 Power
 -----
 
-The grid has M1 and M2 rails, sparse M5 and M6 straps that reach the macros' M4 supply pins, M7 straps
-0.544 um wide at a 21.6 um pitch that join the M6 straps to the M8 mesh, and an M8 and M9 mesh that
-carries the current. The link macros are only 8.4 um wide, so they get their own M5 straps at 1.08 um
-pitch, tied to M4 below and M6 above. The M7 straps are set so that one VDD and VSS pair stands over each
-link macro column, which keeps the link macros' current off long runs of M6. The block's supply pins are
-its M9 straps. Signals use M2 to M7,
-and M8 and M9 carry power only.
+The grid has M1 and M2 rails, M5 and M6 straps that reach the macros' M4 supply pins, M7 straps that join
+the M6 straps to M8, and an M8 and M9 mesh that carries the current. The block's supply pins are its M9
+straps. The link macros are only 8.4 um wide, so they get their own M5 straps at 1.08 um pitch, tied to M4
+below and M6 above. Signals use M2 to M7, and M8 and M9 carry power only.
+
+=====  ===========  =============  ==========  ==============================================
+Layer  Width (um)   Spacing (um)   Pitch (um)  Placed
+=====  ===========  =============  ==========  ==============================================
+M5     0.12         0.072          5.4         1.2 um from the core's west edge
+M6     0.288        0.096          10.8        1.2 um from the core's south edge
+M7     0.288        0.256          10.8        a pair centred on each link macro column
+M8     1.6          1.0            10.8        equal margins at the south and north edges
+M9     1.6          1.0            21.6        4.0 um from the core's west edge, block pins
+=====  ===========  =============  ==========  ==============================================
+
+The M7 and M8 straps are placed from the database, so that they follow the floorplan when the outline or
+the macro row moves. The link macros draw the most current for their area, so each link column gets a
+VDD and VSS pair of M7 over its middle. The grid script takes the centre of each link macro, less the
+core's west edge and half a pair, modulo the pitch, and uses the mean as the M7 offset. At a 21.6 um pitch
+some 16.72 um macro of the row always had no M7 above it, whatever the offset, so the pitch is 10.8 um and
+the straps are half as wide as before. The M8 pairs are set at half the M9 pitch with the same margin at
+both edges, so that the first and last rows lie under a pair of each net. The figures below are those of
+the present outline.
+
+=========================  ==================================================  ===========
+Figure                     Arithmetic                                          Result
+=========================  ==================================================  ===========
+Link column centres        339.984 + 4.18 and 361.736 + 4.18                   344.164 and
+                                                                               365.916 um
+Half an M7 pair            0.288 + 0.256 / 2                                   0.416 um
+Residues                   (344.164 − 2.16 − 0.416) mod 10.8, and the same     6.788 and
+                           for 365.916                                         6.940 um
+M7 offset                  mean of the residues                                6.864 um
+M8 pair                    2 × 1.6 + 1.0                                       4.2 um
+M8 pairs                   ⌊(135.81 − 4.2) / 10.8⌋ + 1                         13
+M8 offset                  (135.81 − 12 × 10.8 − 4.2) / 2                      1.005 um
+=========================  ==================================================  ===========
+
+Every strap takes signal tracks from its layer. A track is counted as taken where a wire of minimum width
+at minimum spacing would touch a strap, weighted by the strap's length over the core height or width. M8
+and M9 take none.
+
+=====  =============  =============  =====================
+Layer  Track pitch    Tracks         Taken by the straps
+=====  =============  =============  =====================
+M5     0.048 um       14,507         1,083 (7.5%)
+M6     0.064 um       2,122          151 (7.1%)
+M7     0.064 um       10,880         732 (6.7%)
+=====  =============  =============  =====================
 
 The block is one level, so the whole static IR-drop limit of the specification is its own and nothing is
-shared out with a lower level. The figures below are derived on paper, and the measured drop is kept in
-the runs records.
+shared out with a lower level. Sign-off analyses the drop at the typical corner. The kit update ECO
+upsizes about 49,000 cells in place and raises their current, so the grid is held to 2.6% on each rail
+before it. The figures below are derived on paper, and the measured drop is kept in the runs records.
 
-===========================  ====================================  ============
-Figure                       Arithmetic                            Result
-===========================  ====================================  ============
-Supply at the slow corner    SS                                    0.63 V
-Limit per rail               3% × 0.63 V                           18.9 mV
-Share of the block           one level                             18.9 mV
-256x128 macro power          28 × 4 mW, when active                112 mW
-256x32 macro power           4 × 1.5 mW, when active               6 mW
-Macro power                  112 + 6                               118 mW
-Macro current                118 mW / 0.63 V                       187 mA
-Current of one 256x128       4 mW / 0.63 V                         6.3 mA
-===========================  ====================================  ============
+==============================  ====================================  ============
+Figure                          Arithmetic                            Result
+==============================  ====================================  ============
+Supply at the typical corner    TT                                    0.7 V
+Limit per rail                  3% × 0.7 V                            21.0 mV
+Share of the block              one level                             21.0 mV
+Target before the ECO           2.6% × 0.7 V                          18.2 mV
+256x128 macro power             28 × 4 mW, when active                112 mW
+256x32 macro power              4 × 1.5 mW, when active               6 mW
+Macro power                     112 + 6                               118 mW
+Macro current                   118 mW / 0.7 V                        169 mA
+Current of one 256x128          4 mW / 0.7 V                          5.7 mA
+Current of one 256x32           1.5 mW / 0.7 V                        2.1 mA
+==============================  ====================================  ============
 
-The cell power comes from the activity of the workload run and is measured, not derived here.
+The stated power gives the 256x32 macro 0.61 mA per 100 um² of its 351 um², against 0.41 for the
+256x128 on its 1,404 um². Sign-off adds the stated power to the power that the memories' Liberty gives,
+about 3.2 mW for each macro of either size, which raises these figures to 1.9 and 0.74, so the links draw
+the most current for their area. Every macro figure of the drop analysis is therefore an estimate. The cell
+power comes from the activity of the workload run and is measured, not derived here.
 
 Budgets
 -------
