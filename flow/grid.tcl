@@ -24,7 +24,8 @@ set core_x [expr {[$core xMin] / 1000.0}]
 set m7_pitch 10.8
 set m7_width 0.288
 set m7_spacing 0.256
-set m7_half_pair [expr {$m7_width + $m7_spacing / 2}]
+# The offset places the centre line of a pair's first strap
+set m7_half_pair [expr {($m7_width + $m7_spacing) / 2}]
 set residues {}
 foreach link [find_macros fakeram7_256x32 {^u_chunk_mgr\.}] {
   set box [$link getBBox]
@@ -52,7 +53,8 @@ set core_height [expr {[$core dy] / 1000.0}]
 set m8_pitch 10.8
 set m8_pair [expr {2 * 1.6 + 1.0}]
 set m8_count [expr {int(($core_height - $m8_pair) / $m8_pitch) + 1}]
-set m8_offset [expr {round(1000 * ($core_height - ($m8_count - 1) * $m8_pitch - $m8_pair) / 2) / 1000.0}]
+set m8_margin [expr {($core_height - ($m8_count - 1) * $m8_pitch - $m8_pair) / 2}]
+set m8_offset [expr {round(1000 * ($m8_margin + 1.6 / 2)) / 1000.0}]
 puts "Grid: $m8_count M8 pairs from $m8_offset um"
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
