@@ -612,27 +612,28 @@ M8     1.6          1.0            10.8        equal margins at the south and no
 M9     1.6          1.0            21.6        4.0 um from the core's west edge, block pins
 =====  ===========  =============  ==========  ==============================================
 
-The M7 and M8 straps are placed from the database, so that they follow the floorplan when the outline or
-the macro row moves. The link macros draw the most current for their area, so each link column gets a
-VDD and VSS pair of M7 over its middle. The grid script takes the centre of each link macro, less the
-core's west edge and half a pair, modulo the pitch, and uses the mean as the M7 offset. At a 21.6 um pitch
-some 16.72 um macro of the row always had no M7 above it, whatever the offset, so the pitch is 10.8 um and
-the straps are half as wide as before. The M8 pairs are set at half the M9 pitch with the same margin at
-both edges, so that the first and last rows lie under a pair of each net. The figures below are those of
-the present outline.
+The M7 and M8 straps are placed from the database, so that they follow the floorplan when the outline or the
+macro row moves. The link macros draw the most current for their area, so each link column gets a VDD and
+VSS pair of M7 over its middle. An offset places the centre line of a pair's first strap. The grid script
+takes the centre of each link macro, less the core's west edge and half the distance between the pair's
+centre lines, modulo the pitch, and uses the mean as the M7 offset. At a 21.6 um pitch some 16.72 um macro
+of the row always had no M7 above it, whatever the offset, so the pitch is 10.8 um and the straps are half
+as wide as before. The M8 pairs are set at half the M9 pitch with the same margin at both edges, so that the
+first and last rows lie under a pair of each net. The figures below are those of the present outline.
 
 =========================  ==================================================  ===========
 Figure                     Arithmetic                                          Result
 =========================  ==================================================  ===========
 Link column centres        339.984 + 4.18 and 361.736 + 4.18                   344.164 and
                                                                                365.916 um
-Half an M7 pair            0.288 + 0.256 / 2                                   0.416 um
-Residues                   (344.164 − 2.16 − 0.416) mod 10.8, and the same     6.788 and
-                           for 365.916                                         6.940 um
-M7 offset                  mean of the residues                                6.864 um
+Half the centre spacing    (0.288 + 0.256) / 2                                 0.272 um
+Residues                   (344.164 − 2.16 − 0.272) mod 10.8, and the same     6.932 and
+                           for 365.916                                         7.084 um
+M7 offset                  mean of the residues                                7.008 um
 M8 pair                    2 × 1.6 + 1.0                                       4.2 um
 M8 pairs                   ⌊(135.81 − 4.2) / 10.8⌋ + 1                         13
-M8 offset                  (135.81 − 12 × 10.8 − 4.2) / 2                      1.005 um
+M8 margin                  (135.81 − 12 × 10.8 − 4.2) / 2                      1.005 um
+M8 offset                  1.005 + 1.6 / 2                                     1.805 um
 =========================  ==================================================  ===========
 
 Every strap takes signal tracks from its layer. A track is counted as taken where a wire of minimum width
@@ -644,7 +645,7 @@ Layer  Track pitch    Tracks         Taken by the straps
 =====  =============  =============  =====================
 M5     0.048 um       14,507         1,083 (7.5%)
 M6     0.064 um       2,122          151 (7.1%)
-M7     0.064 um       10,880         732 (6.7%)
+M7     0.064 um       10,880         734 (6.7%)
 =====  =============  =============  =====================
 
 The block is one level, so the whole static IR-drop limit of the specification is its own and nothing is
