@@ -318,6 +318,16 @@ routing stage routes the guides again from scratch, and at 15% its route ended w
 ``t4``), so a reserve that clears the global routing stage's report alone would not clear what the detailed
 router is given.
 
+Sign-off's slack check (``--only slack``) was run on the final DEF of ``t1`` after the repair ECO. It found
+setup at SS short by 72.3 ps on 59 of 58,357 ends, 1.209 ns in all, where the full sign-off of the reference
+found 81.9 ps on 168 ends and 4.0 ns, and hold met by 6.2 ps:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 929 s
+           fail setup/func/SS: -0.072324 ns (at least 0), u_payload.g_bank[7].u_ram_hi.u_macro/rd_out[57] to
+           u_payload.ld_odd_rdata[185]$_DFF_P_/D; 59 of 58357 endpoints miss, by 1.209 ns in all
+
 The cause of the overflow lies in the floorplan and pins, not in the reserve. The ingress and egress buses
 leave their pins between x = 500 and 554 um and cross the column of payload bank 1 on M6 alone. Spreading the
 pins over the span of the payload banks, as the plan asks (``flow/pins.tcl``), or widening the channel of
@@ -418,8 +428,8 @@ bins without room.
 What was not done
 -----------------
 
-- The kept flow was run only from the reference ``8_cts``, not from synthesis, and neither sign-off nor the
-  checks against the pending list were run on it. The pending rows ``groute_overflow``,
+- The kept flow was run only from the reference ``8_cts``, not from synthesis. Of sign-off only the slack
+  check was run on it, and the checks against the pending list were not run. The pending rows ``groute_overflow``,
   ``groute_setup_slack``, ``route_setup_slack`` and ``eco_setup_slack`` still hold the reference figures.
 - Each attempt but ``t1`` was run once, and the repair ECO was not run on ``t2``, ``t3`` and ``t5``.
 - ``make correlate`` was run as a target only on the databases of ``t1`` and ``t4``. The first correlation table was taken
