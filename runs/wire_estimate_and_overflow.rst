@@ -231,7 +231,8 @@ global route of ``9_groute.def``.
 
 Each attempt started from the reference ``8_cts`` and ran ``flow/groute.tcl``, ``flow/route.tcl`` and
 ``flow/eco.tcl``. The global route slack of each attempt is read under its own estimate, and the later slacks
-are extracted. Reserves not named in the table stay at 15%.
+are extracted. Reserves not named in the table stay at 15%. The kept attempt ``t1`` runs the routing scripts as they stand at ``d5c0091``,
+which differ from its copies only in comments and in the router's verbose output.
 
 .. list-table::
    :header-rows: 1
