@@ -231,7 +231,8 @@ global route of ``9_groute.def``.
 
 Each attempt started from the reference ``8_cts`` and ran ``flow/groute.tcl``, ``flow/route.tcl`` and
 ``flow/eco.tcl``. The global route slack of each attempt is read under its own estimate, and the later slacks
-are extracted. Reserves not named in the table stay at 15%.
+are extracted. Reserves not named in the table stay at 15%. The kept attempt ``t1`` runs the routing scripts as they stand at ``d5c0091``,
+which differ from its copies only in comments and in the router's verbose output.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +318,16 @@ ECO from -108.0 to -84.5 ps and the TNS from -7.1 to -2.5 ns. The global route o
 routing stage routes the guides again from scratch, and at 15% its route ended with 6,158 tracks (288 for
 ``t4``), so a reserve that clears the global routing stage's report alone would not clear what the detailed
 router is given.
+
+Sign-off's slack check (``--only slack``) was run on the final DEF of ``t1`` after the repair ECO. It found
+setup at SS short by 72.3 ps on 59 of 58,357 ends, 1.209 ns in all, where the full sign-off of the reference
+found 81.9 ps on 168 ends and 4.0 ns, and hold met by 6.2 ps:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 929 s
+           fail setup/func/SS: -0.072324 ns (at least 0), u_payload.g_bank[7].u_ram_hi.u_macro/rd_out[57] to
+           u_payload.ld_odd_rdata[185]$_DFF_P_/D; 59 of 58357 endpoints miss, by 1.209 ns in all
 
 The cause of the overflow lies in the floorplan and pins, not in the reserve. The ingress and egress buses
 leave their pins between x = 500 and 554 um and cross the column of payload bank 1 on M6 alone. Spreading the
@@ -418,8 +429,8 @@ bins without room.
 What was not done
 -----------------
 
-- The kept flow was run only from the reference ``8_cts``, not from synthesis, and neither sign-off nor the
-  checks against the pending list were run on it. The pending rows ``groute_overflow``,
+- The kept flow was run only from the reference ``8_cts``, not from synthesis. Of sign-off only the slack
+  check was run on it, and the checks against the pending list were not run. The pending rows ``groute_overflow``,
   ``groute_setup_slack``, ``route_setup_slack`` and ``eco_setup_slack`` still hold the reference figures.
 - Each attempt but ``t1`` was run once, and the repair ECO was not run on ``t2``, ``t3`` and ``t5``.
 - ``make correlate`` was run as a target only on the databases of ``t1`` and ``t4``. The first correlation table was taken
