@@ -563,7 +563,10 @@ in its channel beside the read pins that feed them in the same way. Soft blockag
 free of unrelated logic.
 
 The 256-bit buses run east and west on M4 and M6 in the rows, and on M6 over the macros, which block only
-M1 to M4. The flow does not yet assign them a layer, so the router takes any signal layer for them.
+M1 to M4. The flow gives them no layer of their own, and the router takes any signal layer for them. A
+smaller global route reserve on M4 and M6 than on the other layers, which would steer the long east and
+west wires onto them, cleared the overflow after repair but left setup after the repair ECO 14 to 81 ps
+worse than the flat reserve of 15%, so the flat reserve stays (Wire estimate and overflow).
 
 Clocks and scan
 ---------------
@@ -579,9 +582,11 @@ both ports     10 ns        shift      The 100 MHz scan clock.
 
 The ``clk`` tree runs as a trunk on M6 and M7 from the west pin to the middle of the row (x ≈ 349 um) and
 is balanced from there, so that the port registers along both long edges are clocked within 30 ps of
-the mean. The flow does not yet steer the trunk to the middle of the row. For both clocks it keeps the
-trunk that the tree builder makes, the chain of single buffers from the clock pin to the first branch, on
-M6 and M7. The SRAM clock pins are sinks of the same tree as the registers and are balanced with them.
+the mean. The flow does not steer the trunk to the middle of the row, because the tree that the tree builder
+makes already meets that rule: the clock tree check measured the port registers of each long edge within
+9.5 ps of their mean at SS and 21.7 ps at FF on the final database of ``5512b37``. For both clocks the flow
+keeps the builder's trunk, the chain of single buffers from the clock pin to the first branch, on M6 and
+M7. The SRAM clock pins are sinks of the same tree as the registers and are balanced with them.
 
 The ``axil_clk`` tree is small, so its root is delayed by a chain of at most 80 buffers beside the pin.
 Buffers are added until the gap to the ``clk`` insertion delay at the control registers, averaged over the
@@ -919,8 +924,11 @@ accepted with no banned instance, every target of the specification met at the n
 equivalence to the frozen RTL. It has its own sign-off configuration with the same limits and a table
 of the frozen design.
 
-The frozen design leaves room for this. The rows stay below 70% local density, so that a stronger cell
-can be placed next to the one it replaces. No script of the flow sets or checks this density yet. The
+The frozen design must leave room for this, with the rows below 70% local density so that a stronger cell
+can be placed next to the one it replaces. ``make density`` measures it in 10 um lengths of each row on the
+repaired routed design, with the width that the swaps add. On ``5512b37`` the mean is 50.9%, but 4,922 of
+19,104 lengths are over 70%, so the rule is not met and the check fails (Wire estimate and overflow). The
+placement density target of 0.55 does not bound the local density after repair. The
 frozen design uses no SLVT flip-flop or latch, so those bans find nothing. The setup margin that the
 update needs is measured by a trial of the update on the placed design, and the result is kept in the
 runs records.
