@@ -175,7 +175,7 @@ if {$apply_update} {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -max_wire_length $place_max_wire_length
-set_opt_config -close_reachable 1
+source $root_dir/tools/eco_repair_settings.tcl
 repair_timing -setup
 detailed_placement
 check_placement -verbose
