@@ -5,6 +5,7 @@ import argparse
 import gzip
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -163,11 +164,43 @@ def scale_rules(source, target):
             sys.exit(f"kit_update: no capacitance entry found for M{level}")
 
 
+def kit_liberty(corner):
+    """Liberty files that the flow reads at a corner, from the flow's own list."""
+    lister = Path(__file__).resolve().parent.parent / "flow" / "kit_list.tcl"
+    listed = subprocess.run(["tclsh", str(lister), "liberty", corner], capture_output=True, text=True)
+    if listed.returncode != 0 or not listed.stdout.split():
+        sys.exit(f"kit_update: no Liberty list for corner {corner}: {listed.stderr.strip()}")
+    return [Path(name) for name in listed.stdout.split()]
+
+
+def write_liberty_views(banned, corners, target_dir):
+    """Copy the flow's standard cell Liberty of each corner with every banned cell marked dont_use."""
+    target_dir.mkdir(parents=True, exist_ok=True)
+    for corner in corners:
+        marked = 0
+        for source in kit_liberty(corner):
+            if not source.name.startswith("asap7sc7p5t_"):
+                continue
+            target = target_dir / source.name
+            writer = gzip.open(target, "wt", compresslevel=1) if target.suffix == ".gz" else open(target, "w")
+            with open_text(source) as lines, writer as out:
+                for line in lines:
+                    out.write(line)
+                    match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                    if match and match.group(1) in banned:
+                        out.write("    dont_use : true;\n")
+                        marked += 1
+        print(f"kit_update: {corner} Liberty views: {marked} banned cells marked dont_use")
+        if marked == 0:
+            sys.exit(f"kit_update: no banned cell found in the {corner} Liberty")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the kit update's views from the installed kit")
     parser.add_argument("out_dir", type=Path)
     parser.add_argument("--kit", type=Path, default=Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--views", default="SS,TT,FF", help="corners whose Liberty views are written")
     args = parser.parse_args()
     args.out_dir.mkdir(parents=True, exist_ok=True)
 
@@ -198,6 +231,9 @@ def main():
     # Layer RC and extraction rules
     scale_rc_script(args.kit / "setRC.tcl", args.out_dir / "setRC.tcl")
     scale_rules(args.kit / "rcx_patterns.rules", args.out_dir / "rcx_patterns.rules")
+
+    # Liberty views with the banned cells barred
+    write_liberty_views(banned, args.views.split(","), args.out_dir / "lib")
 
 
 if __name__ == "__main__":
