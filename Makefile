@@ -72,17 +72,22 @@ eco: $(FLOW)/11_eco.odb
 # the DEF's folder, so it is written there.
 KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-$(FLOW)/final/cancan_tre.gds: $(FLOW)/11_eco.odb
+# Usage: $(call merge_gds,FOLDER OF THE FINAL DEF,LOG)
+define merge_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(FLOW)/final/cancan_tre.lyt --reference-dir $(FLOW)/final \
+	  --output $(1)/cancan_tre.lyt --reference-dir $(1) \
 	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x32.lef
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cancan_tre -rd in_def=$(FLOW)/final/cancan_tre.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cancan_tre -rd in_def=$(1)/cancan_tre.def \
 	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= -rd out_file=$(FLOW)/final/cancan_tre.part.gds -rd tech_file=$(FLOW)/final/cancan_tre.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; exit 1)
-	mv $(FLOW)/final/cancan_tre.part.gds $@
+	  -rd seal_file= -rd out_file=$(1)/cancan_tre.part.gds -rd tech_file=$(1)/cancan_tre.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2) 2>&1 || (tail -20 $(2); exit 1)
+	mv $(1)/cancan_tre.part.gds $(1)/cancan_tre.gds
+endef
+
+$(FLOW)/final/cancan_tre.gds: $(FLOW)/11_eco.odb
+	$(call merge_gds,$(FLOW)/final,$(FLOW)/logs/gds.log)
 
 gds: $(FLOW)/final/cancan_tre.gds
 
@@ -172,6 +177,78 @@ eco-trial: $(FLOW)/7_place.odb
 	  || (tail -20 $(ECO)/control.log; exit 1)
 	@cat $(ECO)/reports_trial/trial.rpt $(ECO)/reports_control/control.rpt
 
+# Kit update ECO on a copy of the frozen routed database
+# The copy and the derived views are made afresh on every run, so that a rebuild of the frozen flow cannot change
+# them under the ECO. The extraction check first proves the derived rules on the placed design.
+KIT_ECO := build/kit_eco
+KIT_ECO_START ?= $(FLOW)/11_eco.odb
+KIT_ECO_PLACED ?= $(FLOW)/7_place.odb
+KIT_ECO_SCRIPTS := eco/kit_eco.tcl eco/kit_update.py eco/extraction_check.tcl flow/kit.tcl flow/settings.tcl \
+  tools/eco_repair_settings.tcl
+.PHONY: kit-eco kit-eco-gds kit-eco-checks check-banned check-banned-bad check-extraction-bad kit-eco-equivalence
+
+$(KIT_ECO)/12_kit_eco.odb: $(KIT_ECO_START) $(KIT_ECO_PLACED) $(KIT_ECO_SCRIPTS) $(CONSTRAINTS)
+	rm -rf $(KIT_ECO) && mkdir -p $(KIT_ECO)/frozen $(KIT_ECO)/placed $(KIT_ECO)/logs
+	cp $(KIT_ECO_START) $(KIT_ECO)/frozen/11_eco.odb
+	cp $(KIT_ECO_START:.odb=.def) $(KIT_ECO)/frozen/11_eco.def
+	cp $(KIT_ECO_PLACED) $(KIT_ECO)/placed/7_place.odb
+	python3 eco/kit_update.py $(KIT_ECO)/kit > $(KIT_ECO)/logs/kit_update.log 2>&1 \
+	  || (tail -5 $(KIT_ECO)/logs/kit_update.log; exit 1)
+	@grep -E '^kit_update: (banned|.* Liberty views)' $(KIT_ECO)/logs/kit_update.log
+	ECO_BUILD=$(KIT_ECO) $(ROUTER_RUN) eco/extraction_check.tcl > $(KIT_ECO)/logs/extraction_check.log 2>&1 \
+	  || (grep -E '^extraction check' $(KIT_ECO)/logs/extraction_check.log; exit 1)
+	@grep -E '^extraction check: (PASS|every)' $(KIT_ECO)/logs/extraction_check.log
+	KIT_ECO_BUILD=$(KIT_ECO) $(ROUTER_RUN_WIDE) eco/kit_eco.tcl > $(KIT_ECO)/logs/kit_eco.log 2>&1 \
+	  || (tail -20 $(KIT_ECO)/logs/kit_eco.log; exit 1)
+	@cat $(KIT_ECO)/reports/kit_eco.rpt
+
+$(KIT_ECO)/final/cancan_tre.gds: $(KIT_ECO)/12_kit_eco.odb
+	$(call merge_gds,$(KIT_ECO)/final,$(KIT_ECO)/logs/gds.log)
+
+kit-eco: $(KIT_ECO)/12_kit_eco.odb
+kit-eco-gds: $(KIT_ECO)/final/cancan_tre.gds
+
+# Banned instances in the ECO's netlist; the frozen netlist and a small committed one must fail
+BANNED_CHECK = python3 checks/banned_cells.py --netlist $(1) --banned $(KIT_ECO)/kit/banned.tsv $(shell tclsh flow/kit_list.tcl lef)
+
+check-banned: $(KIT_ECO)/12_kit_eco.odb
+	$(call BANNED_CHECK,$(KIT_ECO)/final/cancan_tre.v)
+
+check-banned-bad: $(KIT_ECO)/12_kit_eco.odb
+	@for netlist in tests/cases/banned_present/netlist.v $(dir $(KIT_ECO_START))final/cancan_tre.v; do \
+	  if $(call BANNED_CHECK,$$netlist); then \
+	    echo "check-banned-bad: the check passed $$netlist"; exit 1; \
+	  else echo "check-banned-bad: the check failed $$netlist, as it must"; fi; \
+	done
+
+# The extraction check given the kit's own rules as the updated ones must fail on every layer
+check-extraction-bad: $(KIT_ECO)/12_kit_eco.odb
+	@if ECO_BUILD=$(KIT_ECO) ECO_RULES_AFTER=$(KIT)/rcx_patterns.rules $(ROUTER_RUN) eco/extraction_check.tcl \
+	  > $(KIT_ECO)/logs/extraction_check_bad.log 2>&1; then \
+	  echo "check-extraction-bad: the check passed the kit's own rules"; exit 1; \
+	elif grep -q '^extraction check: 6 layers failed' $(KIT_ECO)/logs/extraction_check_bad.log; then \
+	  echo "check-extraction-bad: the check failed the kit's own rules on every layer, as it must"; \
+	else tail -5 $(KIT_ECO)/logs/extraction_check_bad.log; echo "check-extraction-bad: the check did not run"; exit 1; fi
+
+# The project's own checks on the ECO's netlist and database, with the frozen flow's scan report
+KIT_ECO_CHECK_VARS = CHECK_NETLIST=$(KIT_ECO)/final/cancan_tre.v CHECK_DATABASE=$(KIT_ECO)/12_kit_eco.odb CHECKS=build/checks/kit_eco
+kit-eco-checks: $(KIT_ECO)/12_kit_eco.odb
+	@status=0; \
+	$(MAKE) --no-print-directory check-banned check-banned-bad check-extraction-bad || status=1; \
+	$(MAKE) --no-print-directory $(KIT_ECO_CHECK_VARS) checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory kit-eco-equivalence || status=1; \
+	exit $$status
+
+# Equivalence of the ECO's netlist with the frozen RTL
+KIT_ECO_EQUIVALENCE_DIR := $(KIT_ECO)/equivalence
+kit-eco-equivalence: $(KIT_ECO)/12_kit_eco.odb
+	rm -rf $(KIT_ECO_EQUIVALENCE_DIR) && mkdir -p $(KIT_ECO_EQUIVALENCE_DIR)/in
+	tclsh flow/kit_list.tcl liberty SS > $(KIT_ECO_EQUIVALENCE_DIR)/in/liberty.txt
+	$(EQUIVALENCE_REFERENCE) $(KIT_ECO_EQUIVALENCE_DIR)/in/ref.v $(KIT_ECO_EQUIVALENCE_DIR)/in/liberty.txt $(RTL_FILES)
+	$(EQUIVALENCE_NETLIST) scan_out $(KIT_ECO)/final/cancan_tre.v $(KIT_ECO_EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(FLOW)/synth/stages $(KIT_ECO_EQUIVALENCE_DIR)/in/stages
+	$(EQUIVALENCE_RUN) $(KIT_ECO_EQUIVALENCE_DIR)
+
 # Testbench and protocol models
 include tb/tb.mk
 include model/model.mk
@@ -181,18 +258,26 @@ include checks/checks.mk
 .PHONY: own-checks
 own-checks: check-proof check-proof-bad checks checks-bad check-floorplan check-floorplan-bad
 
-# Sign-off: the whole command on the routed design, then the project's own scripts
-# Both parts always run, and the target fails if either does.
+# Sign-off: the whole command on the routed design, then the project's own scripts, for the frozen design and the ECO
+# Every part always runs, and the target fails if any does.
 SIGNOFF_OUT := build/signoff/cancan_tre
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff-command
+KIT_ECO_SIGNOFF_CONFIG := signoff/cancan_tre_eco.toml
+KIT_ECO_SIGNOFF_OUT := build/signoff/cancan_tre_eco
+.PHONY: signoff signoff-command kit-eco-signoff-command
 signoff-command: $(FLOW)/final/cancan_tre.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
+kit-eco-signoff-command: $(KIT_ECO)/final/cancan_tre.gds
+	signoff run $(KIT_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(KIT_ECO_SIGNOFF_OUT)
+
+# The frozen design signs off first, then the kit update ECO on its routed database
 signoff: $(FLOW)/final/cancan_tre.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory kit-eco-signoff-command || status=1; \
+	$(MAKE) --no-print-directory kit-eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration: sign-off's function checks, then the flow at full size through detailed routing and the repair ECO
@@ -258,4 +343,4 @@ check-slack-bad:
 
 
 clean:
-	rm -rf $(FLOW) build/signoff/cancan_tre.early
+	rm -rf $(FLOW) $(KIT_ECO) build/signoff/cancan_tre.early

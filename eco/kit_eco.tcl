@@ -1,0 +1,315 @@
+# Kit update ECO on the routed design
+
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/kit.tcl
+source $root_dir/flow/settings.tcl
+set eco_dir [file normalize $::env(KIT_ECO_BUILD)]
+set kit_update_dir $eco_dir/kit
+set reports $eco_dir/reports
+file mkdir $reports
+set_thread_count 4
+
+# Read the corners from the updated Liberty views, memories from the kit
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach file [kit_liberty $name] {
+    set view $kit_update_dir/lib/[file tail $file]
+    read_liberty -corner $corner [expr {[file exists $view] ? $view : $file}]
+  }
+}
+
+# Read the frozen routed design
+puts "kit eco: reading $eco_dir/frozen/11_eco.odb"
+read_db $eco_dir/frozen/11_eco.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
+
+# Apply the updated wire values
+# M8 and M9 get the extraction rules' resistance as in the frozen flow, since the kit leaves them at zero.
+source $kit_update_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set updated_rules $kit_update_dir/rcx_patterns.rules
+
+# Read the banned cells, their kinds and replacements
+set banned_kind {}
+set banned_replacements {}
+set channel [open $kit_update_dir/banned.tsv]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] cell kind replacements
+  dict set banned_kind $cell $kind
+  dict set banned_replacements $cell $replacements
+}
+close $channel
+puts "kit eco: [dict size $banned_kind] banned cells"
+
+# Bar the banned cells beside the flow's own
+set banned_masters [lmap cell [dict keys $banned_kind] {expr {[$db findMaster $cell] eq "NULL" ? [continue] : $cell}}]
+set_dont_use [concat $kit_dont_use $banned_masters]
+
+# Count banned instances by kind
+proc count_banned {} {
+  set counts {flop 0 latch 0 clock_gate 0 lowest_drive 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $::banned_kind $name]} {
+      dict incr counts [dict get $::banned_kind $name]
+    }
+  }
+  return $counts
+}
+
+# Record each net's pin shapes, to find the nets whose pins changed or moved
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Time the functional mode on the present parasitics at both corners
+set states {}
+proc measure {tag title} {
+  set_case_analysis 0 [get_ports scan_en]
+  set figures [dict create title $title]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_$corner [sta::format_time [sta::worst_slack_scene $scene max] 1]
+    dict set figures tns_$corner [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]
+    dict set figures hold_$corner [sta::format_time [sta::worst_slack_scene $scene min] 1]
+  }
+  dict set figures slew_violations [sta::max_slew_violation_count]
+  dict set figures banned [count_banned]
+  unset_case_analysis [get_ports scan_en]
+  puts [format "kit eco: %-36s setup SS %8s TNS %10s hold FF %6s ps, %d slew violations, banned %s" $title \
+    [dict get $figures setup_slow] [dict get $figures tns_slow] [dict get $figures hold_fast] \
+    [dict get $figures slew_violations] [dict get $figures banned]]
+  dict set ::states $tag $figures
+}
+
+# Take out the fill, so that grown and new cells find room
+set fill_masters {}
+foreach flavour {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$flavour
+  }
+}
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "kit eco: removed $fill_count fill cells"
+
+# Record pins, cells and places before any change
+set before [net_signatures]
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Time the frozen design on its wires, first with the kit's rules, then with the updated ones
+extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+measure frozen "frozen design, kit rules"
+extract_parasitics -for_timing -ext_model_file $updated_rules
+measure frozen_updated "frozen design, updated rules"
+
+# Open an incremental global route
+global_route -start_incremental
+
+# Allow a replacement that is neither banned, missing nor barred by the flow
+proc allowed {cell} {
+  if {[dict exists $::banned_kind $cell] || [$::db findMaster $cell] eq "NULL"} {
+    return 0
+  }
+  foreach pattern $::kit_dont_use {
+    if {[string match $pattern $cell]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Choose the next allowed drive of each banned cell, in its own flavour where the kit has one
+set chosen {}
+dict for {cell replacements} $banned_replacements {
+  foreach replacement $replacements {
+    if {[allowed $replacement]} {
+      dict set chosen $cell $replacement
+      break
+    }
+  }
+}
+
+# Swap every banned instance in place, keeping its name and connections
+set swapped {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![dict exists $banned_kind $cell]} continue
+  if {![dict exists $chosen $cell]} {
+    error "kit eco: no allowed replacement for $cell"
+  }
+  set replacement [dict get $chosen $cell]
+  if {![$inst swapMaster [$db findMaster $replacement]]} {
+    error "kit eco: [$inst getName] cannot take $replacement"
+  }
+  dict incr swapped "$cell $replacement"
+}
+set swap_count [tcl::mathop::+ 0 {*}[dict values $swapped]]
+set channel [open $reports/kit_eco_swaps.rpt w]
+dict for {pair count} [lsort -stride 2 -index 1 -integer -decreasing $swapped] {
+  puts $channel "$pair $count"
+}
+close $channel
+puts "kit eco: swapped $swap_count instances over [dict size $swapped] cells"
+measure swapped "banned cells swapped, updated rules"
+
+# Repair slew, capacitance, setup and hold with the banned cells barred
+# Setup repair keeps each cell in its flavour, so that no cell moves to SLVT against the leakage budget, and
+# keeps the pin order, because a rebuilt cone of logic is no longer a change that the frozen logic allows.
+# Hold is repaired to 5 ps, which leaves room for the difference from sign-off's own extraction.
+repair_design
+source $root_dir/tools/eco_repair_settings.tcl
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+measure repaired "repaired, before legalization"
+
+# Lock the cells that neither the swap nor the repair changed, so that only grown and new cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+puts "kit eco: [llength $held] unchanged cells locked"
+
+# Legalize with bounded moves (um), then free the locked cells again
+detailed_placement -max_displacement {10 2} -report_file_name $reports/kit_eco_legalize.rpt
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the cells that moved and those that changed master
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $places $name] ne [$inst getLocation]} {
+    incr moved
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "kit eco: $moved cells moved, $resized resized, $added added"
+
+# Remove the wires of every net whose pins changed or moved
+set after [net_signatures]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "kit eco: $rerouted nets to route again"
+
+# Route the changed nets
+# Detailed routing takes eight threads, a fixed count so that its result repeats.
+global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
+set_thread_count 8
+detailed_route -output_drc $reports/kit_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count 4
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $fill_masters
+global_connect
+
+# Save the database and the final views
+write_db $eco_dir/12_kit_eco.odb.part
+file rename -force $eco_dir/12_kit_eco.odb.part $eco_dir/12_kit_eco.odb
+set final_dir $eco_dir/final
+file mkdir $final_dir
+write_def $final_dir/cancan_tre.def
+write_verilog -remove_cells [concat $kit_tap_cell $fill_masters] $final_dir/cancan_tre.v
+write_verilog -include_pwr_gnd -remove_cells [concat $kit_tap_cell $fill_masters] $final_dir/cancan_tre_pg.v
+
+# Report the ECO on wires extracted by the updated rules
+check_antennas -report_file $reports/kit_eco_antenna.rpt
+extract_parasitics -for_timing -ext_model_file $updated_rules
+measure final "after the ECO, updated rules"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/kit_eco_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/kit_eco_hold.rpt
+report_wns -digits 1 > $reports/kit_eco_wns.rpt
+report_tns -digits 1 >> $reports/kit_eco_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/kit_eco_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > $reports/kit_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/kit_eco_electrical.rpt
+report_design_area > $reports/kit_eco_area.rpt
+
+# Write the summary
+set drc_count 0
+set channel [open $reports/kit_eco_drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $channel
+set channel [open $reports/kit_eco.rpt w]
+foreach out [list stdout $channel] {
+  puts $out "Fill cells removed and placed again: $fill_count"
+  puts $out "Banned instances swapped: $swap_count"
+  puts $out "Cells moved: $moved"
+  puts $out "Cells resized: $resized"
+  puts $out "Cells added: $added"
+  puts $out "Nets rerouted: $rerouted"
+  puts $out "Router violations: $drc_count"
+  puts $out ""
+  puts $out [format "%-36s %9s %10s %9s %9s %9s %6s %6s %6s %6s %8s" State "Setup SS" "TNS SS" "Setup FF" \
+    "Hold SS" "Hold FF" Slew Flops Latch Gates Lowest]
+  dict for {tag figures} $states {
+    set counts [dict get $figures banned]
+    puts $out [format "%-36s %9s %10s %9s %9s %9s %6d %6d %6d %6d %8d" [dict get $figures title] \
+      [dict get $figures setup_slow] [dict get $figures tns_slow] [dict get $figures setup_fast] \
+      [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures slew_violations] \
+      [dict get $counts flop] [dict get $counts latch] [dict get $counts clock_gate] [dict get $counts lowest_drive]]
+  }
+}
+close $channel
+
+# Fail when a banned instance or a router violation remains
+set remaining [tcl::mathop::+ {*}[dict values [dict get $states final banned]]]
+if {$remaining > 0} {
+  error "kit eco: $remaining banned instances remain"
+}
+if {$drc_count > 0} {
+  error "kit eco: $drc_count router violations remain"
+}
+puts "kit eco: no banned instance and no router violation remains"
