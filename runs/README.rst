@@ -429,6 +429,17 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
+   * - Kit update ECO on the repaired routed design of ``5512b37``, 71,743 banned instances swapped, wires
+       extracted by the updated rules
+     - ``9ebe269``
+     - kit update ECO
+     - -111.1
+     - -19.4
+     - +9.7
+     - 11,170 after the incremental route
+     - 2,033
+     - 68,645
+     - Kit update ECO on the routed design
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
