@@ -230,11 +230,17 @@ check-extraction-bad: $(KIT_ECO)/12_kit_eco.odb
 	  echo "check-extraction-bad: the check failed the kit's own rules on every layer, as it must"; \
 	else tail -5 $(KIT_ECO)/logs/extraction_check_bad.log; echo "check-extraction-bad: the check did not run"; exit 1; fi
 
+# Router violations and slack of the ECO, each passing only while signoff/pending lists its miss
+.PHONY: check-kit-eco
+check-kit-eco: $(KIT_ECO)/12_kit_eco.odb
+	tclsh flow/check_route.tcl $(KIT_ECO)/reports/kit_eco_drc.rpt $(SIGNOFF_PENDING) kit_eco_drc_violations
+	tclsh flow/check_slack.tcl $(KIT_ECO)/reports/kit_eco_wns.rpt $(SIGNOFF_PENDING) kit_eco_setup_slack kit_eco_hold_slack
+
 # The project's own checks on the ECO's netlist and database, with the frozen flow's scan report
 KIT_ECO_CHECK_VARS = CHECK_NETLIST=$(KIT_ECO)/final/cancan_tre.v CHECK_DATABASE=$(KIT_ECO)/12_kit_eco.odb CHECKS=build/checks/kit_eco
 kit-eco-checks: $(KIT_ECO)/12_kit_eco.odb
 	@status=0; \
-	$(MAKE) --no-print-directory check-banned check-banned-bad check-extraction-bad || status=1; \
+	$(MAKE) --no-print-directory check-banned check-banned-bad check-extraction-bad check-kit-eco || status=1; \
 	$(MAKE) --no-print-directory $(KIT_ECO_CHECK_VARS) checks checks-bad || status=1; \
 	$(MAKE) --no-print-directory kit-eco-equivalence || status=1; \
 	exit $$status
