@@ -58,7 +58,7 @@ that the router reported as having more nets than tracks::
       49 at ( 266.51 67.68 ) - ( 267.84 69.12 ): more nets than tracks
       Cells under those on the low layers: 26 SDFHx1_ASAP7_75t_L, 19 AO32x2_ASAP7_75t_R, 8 AO21x2_ASAP7_75t_R, ...
 
-A second detailed routing session on the saved database brought the count to 1,526, again mostly shorts on
+A second detailed routing run on the saved database brought the count to 1,526, again mostly shorts on
 M6 (484). A run with the routing stage's global route reserve of 15% set before the incremental route gave the
 same 2,033 violations and the same timing, so the reserve does not act on an incremental route and was left out.
 The first version of the stage failed on the router violations. The stage now fails only on a banned instance,
