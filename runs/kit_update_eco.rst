@@ -102,11 +102,29 @@ Slew, SS                       none over, worst 313.0 ps          31 pins over, 
 Slew, TT and FF                none over                          4 pins over at each
 Capacitance                    none over                          none over, worst 14.57 of 23.04 fF
 Static drop on VDD             3.003%                             not run
-Cell area (sign-off)           26,197.7 um2                       not run
+Cell area (sign-off)           26,197.7 um2, 70.2% utilization    27,526.6 um2, 71.6% utilization
 =============================  =================================  =================================
 
 The worst slews are on a buffer and a hold buffer that the repair added, whose nets were routed around the
 crowded middle, and they may move once the router violations there are gone.
+
+Frozen table
+------------
+
+Sign-off's frozen and placement checks ran on the ECO with ``--only frozen,placement`` and passed. The ports,
+pin shapes, pin order, outline and logic show no change against the frozen DEF, and the placement is legal with
+every cell within 12.42 um of a tap. Sign-off counts the changes as the stage does, but for the rerouted nets,
+where it also counts the nets whose wires the repair and the incremental global route took off:
+
+=================  ========
+Figure             ECO
+=================  ========
+cells_added        382
+cells_removed      0
+cells_resized      71,783
+cells_moved        47,760
+nets_rerouted      141,603
+=================  ========
 
 Equivalence and the project's checks
 ------------------------------------
@@ -122,7 +140,7 @@ What was not run
 ----------------
 
 The whole sign-off configuration of the ECO was not run, so sign-off's equivalence and RTL checks, routing,
-the drop, power, DRC and LVS have no result for the ECO. The bad cases of the scan, reset and clock tree checks
+the drop, power, DRC, LVS and the function checks have no result for the ECO. The bad cases of the scan, reset and clock tree checks
 were not run on the ECO's netlist. Setup misses at SS and the slew
 limit fails at every corner, so the ECO does not meet the specification's targets at the new capacitance yet.
 The next steps are to legalize without the long moves (a larger search window or room made in the middle of
