@@ -54,11 +54,11 @@ $(eval $(call stage,4_pins,pins,$(FLOW)/3_taps.odb,flow/pin_order.txt))
 $(eval $(call stage,5_grid,grid,$(FLOW)/4_pins.odb))
 $(eval $(call stage,6_scan,scan_swap,$(FLOW)/5_grid.odb))
 $(eval $(call stage,7_place,place,$(FLOW)/6_scan.odb,flow/scan_stitch.tcl flow/macro_registers.tcl flow/lane_config_regions.tcl flow/queue_regions.tcl flow/placement_regions_remove.tcl tools/repair_settings.tcl))
-$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,tools/repair_settings.tcl))
-$(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl))
+$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,tools/repair_settings.tcl tools/router_commands.tcl))
+$(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl tools/wire_estimate.tcl))
 # Detailed routing runs on eight threads, a fixed count so that its result repeats
-$(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb,,ROUTER_RUN_WIDE))
-$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,,ROUTER_RUN_WIDE))
+$(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb,tools/router_commands.tcl,ROUTER_RUN_WIDE))
+$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,tools/router_commands.tcl,ROUTER_RUN_WIDE))
 
 # Committed pin order, written again only on request
 .PHONY: pin-order
@@ -283,7 +283,7 @@ eco-trial: $(FLOW)/7_place.odb
 KIT_ECO := build/kit_eco
 KIT_ECO_START ?= $(FLOW)/11_eco.odb
 KIT_ECO_PLACED ?= $(FLOW)/7_place.odb
-KIT_ECO_SCRIPTS := eco/kit_eco.tcl eco/kit_update.py eco/extraction_check.tcl flow/kit.tcl flow/settings.tcl \
+KIT_ECO_SCRIPTS := eco/kit_eco.tcl tools/router_commands.tcl eco/kit_update.py eco/extraction_check.tcl flow/kit.tcl flow/settings.tcl \
   tools/eco_repair_settings.tcl
 .PHONY: kit-eco kit-eco-gds kit-eco-checks check-banned check-banned-bad check-extraction-bad kit-eco-equivalence
 

@@ -3,6 +3,7 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/kit.tcl
 source $root_dir/flow/settings.tcl
+source $root_dir/tools/router_commands.tcl
 set eco_dir [file normalize $::env(KIT_ECO_BUILD)]
 set kit_update_dir $eco_dir/kit
 set reports $eco_dir/reports
@@ -124,9 +125,9 @@ foreach inst [$block getInsts] {
 }
 
 # Time the frozen design on its wires, first with the kit's rules, then with the updated ones
-extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+extract_for_timing $kit_rcx_rules
 measure frozen "frozen design, kit rules"
-extract_parasitics -for_timing -ext_model_file $updated_rules
+extract_for_timing $updated_rules
 measure frozen_updated "frozen design, updated rules"
 
 # Open an incremental global route
@@ -261,7 +262,7 @@ write_verilog -include_pwr_gnd -remove_cells [concat $kit_tap_cell $fill_masters
 
 # Report the ECO on wires extracted by the updated rules
 check_antennas -report_file $reports/kit_eco_antenna.rpt
-extract_parasitics -for_timing -ext_model_file $updated_rules
+extract_for_timing $updated_rules
 measure final "after the ECO, updated rules"
 set_case_analysis 0 [get_ports scan_en]
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/kit_eco_setup.rpt

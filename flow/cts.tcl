@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 7_place
+source $root_dir/tools/router_commands.tcl
 unset_case_analysis [get_ports scan_en]
 
 # Estimate clock wires on M5, the lowest layer of the trunk and upper tree
@@ -46,7 +47,7 @@ proc trunk_nets {port} {
 foreach port {clk axil_clk} {
   set nets [trunk_nets $port]
   foreach net $nets {
-    set_net_routing -layers M6-M7 [$net getName]
+    keep_net_on_layers [$net getName] M6-M7
   }
   set last [lindex $nets end]
   puts "Clock $port: trunk of [llength $nets] nets, branching at [$last getName] with [llength [$last getITerms]] pins"

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_stage 10_route
+source $root_dir/tools/router_commands.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set reports $build_dir/reports
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # Time on the extracted wires
-extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+extract_for_timing $kit_rcx_rules
 global_route -start_incremental
 
 # Repair slew, capacitance and hold
@@ -108,7 +109,7 @@ write_verilog -include_pwr_gnd -remove_cells [concat $kit_tap_cell $fill_masters
 # Report the repaired design, wires extracted by the kit's rules
 check_antennas -report_file $reports/eco_antenna.rpt
 set_case_analysis 0 [get_ports scan_en]
-extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+extract_for_timing $kit_rcx_rules
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
 report_wns -digits 1 > $reports/eco_wns.rpt

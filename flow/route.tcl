@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_stage 9_groute
+source $root_dir/tools/router_commands.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set reports $build_dir/reports
@@ -31,7 +32,7 @@ save_stage 10_route
 # Report the routed design, wires extracted by the kit's rules
 check_antennas -report_file $reports/route_antenna.rpt
 set_case_analysis 0 [get_ports scan_en]
-extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+extract_for_timing $kit_rcx_rules
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold.rpt
 report_wns -digits 1 > $reports/route_wns.rpt
