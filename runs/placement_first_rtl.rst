@@ -85,8 +85,8 @@ Committed flow on the current RTL
 On the RTL at ``143c64c`` the netlist has 113,407 cells (24,123 flip-flops) and 16,513 um2 of cells. The core
 is 679.5 by 136.1 um at 61.9%, with 15 channels of 12.26 um. Synthesis alone reports -250 ps on its own
 timing, so most of the misses come from logic depth, not from the layout. Setup repair first aimed at the worst
-end alone and gave up early, leaving two scan output paths 72 and 98 ps short. With
-``set_opt_config -close_reachable 1`` it works on every end within reach: 85 s more and 1% more area, and
+end alone and gave up early, leaving two scan output paths 72 and 98 ps short. With the
+router's setting to work on every end within reach (``tools/repair_settings.tcl``), it took 85 s more and 1% more area, and
 the scan outputs met. The worst end of each unit after that:
 
 .. list-table::
