@@ -429,6 +429,37 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,316
      - Placement of the lanes, repair in the functional mode and the chunk check
+   * - Outline of 700.65 by 140.13 um, old grid, through the repair ECO
+     - ``9ebe269``
+     - repair ECO
+     - -206.6
+     - -68.1
+     - +4.9
+     - 4,332
+     - 0
+     - 67,103
+     - Static drop at the north edge and over the link macros
+   * - As above, M7 over the link columns by query at 10.8 um and M8 at 10.8 um (``01197f9``), through the
+       repair ECO
+     - ``9ebe269``
+     - repair ECO
+     - -166.6
+     - -12.4
+     - +10.0
+     - 10,372
+     - 0
+     - 67,248
+     - Static drop at the north edge and over the link macros
+   * - As above with the offsets taken to the straps' centre lines (``f324ec6``), kept, through the repair ECO
+     - ``9ebe269``
+     - repair ECO
+     - -131.1
+     - -13.9
+     - +10.1
+     - 13,696, a lower bound
+     - 0
+     - 67,124
+     - Static drop at the north edge and over the link macros
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
