@@ -362,7 +362,7 @@ include model/model.mk
 # The project's own checks beside sign-off, each with the bad case that it must fail
 include checks/checks.mk
 .PHONY: own-checks
-own-checks: check-proof check-proof-bad checks checks-bad check-floorplan check-floorplan-bad
+own-checks: check-proof check-proof-bad checks checks-bad check-floorplan check-floorplan-bad density check-density-bad
 
 # Sign-off: the whole command on the routed design, then the project's own scripts, for the frozen design and the ECO
 # Every part always runs, and the target fails if any does.

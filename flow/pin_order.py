@@ -82,14 +82,16 @@ def west():
         + ["axil_arvalid", "axil_arready"] + bus("axil_araddr", 12) \
         + ["axil_rvalid", "axil_rready"] + bus("axil_rdata", 32) + bus("axil_rresp", 2)
     clocks = ["axil_rst_n", "axil_clk", "clk", "rst_n", "scan_en"]
-    scan = []
-    for chain in range(16):
-        scan += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
-    # Control pins over the north rows at the west end, clocks at mid height, scan over the south rows
+    scan_in = bus("scan_in", 16)
+    scan_out = bus("scan_out", 16)
+    # Control pins over the north rows at the west end, clocks at mid height. Each chain runs as a snake from
+    # the south rows to the north rows, so its scan output lies below the control pins and its input near the
+    # south edge.
     placed = spread(axil, DIE_HEIGHT - 3.0, DIE_HEIGHT - 3.0 - 0.24 * (len(axil) - 1), ["M4", "M6"])
     middle = DIE_HEIGHT / 2
     placed += spread(clocks, middle + 1.0, middle - 1.0, ["M4"])
-    placed += spread(scan, 26.0, 26.0 - 0.72 * (len(scan) - 1), ["M4", "M6"])
+    placed += spread(scan_out, 108.0, 108.0 - 0.72 * (len(scan_out) - 1), ["M4", "M6"])
+    placed += spread(scan_in, 26.0, 26.0 - 0.72 * (len(scan_in) - 1), ["M4", "M6"])
     return placed
 
 
