@@ -24,7 +24,8 @@ set band_bottom [expr {[$core yMin] + 2 * $dbu}]
 set band_top [expr {$band_top - 2 * $dbu}]
 set length [expr {10 * $dbu}]
 set x_start [expr {([$core xMin] + [$core xMax]) / 2}]
-if {$band_top - $band_bottom < 4 * $length / 2} {
+# The vertical wires rise one length from the band's foot, and the horizontal ones stack 2 um apart beside them
+if {$band_top - $band_bottom < $length + 2 * $dbu} {
   error "extraction check: no free band below the macros"
 }
 
