@@ -192,22 +192,11 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 measure repaired "repaired, before legalization"
 
-# Lock the cells that neither the swap nor the repair changed, so that only grown and new cells move
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-puts "kit eco: [llength $held] unchanged cells locked"
-
-# Legalize with bounded moves (um), then free the locked cells again
+# Legalize with bounded moves (um)
+# Unchanged cells are left free, so that the legalizer can shift neighbours by a few sites to make room.
+# With every unchanged cell locked, 4,761 grown or new cells had to go more than 12 rows away, into the
+# crowded middle of the row, and detailed routing ended with 2,033 violations.
 detailed_placement -max_displacement {10 2} -report_file_name $reports/kit_eco_legalize.rpt
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Count the cells that moved and those that changed master
