@@ -53,7 +53,7 @@ $(eval $(call stage,3_taps,taps,$(FLOW)/2_floorplan.odb))
 $(eval $(call stage,4_pins,pins,$(FLOW)/3_taps.odb,flow/pin_order.txt))
 $(eval $(call stage,5_grid,grid,$(FLOW)/4_pins.odb))
 $(eval $(call stage,6_scan,scan_swap,$(FLOW)/5_grid.odb))
-$(eval $(call stage,7_place,place,$(FLOW)/6_scan.odb,flow/scan_stitch.tcl flow/macro_registers.tcl flow/lane_config_regions.tcl flow/queue_regions.tcl flow/placement_regions_remove.tcl tools/repair_settings.tcl))
+$(eval $(call stage,7_place,place,$(FLOW)/6_scan.odb,flow/scan_stitch.tcl flow/macro_registers.tcl flow/lane_config_regions.tcl flow/queue_regions.tcl flow/placement_regions_remove.tcl tools/repair_settings.tcl tools/placement_seed.tcl))
 $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,tools/repair_settings.tcl tools/router_commands.tcl))
 $(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl tools/wire_estimate.tcl))
 # Detailed routing runs on eight threads, a fixed count so that its result repeats

@@ -15,8 +15,9 @@ timing and power figure rests on the typical-only SRAM views, so each one is an 
 Outline and pins
 ----------------
 
-The block is a rectangle of 696.33 by 142.83 um (99,457 um2), with its origin at the lower left corner. The
-core lies 2.16 um inside the die on every side (692.01 by 138.51 um). Signals use M1 to M7 inside the block,
+The block is a rectangle of 700.65 by 140.13 um (98,182 um2, 5:1), with its origin at the lower left corner.
+The outline has been fixed since RTL freeze and will not move with later netlists. The core lies 2.16 um inside
+the die on every side (696.33 by 135.81 um). Signals use M1 to M7 inside the block,
 and M8 and M9 carry its power grid. The abstract obstructs the shapes that the block uses on every layer
 from M1 to M9, so you should route no top-level wire across the outline.
 
@@ -32,27 +33,29 @@ from M1 to M9, so you should route no top-level wire across the outline.
      - ``ing_*``, to the flow classifier
      - 316
      - M5, M7
-     - over the payload banks, x from 152.846 to 553.184 um
+     - header fields at x = 154.7 to 197.1 um, data and handshake at x = 355.7 to 555.4 um
    * - South
      - ``egr_*``, to the inspection engine
      - 333
      - M5, M7
-     - over the payload banks, x from 152.846 to 553.184 um
+     - x = 299.1 to 555.4 um, session, sequence and handshake west of the data
    * - West
      - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``, ``axil_*``, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - 143
      - M4, M6
-     - the whole edge, 2 um clear of each corner
+     - AXI4-Lite at y = 111.9 to 137.1 um, clocks and resets at mid height, scan outputs at y = 97.2 to
+       108.0 um and scan inputs at y = 15.2 to 26.0 um
    * - East
      - none
      - 0
      -
      -
 
-The span of the north and south pins is the span of the payload banks less 1 um at each end, so that no pin
-shape overhangs it. Each pin is one rectangle that touches the die edge. Its centre lies on a routing track
-of its layer, and two pins of one layer on one edge are at least two tracks apart.
+Every pin stands at a fixed place that the committed pin order gives, the same in every run of the flow.
+North and south pins alternate between M5 and M7 every 0.772 um, and each data byte on the south edge stands
+beside its keep bit. Each pin is one rectangle that touches the die edge, and its centre lies on a routing
+track of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +81,8 @@ of its layer, and two pins of one layer on one edge are at least two tracks apar
      - 0.128
      - 0.032 by 0.069
 
-The order and places of the pins within each span are chosen by the pin placer and will change when the
-scripted pin order lands, so these notes give no positions. You place against the pin order file that
-``make views`` writes, ``cancan_tre_pin_order.txt``. Its first line starts with ``#`` and names the columns,
+You place against the pin order file that ``make views`` writes from the routed database,
+``cancan_tre_pin_order.txt``, which holds the places of the committed order. Its first line starts with ``#`` and names the columns,
 and every other line holds one signal pin, with lengths in um from the lower left corner of the die.
 
 .. list-table::

@@ -8,6 +8,7 @@ read_stage 6_scan
 # here; with the enable free, its 27,000 pins were the worst ends and steered the timing-driven placer
 # and the setup repair.
 source $root_dir/tools/repair_settings.tcl
+source $root_dir/tools/placement_seed.tcl
 
 # Hold the lanes' configuration copies in their loop channels, and the two queues under the link macros
 source $flow_dir/lane_config_regions.tcl
@@ -15,11 +16,11 @@ source $flow_dir/queue_regions.tcl
 
 # Place once to learn where the flops sit, with the bank and lane registers held at their macro pins
 source $flow_dir/macro_registers.tcl
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_seed_options
 
 # Stitch the chains by location, then let placement follow the new nets
 source $flow_dir/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$placement_seed_options
 dict for {inst entry} $registers {
   $inst setPlacementStatus PLACED
 }

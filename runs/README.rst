@@ -512,6 +512,66 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,124
      - Static drop at the north edge and over the link macros
+   * - Outline of 700.65 by 140.13 um, old grid, pin placer, flat reserve, to global routing
+     - ``5512b37``
+     - global route
+     - -385.0
+     - -265.7
+     - -27.5
+     - 4,332
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
+   * - As above, queue regions in the south rows under the link macros
+     - ``5512b37``
+     - global route
+     - -541.3
+     - -349.2
+     - -11.0
+     - 29,037
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
+   * - As above, scripted pins with the data over the east half
+     - ``5512b37``
+     - global route
+     - -375.6
+     - -543.6
+     - +1.6
+     - 39,013
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
+   * - As above, scripted pins with the data centred
+     - ``5512b37``
+     - global route
+     - -410.9
+     - -321.7
+     - +5.4
+     - 41,681
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
+   * - Scripted pins with the data over the east half, queue regions at the west end
+     - ``5512b37``
+     - global route
+     - -415.2
+     - -372.6
+     - -26.7
+     - 9,306
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
+   * - As above with the data centred
+     - ``5512b37``
+     - global route
+     - -485.9
+     - -372.5
+     - -19.4
+     - 27,841
+     - not run
+     - not recorded
+     - Fixed outline, pin order and queue regions
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
