@@ -7,8 +7,10 @@ with the flow classifier abutting its north edge and the inspection engine abutt
 takes configuration from the distant control hub on its west edge. What the ports do is specified in the
 Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE plan.
 
-Unless a figure says otherwise, it comes from the flow at ``5512b37`` and from the full sign-off of that
-design, recorded at ``2e24389``. Figures read from the hand-off views come from the views of that flow,
+The outline, the pins and the static drop are those of the flow at ``c1e9770``, with its fixed outline and
+committed pin order. Unless a figure says otherwise, every other figure comes from the flow at ``5512b37`` and
+from the full sign-off of that design, recorded at ``2e24389``, and the views of ``c1e9770`` have not been
+compared again. Figures read from the hand-off views come from the views of that flow,
 written and timed by the scripts of ``bcc824b``. The block is not signed off (see `Open items`_). Every
 timing and power figure rests on the typical-only SRAM views, so each one is an estimate.
 
@@ -307,10 +309,11 @@ Power
 -----
 
 The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 32 for ``VSS``. Each strap is 1.6 um wide
-and runs north to south from y = 2.151 to 140.679 um. The straps repeat at a pitch of 21.6 um, with ``VDD``
+and runs north to south from y = 2.151 to 137.979 um. The straps repeat at a pitch of 21.6 um, with ``VDD``
 from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um). You connect the
-chip's grid to the straps along their length. Below them the block has M8 straps at the same pitch, M7, M6
-and M5 straps over the core, denser M5 straps over the link macros, and M1 and M2 rails.
+chip's grid to the straps along their length. Below them the block has M8 and M7 straps at half that pitch,
+with M7 pairs centred on the link macro columns, M6 and M5 straps over the core, denser M5 straps over the
+link macros, and M1 and M2 rails.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +332,10 @@ and M5 straps over the core, denser M5 straps over the link macros, and M1 and M
      - 19.2 mW
    * - Leakage, in the figures above
      - 4.9 mW
-   * - Static drop on ``VDD``
-     - 3.003% (21.0 mV of 0.7 V), at the input buffers in the top row near x = 547 um
-   * - Static drop on ``VSS``
-     - 2.96% (20.7 mV), near x = 551 um in the top row
+   * - Static drop on ``VDD`` (flow at ``c1e9770``)
+     - 1.78% (12.4 mV of 0.7 V), at a clock buffer at (445.4, 88.3) um
+   * - Static drop on ``VSS`` (flow at ``c1e9770``)
+     - 1.29% (9.0 mV), at the same buffer
 
 Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
 stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
@@ -340,9 +343,9 @@ add to 188.9 mW, and the stated macro power makes up the rest of the total. If t
 replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high.
 
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
-every M9 strap. The block is one level, so it takes the whole limit of the specification, 3% per rail, and leaves nothing for the chip's grid
-above the straps. Any drop between the bumps and the straps adds to the figures above, and ``VDD`` already
-misses the limit.
+every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.78%
+of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.22%.
+The kit update ECO upsizes cells and raises the current, and its drop has not been analysed by sign-off.
 
 Hand-off views
 --------------
@@ -401,12 +404,14 @@ instances, a third of the cells, most of them the x1 drive of AND-OR and OR-AND 
 cell area, and the swap and the new capacitance together cost 90.9 ps of setup slack at placement (runs
 record Kit update trial on the placed design).
 
-The ECO itself is planned and not yet built. It will start from the frozen routed database, swap each banned
-cell for the nearest allowed cell of its function, legalize, repair timing at the new capacitance, reroute
-the touched nets and extract again, and it will be signed off with the same limits. The outline, the pins and
-the grid are not meant to change, but the netlist, the timing models and the SPEF will, and the models'
-arcs will carry the raised capacitance. None of the ECO database, its views or its sign-off exists yet, so
-every view in these notes is of the frozen design before the update.
+The ECO is built (``make kit-eco``, runs record Kit update ECO on the routed design). It starts from a copy of
+the frozen routed database, swaps each banned cell for the next allowed drive of its function in its own
+flavour, legalizes, repairs at the new capacitance with the banned cells barred, routes the changed nets and
+extracts again. On the database of the flow at ``c1e9770`` it swapped 70,127 instances and routed with no
+violation, and it misses setup at SS by 122.5 ps in the router's timing at the raised capacitance. The outline,
+the pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do. The
+ECO's own views and its full sign-off have not been made yet, so every view in these notes is of the frozen
+design.
 
 Open items
 ----------
@@ -414,13 +419,11 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses by 81.9 ps at SS on 168 ends in sign-off. The port arcs hide this, since the misses lie on
-  paths inside the block, but the minimum period of the SS model shows it.
+- Setup misses by 105.4 ps at SS on 234 ends in sign-off of the flow at ``c1e9770``. The port arcs hide
+  this, since the misses lie on paths inside the block, but the minimum period of the SS model shows it.
 - ``egr_tready`` meets its setup share by only 6.2 ps at SS in sign-off, and misses it by 7.5 ps in the
   router's timing of the views (see `Port budgets`_).
-- The static drop on ``VDD`` is 3.003%, over the 3% limit, and no share of the limit is left for the chip's
-  grid.
-- The pins gather each bus at the east end of its span. A scripted pin order is being made, and it will
-  change every position in the pin order file.
-- The kit update ECO is not built beyond its trial on the placed design.
+- The block takes 1.78% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
+  1.22% for the chip's grid above it.
+- The kit update ECO is built but not signed off, and its own views have not been written.
 - The memory views are typical only, so every timing and power figure is an estimate.

@@ -477,15 +477,14 @@ Figure                     Arithmetic                                     Result
 Macro row length           28 × 16.72 + 2 × 8.36 um                       484.9 um
 Channel width              (696.33 − 10 − 484.9) / 15, down to whole      13.392 um
                            sites
-Row bottom                 (135.81 − 84.0) / 2 = 25.91 um, to the grid   25.92 um
+Row bottom                 (135.81 − 84.0) / 2 = 25.91 um, to the grid    25.92 um
 Rows south                 25.92 / 0.27                                   96 rows
-Rows north                 (135.81 − 25.92 − 84.0) / 0.27, whole rows    95 rows
+Rows north                 (135.81 − 25.92 − 84.0) / 0.27, whole rows     95 rows
 Channel area               13.392 × 84.0                                  1,125 um²
 =========================  =============================================  ===========
 
 The floorplan script computes the channel width from the core, keeps it at 10 um or more, and fails when
-the row does not fit. A lane of 8,500
-cells is about 1,490 um² at the estimated 0.175 um² a cell, more than its channel holds, so the lane's
+the row does not fit. A lane of 8,500 cells is about 1,490 um² at the estimated 0.175 um² a cell, more than its channel holds, so the lane's
 registers and cycle 2 logic go in the channel and the rest of the lane in the rows above and below.
 
 From west to east the row holds the pairs below. Positions count from the core's west edge. They hold

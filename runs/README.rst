@@ -572,6 +572,36 @@ slack of the routed design, with wires extracted by the kit's rules.
      - not run
      - not recorded
      - Fixed outline, pin order and queue regions
+   * - Closure flow at the fixed outline, pin order, queue regions, new RTL, rules estimate and new grid, placer seed 1
+     - ``c1e9770``
+     - repair ECO
+     - -475.4
+     - -115.3
+     - +5.1
+     - 9,930
+     - 1,357 after detailed routing
+     - not recorded
+     - Closure flow at the fixed outline
+   * - As above with placer seed 2, kept, through the repair ECO
+     - ``c1e9770``
+     - repair ECO
+     - -112.4
+     - -7.2
+     - +8.7
+     - 7,939
+     - 0
+     - 67,098
+     - Closure flow at the fixed outline
+   * - Kit update ECO on the row above, unchanged cells free in legalization, wires extracted by the updated rules
+     - ``c1e9770``
+     - kit update ECO
+     - -122.5
+     - -29.8
+     - +9.3
+     - not recorded
+     - 0
+     - not recorded
+     - Closure flow at the fixed outline
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.

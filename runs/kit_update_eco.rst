@@ -64,6 +64,15 @@ same 2,033 violations and the same timing, so the reserve does not act on an inc
 The first version of the stage failed on the router violations. The stage now fails only on a banned instance,
 and ``make check-kit-eco`` holds the violations and the slack to the pending list, where both now stand.
 
+Legalization with the unchanged cells free
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The violations sat where the locked legalization had sent 4,761 grown or new cells more than 12 rows away,
+into the crowded middle of the row. The stage now leaves the unchanged cells free, so that the legalizer can
+shift neighbours by a few sites. On the seed-2 database of the closure flow (Closure flow at the fixed outline)
+it moved 61,845 cells and routed 140,794 nets again, and detailed routing ended with no violation. The figures
+of that run are in its record and in the runs table.
+
 Timing
 ------
 
