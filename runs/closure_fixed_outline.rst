@@ -46,7 +46,7 @@ more area in the last step of setup repair after the clock trees for 7 ps, left 
 and its detailed routing stopped with 1,357 violations after 11 rounds and 102 ns of negative slack, so the
 flow now places with seed 2
 (``tools/placement_seed.tcl``). The seed-2 run was made from a copy of the tree at ``c1e9770`` with
-``-random_seed 2`` written into the two global placements, which is what the committed seed file passes.
+seed 2 written into the two global placements, which is what the committed seed file passes.
 
 Paths
 -----
