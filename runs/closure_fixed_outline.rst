@@ -78,6 +78,26 @@ detailed routing ended with no violation. With every unchanged cell locked (Kit 
 left 2,033 violations. At the raised capacitance the router reads -122.5 ps (TNS -29.8 ns), hold +9.3 ps and
 12 pins over the slew limit.
 
+Sign-off subsets
+----------------
+
+The sign-off command's slack, electrical and ir checks ran on the repaired routed design of seed 2 and on its
+kit update ECO, each with its own configuration::
+
+    frozen  OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.10541 ns, g_lane[3].u_lane.p1_ivl[9] to u_resolver.last_head[9];
+                 234 of 59516 endpoints miss, by 3.965 ns in all
+    frozen  PASS  electrical   13 of 13 items passed
+    frozen  ir    VDD 1.78% (12.4 mV), VSS 1.29% (9.0 mV); the check failed only on its stale pending row
+    eco     FAIL  slack        34 of 36 items passed
+            fail output_setup/func/SS: -0.008988 ns, u_ingress.g_line[7].stored[247] to scan_out[15]
+            fail setup/func/SS: -0.12259 ns, 1190 of 59516 endpoints miss, by 23.7 ns in all
+    eco     OPEN  electrical   11 of 13 items passed, 5 pins over the slew limit at SS in each mode
+    eco     PASS  ir           VDD 1.92% (13.5 mV), VSS 1.38% (9.7 mV)
+
+Hold meets at every corner and mode in both (+8.4 ps and +2.8 ps at worst). The full sign-off was not run on
+either database.
+
 What is open
 ------------
 
