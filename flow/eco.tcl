@@ -41,7 +41,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: removed $fill_count fill cells"
 
-# Record the nets and cell masters before the repair
+# Repair setup and hold of the functional mode in rounds that route and extract again
+# Setup is aimed at 10 ps, since the router's timing read 7 to 14 ps worse than sign-off's at SS on the closure
+# database. The scan enable is held low, as in the functional mode. These rounds hold the ends that miss most
+# where they stand and close the others (at c1e9770, 410 failing ends fell to 122).
+source $root_dir/tools/eco_repair_settings.tcl
+set_case_analysis 0 [get_ports scan_en]
+repair_routed $kit_rcx_rules 10 5 3
+unset_case_analysis [get_ports scan_en]
+
+# Record the nets and cell masters before the last repair
 set before [net_signatures $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -52,8 +61,13 @@ foreach inst [$block getInsts] {
 extract_for_timing $kit_rcx_rules
 global_route -start_incremental
 
-# Repair slew, capacitance and hold
-# Hold is repaired to 5 ps, which leaves room for the difference from sign-off's own extraction.
+# Repair the worst setup ends, then slew, capacitance and hold with the scan enable free
+# One setup repair on the worst paths, routed with the hold buffers below, took the worst slack at c1e9770 from
+# -103.2 ps after the rounds to -82.1 ps. With the enable free, the shift paths get hold repair too. Hold is
+# aimed at 5 ps to leave room for the difference from sign-off's own extraction.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -hold -hold_margin 5
 
@@ -87,7 +101,7 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets to route again"
+puts "eco: shift-mode repair: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets to route again"
 
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
