@@ -58,7 +58,7 @@ $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,tools/repair_settings.tcl tool
 $(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl tools/wire_estimate.tcl))
 # Detailed routing runs on eight threads, a fixed count so that its result repeats
 $(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb,tools/router_commands.tcl,ROUTER_RUN_WIDE))
-$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,tools/router_commands.tcl,ROUTER_RUN_WIDE))
+$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,tools/router_commands.tcl tools/eco_repair_settings.tcl,ROUTER_RUN_WIDE))
 
 # Committed pin order, written again only on request
 .PHONY: pin-order
@@ -107,24 +107,39 @@ VIEW_FILES := cancan_tre.gds cancan_tre.lef cancan_tre.v cancan_tre_pin_order.tx
 CHECK_VIEWS = tclsh flow/check_views.tcl
 .PHONY: views-bad
 
-views: $(FLOW)/final/cancan_tre.gds
-	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW)/logs
-	cp $(FLOW)/final/cancan_tre.gds $(FLOW)/final/cancan_tre.v $(VIEWS)/
+# Usage: $(call write_views,BUILD FOLDER,ENVIRONMENT OF THE VIEW SCRIPTS)
+# The views go to BUILD FOLDER/views, from BUILD FOLDER/final for the layout and the netlist.
+define write_views
+	rm -rf $(1)/views $(1)/views_work && mkdir -p $(1)/views $(1)/views_work $(1)/logs
+	cp $(1)/final/cancan_tre.gds $(1)/final/cancan_tre.v $(1)/views/
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(FLOW) $(ROUTER_RUN) flow/views_shared.tcl > $(FLOW)/logs/views_shared.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/views_shared.log; exit 1; }; \
-	grep -E '^pin order: ' $(FLOW)/logs/views_shared.log; \
+	FLOW_BUILD=$(1) $(2) $(ROUTER_RUN) flow/views_shared.tcl > $(1)/logs/views_shared.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_shared.log; exit 1; }; \
+	grep -E '^(views: database|pin order: )' $(1)/logs/views_shared.log; \
 	echo "views: shared views in $$(( $$(date +%s) - start )) s"
-	rm -f $(VIEWS_WORK)/shared.spef
-	grep -v '^set_driving_cell' $(VIEWS)/cancan_tre_func.sdc > $(VIEWS_WORK)/model_func.sdc
-	@if ! grep -q '^set_load' $(VIEWS_WORK)/model_func.sdc; then echo "views: model_func.sdc has no loads"; exit 1; fi
+	rm -f $(1)/views_work/shared.spef
+	grep -v '^set_driving_cell' $(1)/views/cancan_tre_func.sdc > $(1)/views_work/model_func.sdc
+	@if ! grep -q '^set_load' $(1)/views_work/model_func.sdc; then echo "views: model_func.sdc has no loads"; exit 1; fi
 	@for corner in $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
-	  FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func.sdc $(ROUTER_RUN) flow/views.tcl \
-	    > $(FLOW)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/views_$$corner.log; exit 1; }; \
+	  FLOW_BUILD=$(1) $(2) VIEWS_DIR=$(1)/views VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(1)/views_work/model_func.sdc \
+	    $(ROUTER_RUN) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	  echo "views: corner $$corner in $$(( $$(date +%s) - start )) s"; \
 	done
-	$(CHECK_VIEWS) $(VIEWS) $(VIEW_FILES)
+	$(CHECK_VIEWS) $(1)/views $(VIEW_FILES)
+endef
+
+# Views of both databases: the frozen design's in build/flow/views, the kit update ECO's in build/kit_eco/views
+views: frozen-views kit-eco-views
+
+.PHONY: frozen-views kit-eco-views
+frozen-views: $(FLOW)/final/cancan_tre.gds
+	$(call write_views,$(FLOW),)
+
+# The kit update ECO's views: its database, the updated Liberty views and the updated extraction rules
+kit-eco-views: $(KIT_ECO)/final/cancan_tre.gds
+	$(call write_views,$(KIT_ECO),VIEWS_DATABASE=$(KIT_ECO)/12_kit_eco.odb VIEWS_LIBERTY_DIR=$(KIT_ECO)/kit/lib \
+	  VIEWS_RCX_RULES=$(KIT_ECO)/kit/rcx_patterns.rules)
 
 # Timing of the views at one corner: model arcs against the block's own paths, the slack at the ports and
 # between the clocks on the written constraints, the model written with the input drivers, and the model in a

@@ -6,19 +6,20 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set views_dir $build_dir/views
 set work_dir $build_dir/views_work
 source $flow_dir/kit.tcl
+source $flow_dir/views_source.tcl
 
 # Read the slow corner, at which the port budgets are counted
 define_corners SS
-set libraries [kit_liberty SS]
+set libraries [views_liberty SS]
 foreach file $libraries {
   read_liberty -corner SS $file
 }
-read_db $build_dir/11_eco.odb
+read_db $views_database
 set ::clock_tree_built 1
 
 # Extract the wires, so that the budgets count from the extracted clock arrival
 puts "views: shared parasitics"
-extract_parasitics -ext_model_file $kit_rcx_rules
+extract_parasitics -ext_model_file $views_rcx_rules
 write_spef $work_dir/shared.spef
 read_spef $work_dir/shared.spef
 
