@@ -215,26 +215,114 @@ foreach inst [$block getInsts] {
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "kit eco: $moved cells moved, $resized resized, $added added"
 
-# Remove the wires of every net whose pins changed or moved
-set after [net_signatures]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Remove the wires of every net whose pins changed or moved since the signatures given, and return their names
+proc unroute_changed {before} {
+  set after [net_signatures]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $name
   }
-  incr rerouted
+  return $changed
 }
-puts "kit eco: $rerouted nets to route again"
 
-# Route the changed nets
+# Route the nets without wires, writing the reports under the name given
 # Detailed routing takes eight threads, a fixed count so that its result repeats.
-global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
-set_thread_count 8
-detailed_route -output_drc $reports/kit_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set_thread_count 4
+proc route_changed {name} {
+  global_route -end_incremental -congestion_report_file $::reports/${name}_congestion.rpt
+  set_thread_count 8
+  detailed_route -output_drc $::reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  set_thread_count 4
+}
+
+set first_rerouted [unroute_changed $before]
+puts "kit eco: [llength $first_rerouted] nets to route again"
+route_changed kit_eco_swap
+
+# Second round on the routed wires
+# Legalization moved cells and the router laid new wires, which the first repair could only estimate: at
+# c1e9770, the routed ECO read 5 pins over the slew limit at SS and setup 17 ps worse than before routing. Time the
+# routed wires with the updated rules and repair again; the cells that this round leaves alone are locked while
+# its new and resized cells are placed, and only the nets that it changes are routed again.
+extract_for_timing $updated_rules
+measure routed "routed, updated rules"
+set before_second [net_signatures]
+set masters_second [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_second [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters_second $name] || [dict get $masters_second $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set second_added [expr {[llength [$block getInsts]] - [dict size $masters_second]}]
+set second_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_second $name] && [dict get $masters_second $name] ne [[$inst getMaster] getName]} {
+    incr second_resized
+  }
+}
+set second_rerouted [unroute_changed $before_second]
+puts "kit eco: second round: $second_resized resized, $second_added added, [llength $second_rerouted] nets to route again"
+route_changed kit_eco
+set rerouted [lsort -unique [concat $first_rerouted $second_rerouted]]
+
+# Route the nets of the router's last violations again from a new global route, at most three times
+# The detailed router can stall on a few violations in a crowded spot (75 on the release unit's part bus at
+# x = 400 to 460 um, at eab205c). Their nets are taken up whole, so that the global router gives them new paths.
+proc violation_nets {report} {
+  set nets {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match "net:*" $source]} {
+          lappend nets [string map {\\ {}} [string range $source 4 end]]
+        }
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set nets [violation_nets $reports/kit_eco_drc.rpt]
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "kit eco: clean-up $attempt: [llength $nets] nets of the last violations to route again"
+  route_changed kit_eco
+  set rerouted [lsort -unique [concat $rerouted $nets]]
+}
+set rerouted [llength $rerouted]
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $fill_masters
@@ -280,6 +368,7 @@ foreach out [list stdout $channel] {
   puts $out "Cells resized: $resized"
   puts $out "Cells added: $added"
   puts $out "Nets rerouted: $rerouted"
+  puts $out "Second round on the routed wires: $second_resized resized, $second_added added, [llength $second_rerouted] nets rerouted"
   puts $out "Router violations: $drc_count"
   puts $out ""
   puts $out [format "%-36s %9s %10s %9s %9s %9s %6s %6s %6s %6s %8s" State "Setup SS" "TNS SS" "Setup FF" \
