@@ -7,6 +7,7 @@
 include tools/tools.mk
 
 FLOW := build/flow
+KIT_ECO := build/kit_eco
 RTL_FILES ?= rtl/tre_pkg.sv $(filter-out rtl/tre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SCRIPTS := flow/setup.tcl flow/kit.tcl flow/settings.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -99,8 +100,6 @@ gds: $(FLOW)/final/cancan_tre.gds
 # Hand-off views: layout, abstract, netlist and pin order, the constraints of each mode, and a timing model and
 # parasitics per corner
 # A first session writes what the corners share, and each corner then runs in a session of its own.
-VIEWS := $(FLOW)/views
-VIEWS_WORK := $(FLOW)/views_work
 VIEW_CORNERS := SS FF TT
 VIEW_FILES := cancan_tre.gds cancan_tre.lef cancan_tre.v cancan_tre_pin_order.txt cancan_tre_func.sdc \
   cancan_tre_shift.sdc $(foreach corner,$(VIEW_CORNERS),cancan_tre_$(corner).lib cancan_tre_$(corner).spef)
@@ -138,35 +137,45 @@ frozen-views: $(FLOW)/final/cancan_tre.gds
 
 # The kit update ECO's views: its database, the updated Liberty views and the updated extraction rules
 kit-eco-views: $(KIT_ECO)/final/cancan_tre.gds
-	$(call write_views,$(KIT_ECO),VIEWS_DATABASE=$(KIT_ECO)/12_kit_eco.odb VIEWS_LIBERTY_DIR=$(KIT_ECO)/kit/lib \
-	  VIEWS_RCX_RULES=$(KIT_ECO)/kit/rcx_patterns.rules)
+	$(call write_views,$(KIT_ECO),$(KIT_ECO_VIEWS_ENV))
 
 # Timing of the views at one corner: model arcs against the block's own paths, the slack at the ports and
 # between the clocks on the written constraints, the model written with the input drivers, and the model in a
 # top of one instance
 # Reads the views of the last make views.
 VIEWS_TIMING_CORNER ?= SS
-VIEWS_DRIVEN := $(VIEWS_WORK)/driven
 VIEWS_TOP = sta -no_splash -exit flow/views_top.tcl
-.PHONY: views-timing
-views-timing:
-	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_arcs.tcl > $(FLOW)/logs/views_arcs.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/views_arcs.log; exit 1; }
-	@grep '^views arcs: ' $(FLOW)/logs/views_arcs.log
-	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_ports.tcl > $(FLOW)/logs/views_ports.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/views_ports.log; exit 1; }
-	@grep '^views ports: ' $(FLOW)/logs/views_ports.log
-	rm -rf $(VIEWS_DRIVEN) && mkdir -p $(VIEWS_DRIVEN)
-	FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS_DRIVEN) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) VIEWS_MODEL_SDC=$(VIEWS)/cancan_tre_func.sdc \
-	  $(ROUTER_RUN) flow/views.tcl > $(FLOW)/logs/views_driven.log 2>&1 || { tail -20 $(FLOW)/logs/views_driven.log; exit 1; }
-	@if cmp -s $(VIEWS)/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_TIMING_CORNER).lib; then \
+
+# Usage: $(call time_views,BUILD FOLDER,ENVIRONMENT OF THE VIEW SCRIPTS)
+define time_views
+	FLOW_BUILD=$(1) $(2) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_arcs.tcl > $(1)/logs/views_arcs.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_arcs.log; exit 1; }
+	@grep '^views arcs: ' $(1)/logs/views_arcs.log
+	FLOW_BUILD=$(1) $(2) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(ROUTER_RUN) flow/views_ports.tcl > $(1)/logs/views_ports.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_ports.log; exit 1; }
+	@grep '^views ports: ' $(1)/logs/views_ports.log
+	rm -rf $(1)/views_work/driven && mkdir -p $(1)/views_work/driven
+	FLOW_BUILD=$(1) $(2) VIEWS_DIR=$(1)/views_work/driven VIEWS_CORNER=$(VIEWS_TIMING_CORNER) \
+	  VIEWS_MODEL_SDC=$(1)/views/cancan_tre_func.sdc $(ROUTER_RUN) flow/views.tcl > $(1)/logs/views_driven.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_driven.log; exit 1; }
+	@if cmp -s $(1)/views/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(1)/views_work/driven/cancan_tre_$(VIEWS_TIMING_CORNER).lib; then \
 	  echo "views-timing: the $(VIEWS_TIMING_CORNER) model written with the input drivers is the same file"; \
 	else echo "views-timing: the $(VIEWS_TIMING_CORNER) model written with the input drivers differs in \
-	  $$(diff $(VIEWS)/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(VIEWS_DRIVEN)/cancan_tre_$(VIEWS_TIMING_CORNER).lib | grep -c '^<') lines"; fi
-	rm -f $(VIEWS_DRIVEN)/*.spef
-	FLOW_BUILD=$(FLOW) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(VIEWS_TOP) > $(FLOW)/logs/views_top.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/views_top.log; exit 1; }
-	@grep '^views top: ' $(FLOW)/logs/views_top.log
+	  $$(diff $(1)/views/cancan_tre_$(VIEWS_TIMING_CORNER).lib $(1)/views_work/driven/cancan_tre_$(VIEWS_TIMING_CORNER).lib | grep -c '^<') lines"; fi
+	rm -f $(1)/views_work/driven/*.spef
+	FLOW_BUILD=$(1) VIEWS_CORNER=$(VIEWS_TIMING_CORNER) $(VIEWS_TOP) > $(1)/logs/views_top.log 2>&1 \
+	  || { tail -20 $(1)/logs/views_top.log; exit 1; }
+	@grep '^views top: ' $(1)/logs/views_top.log
+endef
+
+KIT_ECO_VIEWS_ENV = VIEWS_DATABASE=$(KIT_ECO)/12_kit_eco.odb VIEWS_LIBERTY_DIR=$(KIT_ECO)/kit/lib \
+  VIEWS_RCX_RULES=$(KIT_ECO)/kit/rcx_patterns.rules
+.PHONY: views-timing kit-eco-views-timing
+views-timing:
+	$(call time_views,$(FLOW),)
+
+kit-eco-views-timing:
+	$(call time_views,$(KIT_ECO),$(KIT_ECO_VIEWS_ENV))
 
 # The bad case lacks one view, holds an empty one, reads constraints from outside and has a broken pin line
 VIEWS_BAD := tests/cases/views_bad
@@ -295,7 +304,6 @@ eco-trial: $(FLOW)/7_place.odb
 # Kit update ECO on a copy of the frozen routed database
 # The copy and the derived views are made afresh on every run, so that a rebuild of the frozen flow cannot change
 # them under the ECO. The extraction check first proves the derived rules on the placed design.
-KIT_ECO := build/kit_eco
 KIT_ECO_START ?= $(FLOW)/11_eco.odb
 KIT_ECO_PLACED ?= $(FLOW)/7_place.odb
 KIT_ECO_SCRIPTS := eco/kit_eco.tcl tools/router_commands.tcl eco/kit_update.py eco/extraction_check.tcl flow/kit.tcl flow/settings.tcl \

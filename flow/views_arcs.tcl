@@ -6,15 +6,16 @@ set views_dir $build_dir/views
 set work_dir $build_dir/views_work
 set corner $::env(VIEWS_CORNER)
 source $flow_dir/kit.tcl
+source $flow_dir/views_source.tcl
 
 set inputs {ing_tvalid ing_hdr_valid ing_hdr_seq[0] ing_tdata[0] egr_tready axil_awvalid axil_wdata[0] axil_araddr[2] rst_n}
 set outputs {ing_tready egr_tvalid egr_tdata[0] egr_seq[0] axil_awready axil_rdata[0] axil_bvalid scan_out[0]}
 
 define_corners $corner
-foreach file [kit_liberty $corner] {
+foreach file [views_liberty $corner] {
   read_liberty -corner $corner $file
 }
-read_db $build_dir/11_eco.odb
+read_db $views_database
 set ::clock_tree_built 1
 read_spef $views_dir/cancan_tre_$corner.spef
 

@@ -5,12 +5,13 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set views_dir $build_dir/views
 set corner $::env(VIEWS_CORNER)
 source $flow_dir/kit.tcl
+source $flow_dir/views_source.tcl
 
 define_corners $corner
-foreach file [kit_liberty $corner] {
+foreach file [views_liberty $corner] {
   read_liberty -corner $corner $file
 }
-read_db $build_dir/11_eco.odb
+read_db $views_database
 set ::clock_tree_built 1
 read_spef $views_dir/cancan_tre_$corner.spef
 read_sdc $views_dir/cancan_tre_func.sdc
