@@ -244,55 +244,65 @@ set first_rerouted [unroute_changed $before]
 puts "kit eco: [llength $first_rerouted] nets to route again"
 route_changed kit_eco_swap
 
-# Second round on the routed wires
+# Repair rounds on the routed wires
 # Legalization moved cells and the router laid new wires, which the first repair could only estimate: at
-# c1e9770, the routed ECO read 5 pins over the slew limit at SS and setup 17 ps worse than before routing. Time the
-# routed wires with the updated rules and repair again; the cells that this round leaves alone are locked while
-# its new and resized cells are placed, and only the nets that it changes are routed again.
-extract_for_timing $updated_rules
-measure routed "routed, updated rules"
-set before_second [net_signatures]
-set masters_second [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_second [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters_second $name] || [dict get $masters_second $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-detailed_placement
-foreach inst $held {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-set second_added [expr {[llength [$block getInsts]] - [dict size $masters_second]}]
+# c1e9770, the routed ECO read 5 pins over the slew limit at SS and setup 17 ps worse than before routing. Each
+# round times the routed wires with the updated rules and repairs again, places its new and resized cells with
+# the others locked, and routes again only the nets that it changed. A round's own buffers can land on nets that
+# the router then lays round a crowded spot, so rounds go on, three at most, while slew misses remain.
 set second_resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_second $name] && [dict get $masters_second $name] ne [[$inst getMaster] getName]} {
-    incr second_resized
+set second_added 0
+set second_rerouted {}
+for {set round 1} {$round <= 3} {incr round} {
+  extract_for_timing $updated_rules
+  measure routed_$round "routed, before round $round"
+  if {$round > 1 && [dict get $states routed_$round slew_violations] == 0} break
+  set before_round [net_signatures]
+  set masters_round [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_round [$inst getName] [[$inst getMaster] getName]
   }
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters_round $name] || [dict get $masters_round $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set round_added [expr {[llength [$block getInsts]] - [dict size $masters_round]}]
+  set round_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_round $name] && [dict get $masters_round $name] ne [[$inst getMaster] getName]} {
+      incr round_resized
+    }
+  }
+  set changed [unroute_changed $before_round]
+  puts "kit eco: round $round on the routed wires: $round_resized resized, $round_added added, [llength $changed] nets to route again"
+  incr second_resized $round_resized
+  incr second_added $round_added
+  set second_rerouted [lsort -unique [concat $second_rerouted $changed]]
+  route_changed kit_eco
 }
-set second_rerouted [unroute_changed $before_second]
-puts "kit eco: second round: $second_resized resized, $second_added added, [llength $second_rerouted] nets to route again"
-route_changed kit_eco
 set rerouted [lsort -unique [concat $first_rerouted $second_rerouted]]
 
 # Route the nets of the router's last violations again from a new global route, at most three times
 # The detailed router can stall on a few violations in a crowded spot (75 on the release unit's part bus at
-# x = 400 to 460 um, at eab205c). Their nets are taken up whole, so that the global router gives them new paths.
+# x = 400 to 460 um in a trial). Their nets are taken up whole, so that the global router gives them new paths.
 proc violation_nets {report} {
   set nets {}
   set channel [open $report]
@@ -368,7 +378,7 @@ foreach out [list stdout $channel] {
   puts $out "Cells resized: $resized"
   puts $out "Cells added: $added"
   puts $out "Nets rerouted: $rerouted"
-  puts $out "Second round on the routed wires: $second_resized resized, $second_added added, [llength $second_rerouted] nets rerouted"
+  puts $out "Rounds on the routed wires: [expr {$round - 1}], $second_resized resized, $second_added added, [llength $second_rerouted] nets rerouted"
   puts $out "Router violations: $drc_count"
   puts $out ""
   puts $out [format "%-36s %9s %10s %9s %9s %9s %6s %6s %6s %6s %8s" State "Setup SS" "TNS SS" "Setup FF" \
