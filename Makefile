@@ -237,6 +237,12 @@ picture-route: $(FLOW)/11_eco.odb
 	  PICTURE_HEATMAP="Placement Density" PICTURE_PNG=$(abspath $(FLOW))/final/route.png $(PICTURE) > $(FLOW)/logs/picture_route.log 2>&1
 	@ls $(FLOW)/final/route.png
 
+# Picture of the kit update ECO
+.PHONY: picture-kit-eco
+picture-kit-eco: $(KIT_ECO)/12_kit_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(KIT_ECO)/final/cancan_tre.def PICTURE_WIDTH=800 PICTURE_LAYERS= \
+	  PICTURE_HEATMAP="Placement Density" PICTURE_PNG=$(abspath $(KIT_ECO))/final/route.png $(PICTURE) > $(KIT_ECO)/logs/picture.log 2>&1
+
 # Slack of every end on the global routes against the extracted routed design, and the layer values of both
 # The estimate routes the global-route database again as detailed routing does. Outside CI.
 CORRELATE := $(FLOW)/correlate
