@@ -249,7 +249,8 @@ route_changed kit_eco_swap
 # c1e9770, the routed ECO read 5 pins over the slew limit at SS and setup 17 ps worse than before routing. Each
 # round times the routed wires with the updated rules and repairs again, places its new and resized cells with
 # the others locked, and routes again only the nets that it changed. A round's own buffers can land on nets that
-# the router then lays round a crowded spot, so rounds go on, three at most, while slew misses remain.
+# the router then lays round a crowded spot, so rounds go on, three at most, while slew misses remain, and
+# slew is repaired to 20% under its limit. Repaired to the limit, three rounds left one pin at 373 ps.
 set second_resized 0
 set second_added 0
 set second_rerouted {}
@@ -263,7 +264,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set masters_round [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
