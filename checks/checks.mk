@@ -115,11 +115,19 @@ check-clocks-bad:
 # without the reservation of one cycle earlier. finish_wait: the resolver waits for the finish's link read
 # only in that step, and fails from any start state. byte_gate: a byte count's amount is zero while its
 # gate is shut, and fails with a one-cycle core reset. interval_limit: no held interval lies both below and
-# above an out-of-order segment, and fails on unordered intervals.
+# above an out-of-order segment, and fails on unordered intervals. top_reset: the top's copy without its own
+# core reset gives the units the same ready flag and lane order, and fails with a one-cycle core reset.
 PROOFS := chunk_fits_proof:proof:wide chunk_reserve_check:bounded:stale finish_wait_proof:proof:anystart \
-  byte_gate_proof:proof:short interval_limit_proof:proof:invalid
+  byte_gate_proof:proof:short interval_limit_proof:proof:invalid top_reset_proof:proof:short
 
-check-proof:
+# Mutated copies that the side-by-side proofs read, each from its module and a file of edits
+MUTANTS := $(CHECKS)/mutants
+MUTANT_COPIES := $(MUTANTS)/cancan_tre_unreset.sv
+
+$(MUTANTS)/cancan_tre_unreset.sv: rtl/cancan_tre.sv checks/top_reset_mutant.sed checks/mutant_copy.sh
+	checks/mutant_copy.sh $< cancan_tre cancan_tre_unreset checks/top_reset_mutant.sed $@
+
+check-proof: $(MUTANT_COPIES)
 	@mkdir -p $(CHECKS)
 	@failed=0; for entry in $(PROOFS); do \
 	  file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; \
@@ -129,7 +137,7 @@ check-proof:
 	  else tail -5 $(CHECKS)/$${file}_$$task.log; echo "check-proof: $$file FAIL"; failed=1; fi; \
 	done; exit $$failed
 
-check-proof-bad:
+check-proof-bad: $(MUTANT_COPIES)
 	@mkdir -p $(CHECKS)
 	@failed=0; for entry in $(PROOFS); do \
 	  file=$${entry%%:*}; bad=$${entry##*:}; \
