@@ -1,6 +1,7 @@
 # Design checks beside sign-off
 
-.PHONY: check-proof check-proof-bad checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad check-clocks check-clocks-bad
+.PHONY: check-proof check-proof-bad checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad check-clocks check-clocks-bad \
+  check-mutant-copy-bad
 
 CHECKS := build/checks
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -127,6 +128,19 @@ MUTANT_COPIES := $(MUTANTS)/cancan_tre_unreset.sv
 $(MUTANTS)/cancan_tre_unreset.sv: rtl/cancan_tre.sv checks/top_reset_mutant.sed checks/mutant_copy.sh
 	checks/mutant_copy.sh $< cancan_tre cancan_tre_unreset checks/top_reset_mutant.sed $@
 
+# The script must refuse an edit that no longer matches a line of its source
+MUTANT_COPY_BAD := tests/cases/mutant_edit_stale
+check-mutant-copy-bad:
+	@mkdir -p $(MUTANTS)
+	@if checks/mutant_copy.sh rtl/cancan_tre.sv cancan_tre cancan_tre_stale $(MUTANT_COPY_BAD)/edits.sed \
+	  $(MUTANTS)/cancan_tre_stale.sv > $(MUTANTS)/stale.log 2>&1; then \
+	  echo "check-mutant-copy-bad: the script wrote a copy from $(MUTANT_COPY_BAD)"; exit 1; \
+	fi; \
+	if ! grep 'changed 0 lines' $(MUTANTS)/stale.log; then \
+	  cat $(MUTANTS)/stale.log; echo "check-mutant-copy-bad: the script failed for another reason"; exit 1; \
+	fi; \
+	echo "check-mutant-copy-bad: the script refused $(MUTANT_COPY_BAD), as it must"
+
 check-proof: $(MUTANT_COPIES)
 	@mkdir -p $(CHECKS)
 	@failed=0; for entry in $(PROOFS); do \
@@ -137,7 +151,7 @@ check-proof: $(MUTANT_COPIES)
 	  else tail -5 $(CHECKS)/$${file}_$$task.log; echo "check-proof: $$file FAIL"; failed=1; fi; \
 	done; exit $$failed
 
-check-proof-bad: $(MUTANT_COPIES)
+check-proof-bad: $(MUTANT_COPIES) check-mutant-copy-bad
 	@mkdir -p $(CHECKS)
 	@failed=0; for entry in $(PROOFS); do \
 	  file=$${entry%%:*}; bad=$${entry##*:}; \
