@@ -104,3 +104,49 @@ stalls-bad:
 	@if awk "$$STALL_TABLE" $(STALL_BAD)/workload.log $(STALL_BAD)/stall_trace.txt; then \
 	  echo "stalls-bad: the table passed a trace cut inside the window"; exit 1; \
 	else echo "stalls-bad: the table refused the cut trace, as it must"; fi
+
+# Payload words read twice with no write between, from a monitor bound to the payload banks
+# A write enable held high through reads changes only such a word, so every run must find none.
+REREAD_BUILD ?= build/tb_rereads
+REREAD_BIN := $(REREAD_BUILD)/obj/Vcancan_tre_tb
+
+# Judge the run logs, each of which must pass and count some reads and no reread
+define REREAD_JUDGE
+FNR == 1 { files++ }
+/^BENCH PASS$$/ { passed[FILENAME] = 1 }
+/^BENCH FAIL/ { failed[FILENAME] = 1 }
+/^rereads: [0-9]+ of [0-9]+ payload reads$$/ { counted[FILENAME]++; rereads[FILENAME] = $$2; reads[FILENAME] = $$4 }
+END {
+  bad = 0
+  for (i = 1; i < ARGC; i++) {
+    f = ARGV[i]
+    if (!passed[f] || failed[f]) { printf "rereads: %s did not pass\n", f; bad = 1; continue }
+    if (counted[f] != 1) { printf "rereads: %s holds %d count lines, not one\n", f, counted[f]; bad = 1; continue }
+    if (reads[f] == 0) { printf "rereads: %s counts no payload read\n", f; bad = 1; continue }
+    printf "rereads: %s: %d of %d payload reads\n", f, rereads[f], reads[f]
+    if (rereads[f] != 0) bad = 1
+  }
+  if (files != ARGC - 1) { print "rereads: a log is missing or empty"; bad = 1 }
+  exit bad
+}
+endef
+export REREAD_JUDGE
+
+.PHONY: rereads rereads-bad
+
+$(REREAD_BIN): $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL) $(TB_MODELS) tb/reread_monitor.sv
+	@mkdir -p $(REREAD_BUILD)
+	@echo "rereads: building the testbench with the reread monitor"
+	$(TB_VERILATOR) $(TB_FLAGS) --top-module cancan_tre_tb -Mdir $(REREAD_BUILD)/obj $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) tb/reread_monitor.sv > $(REREAD_BUILD)/build.log 2>&1 || (tail -40 $(REREAD_BUILD)/build.log; exit 1)
+
+rereads: $(REREAD_BIN)
+	@$(foreach t,$(TB_TESTS),echo "rereads: run $(t): $(TB_RUN_$(t))"; \
+	  $(REREAD_BIN) $(TB_RUN_$(t)) +period_ns=$(TB_PERIOD) > $(REREAD_BUILD)/$(t).log 2>&1;)
+	@awk "$$REREAD_JUDGE" $(addprefix $(REREAD_BUILD)/,$(addsuffix .log,$(TB_TESTS)))
+
+# The judge must refuse a run that read a word again
+REREAD_BAD := tests/cases/reread_found
+rereads-bad:
+	@if awk "$$REREAD_JUDGE" $(REREAD_BAD)/workload.log; then \
+	  echo "rereads-bad: the judge passed a run with a reread"; exit 1; \
+	else echo "rereads-bad: the judge refused the reread, as it must"; fi
