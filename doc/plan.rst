@@ -893,17 +893,27 @@ and each counterexample becomes a testbench case.
 A scan shift simulation runs through every chain, and a short four-state simulation checks that no
 control output is unknown after reset.
 
-Three mutants of sign-off's mutant check change nothing that the ports can show, and a proof beside the
-testbench shows this for each (``make check-proof``). The resolver sets its wait for the finish's link read
-only in the read step of the finish, so clearing the wait in the other steps (mutant 98) changes nothing. The
-amount of the sent byte count is zero whenever the gate of its low word is shut, once the core reset has
-lasted its minimum length, so that gate held open (mutant 11) adds nothing. Only a core reset of one cycle
-would let it add a stale amount. That proof takes the release unit's clearing of its sent byte count in reset
-as given.
+Four mutants of sign-off's mutant check change nothing that the ports can show, and a proof beside the
+testbench shows this for each (``make check-proof``). The numbers below are those of the draw on the RTL of
+``c1e9770``, which gave 27 of 30 mutants caught. The resolver sets its wait for the finish's link read only in
+the read step of the finish, so clearing the wait in the other steps (mutant 99) changes nothing. The amount of
+the sent byte count is zero whenever the gate of its low word is shut, once the core reset has lasted its
+minimum length, so that gate held open (mutant 11) adds nothing. Only a core reset of one cycle would let it
+add a stale amount. That proof takes the release unit's clearing of its sent byte count in reset as given.
 No held interval lies both below and above the kept range of an out-of-order segment, so the interval limit
-term for an early count one below the limit (mutant 100) never finds the limit. That proof takes the
+term for an early count one below the limit (mutant 101) never finds the limit. That proof takes the
 registers of lane cycle 1 as stage 0 loads them and assumes that each held interval starts at or before its
-last byte, which no proof covers. Each proof has a variant that must fail (``make check-proof-bad``).
+last byte, which no proof covers. The top's copy of the core reset held low (mutant 8) gives the units the
+same ready flag and lane order whenever they can read them, which a side-by-side proof of the top and its
+mutated copy shows. It takes as given that the chunk manager and the lanes clear their ready and stage 2
+flags in reset. Each proof has a variant that must fail (``make check-proof-bad``).
+
+Two mutants survive without a proof. Mutant 95 holds the term ``!head_left[0]`` of the chunk manager's
+prefetch choice at 0. After every build of the free lists both prefetch pairs are empty with chunks ready, and
+the lanes then take chunk 1 and the resolver chunk 0 instead of the reverse. That changes the unit's outputs,
+so no proof of the unit applies, and no run of the testbench shows a difference at the ports. Mutant 9 holds
+the write enable of payload bank 7's high macro at 1, which can change only a word read twice with no write
+between. ``make rereads`` counts such reads in every run and found none in 142,691.
 
 Kit update ECO plan
 -------------------
