@@ -1,18 +1,20 @@
 Cancan-TRE integration notes
 ============================
 
-Cancan-TRE is one flat hard block, ``cancan_tre``, on ASAP7. It holds about 133,000 standard cells and 32
+Cancan-TRE is one flat hard block, ``cancan_tre``, on ASAP7. It holds about 135,000 standard cells and 32
 SRAM macros in one row along its long axis, and it runs its core at 1.15 GHz. It sits in the slice's column
 with the flow classifier abutting its north edge and the inspection engine abutting its south edge, and it
 takes configuration from the distant control hub on its west edge. What the ports do is specified in the
 Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE plan.
 
-The outline, the pins and the static drop are those of the flow at ``c1e9770``, with its fixed outline and
-committed pin order. Unless a figure says otherwise, every other figure comes from the flow at ``5512b37`` and
-from the full sign-off of that design, recorded at ``2e24389``, and the views of ``c1e9770`` have not been
-compared again. Figures read from the hand-off views come from the views of that flow,
-written and timed by the scripts of ``bcc824b``. The block is not signed off (see `Open items`_). Every
-timing and power figure rests on the typical-only SRAM views, so each one is an estimate.
+Unless a figure says otherwise, it comes from the frozen design, the repaired routed database of the flow at
+``eab205c``, whose layout stages from placement to the repair ECO are the same in every later commit up to
+``615b3b6``. Timing at the ports and the model figures come from that database's hand-off views, written by
+``make views`` and timed by ``make views-timing``, and the setup, hold, drop and power figures from the full
+sign-off of that database. Figures marked as the kit update ECO's come from its database, built at ``3fe55ea``
+from the frozen one, and from its own views, timed by ``make kit-eco-views-timing``. The ECO's full sign-off
+figures are not in these notes yet. The block is not signed off (see `Open items`_). Every timing and power
+figure rests on the typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
 ----------------
@@ -21,7 +23,8 @@ The block is a rectangle of 700.65 by 140.13 um (98,182 um2, 5:1), with its orig
 The outline has been fixed since RTL freeze and will not move with later netlists. The core lies 2.16 um inside
 the die on every side (696.33 by 135.81 um). Signals use M1 to M7 inside the block,
 and M8 and M9 carry its power grid. The abstract obstructs the shapes that the block uses on every layer
-from M1 to M9, so you should route no top-level wire across the outline.
+from M1 to M9, so you should route no top-level wire across the outline. The kit update ECO keeps the
+outline, the pins and the pin order of the frozen design, and the pins of both abstracts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ from M1 to M9, so you should route no top-level wire across the outline.
      - ``ing_*``, to the flow classifier
      - 316
      - M5, M7
-     - header fields at x = 154.7 to 197.1 um, data and handshake at x = 355.7 to 555.4 um
+     - header fields at x = 154.7 to 197.9 um, data and handshake at x = 356.3 to 555.4 um
    * - South
      - ``egr_*``, to the inspection engine
      - 333
@@ -46,7 +49,7 @@ from M1 to M9, so you should route no top-level wire across the outline.
        ``scan_out[15:0]``
      - 143
      - M4, M6
-     - AXI4-Lite at y = 111.9 to 137.1 um, clocks and resets at mid height, scan outputs at y = 97.2 to
+     - AXI4-Lite at y = 112.0 to 137.1 um, clocks and resets at mid height, scan outputs at y = 97.2 to
        108.0 um and scan inputs at y = 15.2 to 26.0 um
    * - East
      - none
@@ -77,15 +80,16 @@ track of its layer.
    * - M6 (west)
      - 0.064
      - 0.128
-     - 0.032 by 0.069
+     - 0.032 by 0.070
    * - M7 (north, south)
      - 0.064
      - 0.128
-     - 0.032 by 0.069
+     - 0.032 by 0.070
 
 You place against the pin order file that ``make views`` writes from the routed database,
-``cancan_tre_pin_order.txt``, which holds the places of the committed order. Its first line starts with ``#`` and names the columns,
-and every other line holds one signal pin, with lengths in um from the lower left corner of the die.
+``cancan_tre_pin_order.txt``, which holds the places of the committed order. The views of both databases hold
+the same file. Its first line starts with ``#`` and names the columns, and every other line holds one signal
+pin, with lengths in um from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -132,40 +136,44 @@ Clocks
 The two functional clocks are synchronous and every path between them is timed, so the block has no
 synchronizer. Each rising edge of ``axil_clk`` must fall on a rising edge of ``clk`` at the block's pins.
 Inside the block the ``axil_clk`` root is delayed by a buffer chain so that it reaches the control registers
-at the same time as ``clk``, within 30 ps (+22.0 ps at SS and -6.9 ps at FF on the final database). The
-chip therefore delivers the two clocks aligned at the block's pins, not at its registers.
+at the same time as ``clk``, and the clock tree stage stops when the two end more than 30 ps apart there at SS
+or FF. The chip therefore delivers the two clocks aligned at the block's pins, not at its registers.
 
 The register paths between the two clocks leave the margin below, with the derates and uncertainty of the
-functional constraints and the wires extracted (``make views-timing``). An ``axil_clk`` edge that arrives
-later than the ``clk`` edge at the pins takes from the hold of the paths from ``clk`` and from the setup of
-the paths from ``axil_clk``, and an earlier one takes from the other two.
+functional constraints and the wires extracted (``make views-timing`` and ``make kit-eco-views-timing``). An
+``axil_clk`` edge that arrives later than the ``clk`` edge at the pins takes from the hold of the paths from
+``clk`` and from the setup of the paths from ``axil_clk``, and an earlier one takes from the other two.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Setup slack, SS (ps)
-     - Hold slack, SS (ps)
-     - Hold slack, FF (ps)
+     - Frozen, setup SS (ps)
+     - Frozen, hold SS (ps)
+     - ECO, setup SS (ps)
+     - ECO, hold SS (ps)
    * - ``clk`` to ``axil_clk``
-     - 135.0
-     - 95.2
-     - 43.3
+     - 113.4
+     - 52.0
+     - 102.2
+     - 71.1
    * - ``axil_clk`` to ``clk``
-     - 247.4
-     - 129.6
-     - 43.6
+     - 333.8
+     - 123.1
+     - 335.0
+     - 117.3
 
-The ``axil_clk`` edge must therefore arrive within 43 ps of the ``clk`` edge at the pins, either way, with
-hold at FF binding in both directions. That window belongs to the chip's clock tree and must also hold the
-skew that the chip adds between the two pins. The window is that of the functional mode,
-since the crossings were not timed in scan shift.
+At SS the ``axil_clk`` edge may therefore arrive up to 52 ps later or 102 ps earlier than the ``clk`` edge at
+the pins, over both databases. Only SS was timed on these views. Hold at FF bound the window in earlier runs
+(43 ps either way on the views of ``5512b37``), and it has not been timed on the present databases, so you
+should keep the two edges within 43 ps until it is. That window belongs to the chip's clock tree and must also
+hold the skew that the chip adds between the two pins. The crossings were not timed in scan shift.
 
-The mean clock arrival at the block's registers, from sign-off, is given below. The timing models hold
-these trees as clock tree arcs, so you must time the top with propagated clocks. With ideal clocks a timer
-takes the block's tree out of every arc. In a top of one instance the SS clock-to-output
-of ``egr_tvalid`` then read 181.3 ps instead of 709.3 ps, and the setup slack of ``ing_tvalid`` moved from
-1,044.8 ps to 628.1 ps.
+The mean clock arrival at the block's port registers, from the full sign-off of the frozen design, is given
+below. The timing models hold these trees as clock tree arcs, so you must time the top with propagated
+clocks. With ideal clocks a timer takes the block's tree out of every arc. In a top of one instance the SS
+clock-to-output of ``egr_tvalid`` in the frozen design's model then read 251.2 ps instead of 854.9 ps, and the
+setup slack of ``ing_tvalid`` moved from 1,072.6 ps to 586.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +182,17 @@ of ``egr_tvalid`` then read 181.3 ps instead of 709.3 ps, and the setup slack of
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``
-     - 477.3
-     - 367.2
-     - 304.5
-   * - ``axil_clk``
-     - 515.2
-     - 381.3
-     - 301.7
+   * - ``clk``, 691 port registers
+     - 529.1
+     - 404.6
+     - 333.7
+   * - ``axil_clk``, 99 port registers
+     - 540.7
+     - 400.0
+     - 316.6
+
+Sign-off found every port register of ``clk`` within 37.1 ps of the mean at SS, against its limit of 43.5 ps
+(5% of the ``clk`` period), and every port register of ``axil_clk`` within 1.0 ps.
 
 Resets
 ------
@@ -255,11 +266,11 @@ without help from the neighbours.
      - 519
      - 4
 
-In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each
-port group, timed by the router on the written functional constraints with the extracted wires
-(``make views-timing``), is given below. Setup is at SS and hold at FF.
+In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each port
+group, timed by the router at SS on the written functional constraints with the extracted wires of each
+database, is given below. Hold was timed at SS only, and FF was not timed on these views.
 
-.. list-table::
+.. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
 
    * - Ports
@@ -267,43 +278,88 @@ port group, timed by the router on the written functional constraints with the e
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 31.2
-     - ``u_ingress.port_beat[203]``
-     - 13.8
+     - 9.8
+     - ``u_ingress.port_beat[85]``
+     - 37.2
    * - ``ing_tready``
-     - 139.4
+     - 121.5
      - ``ing_tready``
-     - 127.7
+     - 245.5
    * - ``egr_tready``
-     - -7.5
-     - ``u_release.egr_tdata[154]``
-     - 42.2
+     - -26.4
+     - ``u_release.egr_tdata[253]``
+     - 73.9
    * - ``egr_*`` outputs
-     - 36.8
-     - ``egr_tdata[82]``
-     - 36.5
+     - 3.3
+     - ``egr_seq[11]``
+     - 67.3
    * - ``axil_*`` inputs
-     - 430.9
-     - ``u_csr.doomed``
-     - 9.9
+     - 385.7
+     - ``u_csr.axil_arready``
+     - 37.2
    * - ``axil_*`` outputs
-     - 520.5
+     - 487.0
      - ``axil_awready``
-     - 50.2
+     - 130.8
    * - ``rst_n``, ``scan_in``
-     - 189.5
-     - ``u_csr.w_data[21]``
-     - 47.7
+     - 208.5
+     - ``u_csr.axil_rresp[0]``, scan input
+     - 92.4
    * - ``scan_out``
-     - 61.6
-     - ``scan_out[13]``
-     - 34.9
+     - -20.4
+     - ``scan_out[14]``
+     - 127.0
 
-Sign-off times the same ends with its own extraction and reads more slack. It gives ``egr_tready`` 6.2 ps
-at ``u_release.egr_tdata[154]``, where the router reads -7.5 ps, and the egress outputs 79.5 ps at
-``egr_tdata[82]``, where the router reads 36.8 ps. Sign-off's figures are the ones that count, but
-``egr_tready`` has almost no margin in either, so the inspection engine should not take more than its
-350 ps.
+.. list-table:: Kit update ECO (``make kit-eco-views-timing``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack (ps)
+     - Worst setup end
+     - Hold slack (ps)
+   * - ``ing_*`` inputs
+     - -16.8
+     - ``u_ingress.port_beat[73]``
+     - 50.3
+   * - ``ing_tready``
+     - 106.6
+     - ``ing_tready``
+     - 211.4
+   * - ``egr_tready``
+     - -47.9
+     - ``u_release.egr_tdata[253]``
+     - 68.5
+   * - ``egr_*`` outputs
+     - 35.4
+     - ``egr_seq[16]``
+     - 83.2
+   * - ``axil_*`` inputs
+     - 361.5
+     - ``u_csr.axil_arready``
+     - 46.7
+   * - ``axil_*`` outputs
+     - 500.9
+     - ``axil_awready``
+     - 128.9
+   * - ``rst_n``, ``scan_in``
+     - 208.0
+     - ``u_csr.axil_rresp[0]``, scan input
+     - 86.7
+   * - ``scan_out``
+     - -24.3
+     - ``scan_out[14]``
+     - 92.4
+
+Sign-off times the frozen design with its own extraction and does not agree with the router at every port.
+At the outputs it reads more slack, with the worst setup at SS of 10.8 ps at ``scan_out[15]``, where the
+router reads -20.4 ps at ``scan_out[14]``, and the worst output hold of 58.6 ps at FF. At the inputs its
+worst setup at SS is the path from ``scan_in[15]`` into the scan input of the first flop of the east chain
+(``g_lane[3].u_lane.p2_tree_sum[12]``), 68.7 ps late, where the router's timing of the views finds no path
+from a scan input worse than 208.5 ps. The cause of that difference has not been found. Sign-off's worst input hold is 8.4 ps at FF, from
+``axil_araddr[0]``. Its reports list only the five worst paths of each clock, so its slack at ``egr_tready``
+is known at TT (81.3 ps at ``u_release.egr_tdata[212]``) but not at SS. Sign-off's figures are the ones that
+count. ``egr_tready`` misses its share in the router's timing of both databases, so the inspection engine
+should not take more than its 350 ps.
 
 Power
 -----
