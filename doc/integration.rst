@@ -364,12 +364,13 @@ should not take more than its 350 ps.
 Power
 -----
 
-The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 32 for ``VSS``. Each strap is 1.6 um wide
+The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 33 for ``VSS``. Each strap is 1.6 um wide
 and runs north to south from y = 2.151 to 137.979 um. The straps repeat at a pitch of 21.6 um, with ``VDD``
-from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um). You connect the
-chip's grid to the straps along their length. Below them the block has M8 and M7 straps at half that pitch,
-with M7 pairs centred on the link macro columns, M6 and M5 straps over the core, denser M5 straps over the
-link macros, and M1 and M2 rails.
+from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um), and one more
+``VSS`` strap at the east end (x = 696.56 um). You connect the chip's grid to the straps along their length.
+Below them the block has M8 and M7 straps at half that pitch, with M7 pairs centred on the link macro columns,
+M6 and M5 straps over the core, denser M5 straps over the link macros, and M1 and M2 rails. The abstracts of
+both databases hold the same straps.
 
 .. list-table::
    :header-rows: 1
@@ -377,31 +378,32 @@ link macros, and M1 and M2 rails.
    * - Figure
      - Value
    * - Power on the workload (run ``workload``, seed 1, functional mode, TT)
-     - 306.9 mW
+     - 306.6 mW
    * - Of which macros
      - 221.9 mW
    * - Sequential cells
-     - 37.9 mW
+     - 38.7 mW
    * - Combinational cells
-     - 27.9 mW
+     - 25.3 mW
    * - Clock trees
-     - 19.2 mW
+     - 20.6 mW
    * - Leakage, in the figures above
-     - 4.9 mW
-   * - Static drop on ``VDD`` (flow at ``c1e9770``)
-     - 1.78% (12.4 mV of 0.7 V), at a clock buffer at (445.4, 88.3) um
-   * - Static drop on ``VSS`` (flow at ``c1e9770``)
+     - 4.7 mW
+   * - Static drop on ``VDD``
+     - 1.78% (12.4 mV of 0.7 V), at the clock buffer ``clkbuf_5_1__f_clk`` at (445.4, 88.3) um
+   * - Static drop on ``VSS``
      - 1.29% (9.0 mV), at the same buffer
 
 Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
 stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
-add to 188.9 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
-replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high.
+add to 188.6 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
+replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.78%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.22%.
-The kit update ECO upsizes cells and raises the current, and its drop has not been analysed by sign-off.
+The kit update ECO upsizes cells and raises the current, and its power and drop are not in these notes yet.
 
 Hand-off views
 --------------
