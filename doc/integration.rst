@@ -408,9 +408,11 @@ The kit update ECO upsizes cells and raises the current, and its power and drop 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/`` and fails on a missing or empty view, on a
-constraint file that reads a file outside the folder, and on an unreadable pin order line. The flow guide,
-section Hand-off views, describes how each is made.
+``make views`` writes the views of both databases, the frozen design's into ``build/flow/views/`` and the kit
+update ECO's into ``build/kit_eco/views/``. The ECO's views are written from its own database with the updated
+Liberty views and extraction rules. Each set fails its check on a missing or empty view, on a constraint file
+that reads a file outside the folder, and on an unreadable pin order line, and both sets passed it. The flow
+guide, section Hand-off views, describes how each view is made.
 
 .. list-table::
    :header-rows: 1
@@ -432,24 +434,58 @@ section Hand-off views, describes how each is made.
    * - ``cancan_tre_func.sdc``, ``cancan_tre_shift.sdc``
      - the block's constraints of each mode, which stand alone
 
+The two sets share the outline, the pins, the supply straps and the pin order file. The netlist, the
+obstructions, the timing models and the SPEF differ, so you must take all of them from the same set.
+
 Each model was written in a session with only its corner loaded. It holds setup and hold arcs at the 395
 inputs, early and late clock-to-output arcs at the 390 outputs, the clock tree delays, the minimum period and
 the pin capacitances. No model of the scan shift mode is written. The load tables of an output start at the
 port's own capacitance inside the block, and a timer adds your load to it.
 
 The setup and hold arcs carry the block's derates (5% on cells and wires, 10% on the memories), and the
-clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 33 to 39 ps below the block's
-derated paths, and at FF 18 to 23 ps below. To give them the block's derate, set a cell delay derate on the
-model's cell (``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
-``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and hold arcs as they
-are. In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 709.3 to 744.8 ps,
-against 744.2 ps in the block's own derated timing, and the FF one from 435.0 to 456.7 ps, against 456.4 ps.
-The early clock-to-output arcs were not compared with the block.
+clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 34 to 42 ps below the block's
+derated paths in the frozen design's model and 35 to 43 ps below in the ECO's. To give them the block's
+derate, set a cell delay derate on the model's cell (``set_timing_derate -cell_delay -late 1.05`` and
+``-early 0.95`` on ``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and
+hold arcs as they are. In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 854.9
+to 897.6 ps in the frozen design's model, against 897.1 ps in the block's own derated timing, and from 874.4
+to 918.1 ps in the ECO's, against 917.6 ps. The FF and TT models and the early clock-to-output arcs were not
+compared with the block.
 
 The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
-twice. Written with the drivers, the SS and FF models were the same files. The memory views are typical
-only, so every arc through a memory and the minimum period of ``clk`` (982.4 ps at SS) are estimates. That
-minimum period is above the 869 ps clock, which is the setup miss of `Open items`_.
+twice. Written with the drivers, the SS models of both databases were the same files. The memory views are
+typical only, so every arc through a memory and the minimum period of ``clk`` are estimates. That minimum
+period is 956.5 ps in the frozen design's SS model and 936.3 ps in the ECO's, above the 869 ps clock, which is
+the setup miss of `Open items`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc, first table entry
+     - Frozen, SS (ps)
+     - Frozen, FF (ps)
+     - ECO, SS (ps)
+     - ECO, FF (ps)
+   * - ``clk`` to ``egr_tvalid``, late rise
+     - 840.7
+     - 531.4
+     - 864.5
+     - 547.3
+   * - ``ing_tvalid`` setup, rise
+     - -240.3
+     - -154.2
+     - -245.7
+     - -155.4
+   * - ``ing_tvalid`` hold, rise
+     - 397.2
+     - 243.7
+     - 409.7
+     - 248.8
+   * - ``clk`` minimum period
+     - 956.5
+     - 694.3
+     - 936.3
+     - 697.9
 
 Kit update
 ----------
@@ -462,14 +498,72 @@ instances, a third of the cells, most of them the x1 drive of AND-OR and OR-AND 
 cell area, and the swap and the new capacitance together cost 90.9 ps of setup slack at placement (runs
 record Kit update trial on the placed design).
 
-The ECO is built (``make kit-eco``, runs record Kit update ECO on the routed design). It starts from a copy of
-the frozen routed database, swaps each banned cell for the next allowed drive of its function in its own
-flavour, legalizes, repairs at the new capacitance with the banned cells barred, routes the changed nets and
-extracts again. On the database of the flow at ``c1e9770`` it swapped 70,127 instances and routed with no
-violation, and it misses setup at SS by 122.5 ps in the router's timing at the raised capacitance. The outline,
-the pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do. The
-ECO's own views and its full sign-off have not been made yet, so every view in these notes is of the frozen
-design.
+The ECO (``make kit-eco``) starts from a copy of the frozen routed database. It swaps each banned cell for the
+next allowed drive of its function in its own flavour, repairs at the new capacitance with the banned cells
+barred, legalizes, routes the changed nets and extracts again with the updated rules. It then repairs in rounds
+on its routed wires, three at most, and goes on while slew misses remain. Each round places its new and
+resized cells with the others locked and routes again only the nets that it changed. Built at ``3fe55ea`` on
+the frozen database, its summary reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - Banned instances swapped
+     - 70,093
+   * - Cells of another master after the swap and the first repair
+     - 70,145
+   * - Cells added by the first repair
+     - 623
+   * - Cells moved by legalization
+     - 61,880
+   * - Rounds on the routed wires
+     - 3, with 507 cells resized, 1,053 added and 2,387 nets routed again
+   * - Nets routed again in all
+     - 142,344
+   * - Router violations at the end
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - State, router's timing
+     - Setup SS (ps)
+     - Total SS (ns)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Pins over the slew limit
+   * - Frozen design, kit's rules
+     - -81.7
+     - -2.7
+     - +18.4
+     - +8.8
+     - 0
+   * - Frozen design, updated rules
+     - -120.6
+     - -9.3
+     - +18.4
+     - +10.0
+     - 41
+   * - Routed, before the first round
+     - -136.5
+     - -31.3
+     - +25.1
+     - +6.6
+     - 49
+   * - After the ECO, updated rules
+     - -67.3
+     - -24.6
+     - +25.2
+     - +8.1
+     - 0
+
+The rounds cleared the slew misses that legalization and routing left and brought the worst setup slack to
+-67.3 ps, less negative than the frozen design's -81.7 ps. The total negative slack of the ECO is larger than
+the frozen design's with either set of rules, however. The outline, the pins, the pin order and the grid do not change, but the netlist, the timing models
+and the SPEF do, and the ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off figures are not
+in these notes yet.
 
 Open items
 ----------
@@ -477,11 +571,21 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses by 105.4 ps at SS on 234 ends in sign-off of the flow at ``c1e9770``. The port arcs hide
-  this, since the misses lie on paths inside the block, but the minimum period of the SS model shows it.
-- ``egr_tready`` meets its setup share by only 6.2 ps at SS in sign-off, and misses it by 7.5 ps in the
-  router's timing of the views (see `Port budgets`_).
+- Setup misses at SS by 68.7 ps on 115 of 59,516 ends, 1.50 ns in all, in the full sign-off of the frozen
+  design, which therefore fails. The worst end is the scan input of the east chain's first flop, reached from
+  ``scan_in[15]`` (see `Port budgets`_). The misses that follow lie inside the block, from the resolver's queue
+  pointer into its head and position registers and from the lanes' interval registers into the resolver's head
+  registers. The minimum period of
+  the SS model (956.5 ps) shows the misses inside the block. Setup at TT and FF and hold at every corner are met.
+- ``egr_tready`` misses its setup share in the router's timing at SS by 26.4 ps in the frozen design and by
+  47.9 ps in the kit update ECO, the ECO's ingress inputs miss by 16.8 ps, and ``scan_out`` misses by 20.4
+  and 24.3 ps. Sign-off of the frozen design meets every output at SS with 10.8 ps or more, and its slack at
+  ``egr_tready`` at SS was not read (see `Port budgets`_).
+- The clock crossings and the port hold were timed at SS only on these views, so the window between the two
+  clock edges at FF is not known for the present databases.
 - The block takes 1.78% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
   1.22% for the chip's grid above it.
-- The kit update ECO is built but not signed off, and its own views have not been written.
+- The kit update ECO is built and its views are written, but its full sign-off figures are not in these notes
+  yet, so it is not signed off. In the router's timing it misses setup at SS by 67.3 ps at the raised
+  capacitance.
 - The memory views are typical only, so every timing and power figure is an estimate.
