@@ -1,18 +1,20 @@
 Cancan-TRE integration notes
 ============================
 
-Cancan-TRE is one flat hard block, ``cancan_tre``, on ASAP7. It holds about 133,000 standard cells and 32
+Cancan-TRE is one flat hard block, ``cancan_tre``, on ASAP7. It holds about 135,000 standard cells and 32
 SRAM macros in one row along its long axis, and it runs its core at 1.15 GHz. It sits in the slice's column
 with the flow classifier abutting its north edge and the inspection engine abutting its south edge, and it
 takes configuration from the distant control hub on its west edge. What the ports do is specified in the
 Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE plan.
 
-The outline, the pins and the static drop are those of the flow at ``c1e9770``, with its fixed outline and
-committed pin order. Unless a figure says otherwise, every other figure comes from the flow at ``5512b37`` and
-from the full sign-off of that design, recorded at ``2e24389``, and the views of ``c1e9770`` have not been
-compared again. Figures read from the hand-off views come from the views of that flow,
-written and timed by the scripts of ``bcc824b``. The block is not signed off (see `Open items`_). Every
-timing and power figure rests on the typical-only SRAM views, so each one is an estimate.
+Unless a figure says otherwise, it comes from the frozen design, the repaired routed database of the flow at
+``eab205c``, whose layout stages from placement to the repair ECO are the same in every later commit up to
+``615b3b6``. Timing at the ports and the model figures come from that database's hand-off views, written by
+``make views`` and timed by ``make views-timing``, and the setup, hold, drop and power figures from the full
+sign-off of that database. Figures marked as the kit update ECO's come from its database, built at ``3fe55ea``
+from the frozen one, and from its own views, timed by ``make kit-eco-views-timing``. The ECO's full sign-off
+figures are not in these notes yet. The block is not signed off (see `Open items`_). Every timing and power
+figure rests on the typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
 ----------------
@@ -21,7 +23,8 @@ The block is a rectangle of 700.65 by 140.13 um (98,182 um2, 5:1), with its orig
 The outline has been fixed since RTL freeze and will not move with later netlists. The core lies 2.16 um inside
 the die on every side (696.33 by 135.81 um). Signals use M1 to M7 inside the block,
 and M8 and M9 carry its power grid. The abstract obstructs the shapes that the block uses on every layer
-from M1 to M9, so you should route no top-level wire across the outline.
+from M1 to M9, so you should route no top-level wire across the outline. The kit update ECO keeps the
+outline, the pins and the pin order of the frozen design, and the pins of both abstracts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ from M1 to M9, so you should route no top-level wire across the outline.
      - ``ing_*``, to the flow classifier
      - 316
      - M5, M7
-     - header fields at x = 154.7 to 197.1 um, data and handshake at x = 355.7 to 555.4 um
+     - header fields at x = 154.7 to 197.9 um, data and handshake at x = 356.3 to 555.4 um
    * - South
      - ``egr_*``, to the inspection engine
      - 333
@@ -46,7 +49,7 @@ from M1 to M9, so you should route no top-level wire across the outline.
        ``scan_out[15:0]``
      - 143
      - M4, M6
-     - AXI4-Lite at y = 111.9 to 137.1 um, clocks and resets at mid height, scan outputs at y = 97.2 to
+     - AXI4-Lite at y = 112.0 to 137.1 um, clocks and resets at mid height, scan outputs at y = 97.2 to
        108.0 um and scan inputs at y = 15.2 to 26.0 um
    * - East
      - none
@@ -77,15 +80,16 @@ track of its layer.
    * - M6 (west)
      - 0.064
      - 0.128
-     - 0.032 by 0.069
+     - 0.032 by 0.070
    * - M7 (north, south)
      - 0.064
      - 0.128
-     - 0.032 by 0.069
+     - 0.032 by 0.070
 
 You place against the pin order file that ``make views`` writes from the routed database,
-``cancan_tre_pin_order.txt``, which holds the places of the committed order. Its first line starts with ``#`` and names the columns,
-and every other line holds one signal pin, with lengths in um from the lower left corner of the die.
+``cancan_tre_pin_order.txt``, which holds the places of the committed order. The views of both databases hold
+the same file. Its first line starts with ``#`` and names the columns, and every other line holds one signal
+pin, with lengths in um from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -132,40 +136,44 @@ Clocks
 The two functional clocks are synchronous and every path between them is timed, so the block has no
 synchronizer. Each rising edge of ``axil_clk`` must fall on a rising edge of ``clk`` at the block's pins.
 Inside the block the ``axil_clk`` root is delayed by a buffer chain so that it reaches the control registers
-at the same time as ``clk``, within 30 ps (+22.0 ps at SS and -6.9 ps at FF on the final database). The
-chip therefore delivers the two clocks aligned at the block's pins, not at its registers.
+at the same time as ``clk``, and the clock tree stage stops when the two end more than 30 ps apart there at SS
+or FF. The chip therefore delivers the two clocks aligned at the block's pins, not at its registers.
 
 The register paths between the two clocks leave the margin below, with the derates and uncertainty of the
-functional constraints and the wires extracted (``make views-timing``). An ``axil_clk`` edge that arrives
-later than the ``clk`` edge at the pins takes from the hold of the paths from ``clk`` and from the setup of
-the paths from ``axil_clk``, and an earlier one takes from the other two.
+functional constraints and the wires extracted (``make views-timing`` and ``make kit-eco-views-timing``). An
+``axil_clk`` edge that arrives later than the ``clk`` edge at the pins takes from the hold of the paths from
+``clk`` and from the setup of the paths from ``axil_clk``, and an earlier one takes from the other two.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Setup slack, SS (ps)
-     - Hold slack, SS (ps)
-     - Hold slack, FF (ps)
+     - Frozen, setup SS (ps)
+     - Frozen, hold SS (ps)
+     - ECO, setup SS (ps)
+     - ECO, hold SS (ps)
    * - ``clk`` to ``axil_clk``
-     - 135.0
-     - 95.2
-     - 43.3
+     - 113.4
+     - 52.0
+     - 102.2
+     - 71.1
    * - ``axil_clk`` to ``clk``
-     - 247.4
-     - 129.6
-     - 43.6
+     - 333.8
+     - 123.1
+     - 335.0
+     - 117.3
 
-The ``axil_clk`` edge must therefore arrive within 43 ps of the ``clk`` edge at the pins, either way, with
-hold at FF binding in both directions. That window belongs to the chip's clock tree and must also hold the
-skew that the chip adds between the two pins. The window is that of the functional mode,
-since the crossings were not timed in scan shift.
+At SS the ``axil_clk`` edge may therefore arrive up to 52 ps later or 102 ps earlier than the ``clk`` edge at
+the pins, over both databases. Only SS was timed on these views. Hold at FF bound the window in earlier runs
+(43 ps either way on the views of ``5512b37``), and it has not been timed on the present databases, so you
+should keep the two edges within 43 ps until it is. That window belongs to the chip's clock tree and must also
+hold the skew that the chip adds between the two pins. The crossings were not timed in scan shift.
 
-The mean clock arrival at the block's registers, from sign-off, is given below. The timing models hold
-these trees as clock tree arcs, so you must time the top with propagated clocks. With ideal clocks a timer
-takes the block's tree out of every arc. In a top of one instance the SS clock-to-output
-of ``egr_tvalid`` then read 181.3 ps instead of 709.3 ps, and the setup slack of ``ing_tvalid`` moved from
-1,044.8 ps to 628.1 ps.
+The mean clock arrival at the block's port registers, from the full sign-off of the frozen design, is given
+below. The timing models hold these trees as clock tree arcs, so you must time the top with propagated
+clocks. With ideal clocks a timer takes the block's tree out of every arc. In a top of one instance the SS
+clock-to-output of ``egr_tvalid`` in the frozen design's model then read 251.2 ps instead of 854.9 ps, and the
+setup slack of ``ing_tvalid`` moved from 1,072.6 ps to 586.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +182,17 @@ of ``egr_tvalid`` then read 181.3 ps instead of 709.3 ps, and the setup slack of
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``
-     - 477.3
-     - 367.2
-     - 304.5
-   * - ``axil_clk``
-     - 515.2
-     - 381.3
-     - 301.7
+   * - ``clk``, 691 port registers
+     - 529.1
+     - 404.6
+     - 333.7
+   * - ``axil_clk``, 99 port registers
+     - 540.7
+     - 400.0
+     - 316.6
+
+Sign-off found every port register of ``clk`` within 37.1 ps of the mean at SS, against its limit of 43.5 ps
+(5% of the ``clk`` period), and every port register of ``axil_clk`` within 1.0 ps.
 
 Resets
 ------
@@ -255,11 +266,11 @@ without help from the neighbours.
      - 519
      - 4
 
-In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each
-port group, timed by the router on the written functional constraints with the extracted wires
-(``make views-timing``), is given below. Setup is at SS and hold at FF.
+In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each port
+group, timed by the router at SS on the written functional constraints with the extracted wires of each
+database, is given below. Hold was timed at SS only, and FF was not timed on these views.
 
-.. list-table::
+.. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
 
    * - Ports
@@ -267,53 +278,99 @@ port group, timed by the router on the written functional constraints with the e
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 31.2
-     - ``u_ingress.port_beat[203]``
-     - 13.8
+     - 9.8
+     - ``u_ingress.port_beat[85]``
+     - 37.2
    * - ``ing_tready``
-     - 139.4
+     - 121.5
      - ``ing_tready``
-     - 127.7
+     - 245.5
    * - ``egr_tready``
-     - -7.5
-     - ``u_release.egr_tdata[154]``
-     - 42.2
+     - -26.4
+     - ``u_release.egr_tdata[253]``
+     - 73.9
    * - ``egr_*`` outputs
-     - 36.8
-     - ``egr_tdata[82]``
-     - 36.5
+     - 3.3
+     - ``egr_seq[11]``
+     - 67.3
    * - ``axil_*`` inputs
-     - 430.9
-     - ``u_csr.doomed``
-     - 9.9
+     - 385.7
+     - ``u_csr.axil_arready``
+     - 37.2
    * - ``axil_*`` outputs
-     - 520.5
+     - 487.0
      - ``axil_awready``
-     - 50.2
+     - 130.8
    * - ``rst_n``, ``scan_in``
-     - 189.5
-     - ``u_csr.w_data[21]``
-     - 47.7
+     - 208.5
+     - ``u_csr.axil_rresp[0]``, scan input
+     - 92.4
    * - ``scan_out``
-     - 61.6
-     - ``scan_out[13]``
-     - 34.9
+     - -20.4
+     - ``scan_out[14]``
+     - 127.0
 
-Sign-off times the same ends with its own extraction and reads more slack. It gives ``egr_tready`` 6.2 ps
-at ``u_release.egr_tdata[154]``, where the router reads -7.5 ps, and the egress outputs 79.5 ps at
-``egr_tdata[82]``, where the router reads 36.8 ps. Sign-off's figures are the ones that count, but
-``egr_tready`` has almost no margin in either, so the inspection engine should not take more than its
-350 ps.
+.. list-table:: Kit update ECO (``make kit-eco-views-timing``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack (ps)
+     - Worst setup end
+     - Hold slack (ps)
+   * - ``ing_*`` inputs
+     - -16.8
+     - ``u_ingress.port_beat[73]``
+     - 50.3
+   * - ``ing_tready``
+     - 106.6
+     - ``ing_tready``
+     - 211.4
+   * - ``egr_tready``
+     - -47.9
+     - ``u_release.egr_tdata[253]``
+     - 68.5
+   * - ``egr_*`` outputs
+     - 35.4
+     - ``egr_seq[16]``
+     - 83.2
+   * - ``axil_*`` inputs
+     - 361.5
+     - ``u_csr.axil_arready``
+     - 46.7
+   * - ``axil_*`` outputs
+     - 500.9
+     - ``axil_awready``
+     - 128.9
+   * - ``rst_n``, ``scan_in``
+     - 208.0
+     - ``u_csr.axil_rresp[0]``, scan input
+     - 86.7
+   * - ``scan_out``
+     - -24.3
+     - ``scan_out[14]``
+     - 92.4
+
+Sign-off times the frozen design with its own extraction and does not agree with the router at every port.
+At the outputs it reads more slack, with the worst setup at SS of 10.8 ps at ``scan_out[15]``, where the
+router reads -20.4 ps at ``scan_out[14]``, and the worst output hold of 58.6 ps at FF. At the inputs its
+worst setup at SS is the path from ``scan_in[15]`` into the scan input of the first flop of the east chain
+(``g_lane[3].u_lane.p2_tree_sum[12]``), 68.7 ps late, where the router's timing of the views finds no path
+from a scan input worse than 208.5 ps. The cause of that difference has not been found. Sign-off's worst input hold is 8.4 ps at FF, from
+``axil_araddr[0]``. Its reports list only the five worst paths of each clock, so its slack at ``egr_tready``
+is known at TT (81.3 ps at ``u_release.egr_tdata[212]``) but not at SS. Sign-off's figures are the ones that
+count. ``egr_tready`` misses its share in the router's timing of both databases, so the inspection engine
+should not take more than its 350 ps.
 
 Power
 -----
 
-The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 32 for ``VSS``. Each strap is 1.6 um wide
+The supply pins are the M9 straps of the grid, 32 for ``VDD`` and 33 for ``VSS``. Each strap is 1.6 um wide
 and runs north to south from y = 2.151 to 137.979 um. The straps repeat at a pitch of 21.6 um, with ``VDD``
-from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um). You connect the
-chip's grid to the straps along their length. Below them the block has M8 and M7 straps at half that pitch,
-with M7 pairs centred on the link macro columns, M6 and M5 straps over the core, denser M5 straps over the
-link macros, and M1 and M2 rails.
+from x = 7.96 um and ``VSS`` 2.6 um to the west of each ``VDD`` strap (from x = 5.36 um), and one more
+``VSS`` strap at the east end (x = 696.56 um). You connect the chip's grid to the straps along their length.
+Below them the block has M8 and M7 straps at half that pitch, with M7 pairs centred on the link macro columns,
+M6 and M5 straps over the core, denser M5 straps over the link macros, and M1 and M2 rails. The abstracts of
+both databases hold the same straps.
 
 .. list-table::
    :header-rows: 1
@@ -321,38 +378,41 @@ link macros, and M1 and M2 rails.
    * - Figure
      - Value
    * - Power on the workload (run ``workload``, seed 1, functional mode, TT)
-     - 306.9 mW
+     - 306.6 mW
    * - Of which macros
      - 221.9 mW
    * - Sequential cells
-     - 37.9 mW
+     - 38.7 mW
    * - Combinational cells
-     - 27.9 mW
+     - 25.3 mW
    * - Clock trees
-     - 19.2 mW
+     - 20.6 mW
    * - Leakage, in the figures above
-     - 4.9 mW
-   * - Static drop on ``VDD`` (flow at ``c1e9770``)
-     - 1.78% (12.4 mV of 0.7 V), at a clock buffer at (445.4, 88.3) um
-   * - Static drop on ``VSS`` (flow at ``c1e9770``)
+     - 4.7 mW
+   * - Static drop on ``VDD``
+     - 1.78% (12.4 mV of 0.7 V), at the clock buffer ``clkbuf_5_1__f_clk`` at (445.4, 88.3) um
+   * - Static drop on ``VSS``
      - 1.29% (9.0 mV), at the same buffer
 
 Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
 stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
-add to 188.9 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
-replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high.
+add to 188.6 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
+replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.78%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.22%.
-The kit update ECO upsizes cells and raises the current, and its drop has not been analysed by sign-off.
+The kit update ECO upsizes cells and raises the current, and its power and drop are not in these notes yet.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/`` and fails on a missing or empty view, on a
-constraint file that reads a file outside the folder, and on an unreadable pin order line. The flow guide,
-section Hand-off views, describes how each is made.
+``make views`` writes the views of both databases, the frozen design's into ``build/flow/views/`` and the kit
+update ECO's into ``build/kit_eco/views/``. The ECO's views are written from its own database with the updated
+Liberty views and extraction rules. Each set fails its check on a missing or empty view, on a constraint file
+that reads a file outside the folder, and on an unreadable pin order line, and both sets passed it. The flow
+guide, section Hand-off views, describes how each view is made.
 
 .. list-table::
    :header-rows: 1
@@ -374,24 +434,58 @@ section Hand-off views, describes how each is made.
    * - ``cancan_tre_func.sdc``, ``cancan_tre_shift.sdc``
      - the block's constraints of each mode, which stand alone
 
+The two sets share the outline, the pins, the supply straps and the pin order file. The netlist, the
+obstructions, the timing models and the SPEF differ, so you must take all of them from the same set.
+
 Each model was written in a session with only its corner loaded. It holds setup and hold arcs at the 395
 inputs, early and late clock-to-output arcs at the 390 outputs, the clock tree delays, the minimum period and
 the pin capacitances. No model of the scan shift mode is written. The load tables of an output start at the
 port's own capacitance inside the block, and a timer adds your load to it.
 
 The setup and hold arcs carry the block's derates (5% on cells and wires, 10% on the memories), and the
-clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 33 to 39 ps below the block's
-derated paths, and at FF 18 to 23 ps below. To give them the block's derate, set a cell delay derate on the
-model's cell (``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
-``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and hold arcs as they
-are. In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 709.3 to 744.8 ps,
-against 744.2 ps in the block's own derated timing, and the FF one from 435.0 to 456.7 ps, against 456.4 ps.
-The early clock-to-output arcs were not compared with the block.
+clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 34 to 42 ps below the block's
+derated paths in the frozen design's model and 35 to 43 ps below in the ECO's. To give them the block's
+derate, set a cell delay derate on the model's cell (``set_timing_derate -cell_delay -late 1.05`` and
+``-early 0.95`` on ``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and
+hold arcs as they are. In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 854.9
+to 897.6 ps in the frozen design's model, against 897.1 ps in the block's own derated timing, and from 874.4
+to 918.1 ps in the ECO's, against 917.6 ps. The FF and TT models and the early clock-to-output arcs were not
+compared with the block.
 
 The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
-twice. Written with the drivers, the SS and FF models were the same files. The memory views are typical
-only, so every arc through a memory and the minimum period of ``clk`` (982.4 ps at SS) are estimates. That
-minimum period is above the 869 ps clock, which is the setup miss of `Open items`_.
+twice. Written with the drivers, the SS models of both databases were the same files. The memory views are
+typical only, so every arc through a memory and the minimum period of ``clk`` are estimates. That minimum
+period is 956.5 ps in the frozen design's SS model and 936.3 ps in the ECO's, above the 869 ps clock, which is
+the setup miss of `Open items`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc, first table entry
+     - Frozen, SS (ps)
+     - Frozen, FF (ps)
+     - ECO, SS (ps)
+     - ECO, FF (ps)
+   * - ``clk`` to ``egr_tvalid``, late rise
+     - 840.7
+     - 531.4
+     - 864.5
+     - 547.3
+   * - ``ing_tvalid`` setup, rise
+     - -240.3
+     - -154.2
+     - -245.7
+     - -155.4
+   * - ``ing_tvalid`` hold, rise
+     - 397.2
+     - 243.7
+     - 409.7
+     - 248.8
+   * - ``clk`` minimum period
+     - 956.5
+     - 694.3
+     - 936.3
+     - 697.9
 
 Kit update
 ----------
@@ -404,14 +498,72 @@ instances, a third of the cells, most of them the x1 drive of AND-OR and OR-AND 
 cell area, and the swap and the new capacitance together cost 90.9 ps of setup slack at placement (runs
 record Kit update trial on the placed design).
 
-The ECO is built (``make kit-eco``, runs record Kit update ECO on the routed design). It starts from a copy of
-the frozen routed database, swaps each banned cell for the next allowed drive of its function in its own
-flavour, legalizes, repairs at the new capacitance with the banned cells barred, routes the changed nets and
-extracts again. On the database of the flow at ``c1e9770`` it swapped 70,127 instances and routed with no
-violation, and it misses setup at SS by 122.5 ps in the router's timing at the raised capacitance. The outline,
-the pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do. The
-ECO's own views and its full sign-off have not been made yet, so every view in these notes is of the frozen
-design.
+The ECO (``make kit-eco``) starts from a copy of the frozen routed database. It swaps each banned cell for the
+next allowed drive of its function in its own flavour, repairs at the new capacitance with the banned cells
+barred, legalizes, routes the changed nets and extracts again with the updated rules. It then repairs in rounds
+on its routed wires, three at most, and goes on while slew misses remain. Each round places its new and
+resized cells with the others locked and routes again only the nets that it changed. Built at ``3fe55ea`` on
+the frozen database, its summary reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - Banned instances swapped
+     - 70,093
+   * - Cells of another master after the swap and the first repair
+     - 70,145
+   * - Cells added by the first repair
+     - 623
+   * - Cells moved by legalization
+     - 61,880
+   * - Rounds on the routed wires
+     - 3, with 507 cells resized, 1,053 added and 2,387 nets routed again
+   * - Nets routed again in all
+     - 142,344
+   * - Router violations at the end
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - State, router's timing
+     - Setup SS (ps)
+     - Total SS (ns)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Pins over the slew limit
+   * - Frozen design, kit's rules
+     - -81.7
+     - -2.7
+     - +18.4
+     - +8.8
+     - 0
+   * - Frozen design, updated rules
+     - -120.6
+     - -9.3
+     - +18.4
+     - +10.0
+     - 41
+   * - Routed, before the first round
+     - -136.5
+     - -31.3
+     - +25.1
+     - +6.6
+     - 49
+   * - After the ECO, updated rules
+     - -67.3
+     - -24.6
+     - +25.2
+     - +8.1
+     - 0
+
+The rounds cleared the slew misses that legalization and routing left and brought the worst setup slack to
+-67.3 ps, less negative than the frozen design's -81.7 ps. The total negative slack of the ECO is larger than
+the frozen design's with either set of rules, however. The outline, the pins, the pin order and the grid do not change, but the netlist, the timing models
+and the SPEF do, and the ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off figures are not
+in these notes yet.
 
 Open items
 ----------
@@ -419,11 +571,21 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses by 105.4 ps at SS on 234 ends in sign-off of the flow at ``c1e9770``. The port arcs hide
-  this, since the misses lie on paths inside the block, but the minimum period of the SS model shows it.
-- ``egr_tready`` meets its setup share by only 6.2 ps at SS in sign-off, and misses it by 7.5 ps in the
-  router's timing of the views (see `Port budgets`_).
+- Setup misses at SS by 68.7 ps on 115 of 59,516 ends, 1.50 ns in all, in the full sign-off of the frozen
+  design, which therefore fails. The worst end is the scan input of the east chain's first flop, reached from
+  ``scan_in[15]`` (see `Port budgets`_). The misses that follow lie inside the block, from the resolver's queue
+  pointer into its head and position registers and from the lanes' interval registers into the resolver's head
+  registers. The minimum period of
+  the SS model (956.5 ps) shows the misses inside the block. Setup at TT and FF and hold at every corner are met.
+- ``egr_tready`` misses its setup share in the router's timing at SS by 26.4 ps in the frozen design and by
+  47.9 ps in the kit update ECO, the ECO's ingress inputs miss by 16.8 ps, and ``scan_out`` misses by 20.4
+  and 24.3 ps. Sign-off of the frozen design meets every output at SS with 10.8 ps or more, and its slack at
+  ``egr_tready`` at SS was not read (see `Port budgets`_).
+- The clock crossings and the port hold were timed at SS only on these views, so the window between the two
+  clock edges at FF is not known for the present databases.
 - The block takes 1.78% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
   1.22% for the chip's grid above it.
-- The kit update ECO is built but not signed off, and its own views have not been written.
+- The kit update ECO is built and its views are written, but its full sign-off figures are not in these notes
+  yet, so it is not signed off. In the router's timing it misses setup at SS by 67.3 ps at the raised
+  capacitance.
 - The memory views are typical only, so every timing and power figure is an estimate.
