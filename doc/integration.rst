@@ -148,26 +148,35 @@ functional constraints and the wires extracted (``make views-timing`` and ``make
    :header-rows: 1
 
    * - Paths
-     - Frozen, setup SS (ps)
-     - Frozen, hold SS (ps)
-     - ECO, setup SS (ps)
-     - ECO, hold SS (ps)
+     - Database
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
    * - ``clk`` to ``axil_clk``
+     - frozen
      - 113.4
      - 52.0
+     - 28.8
+   * - ``clk`` to ``axil_clk``
+     - kit update ECO
      - 102.2
      - 71.1
+     - 39.8
    * - ``axil_clk`` to ``clk``
+     - frozen
      - 333.8
      - 123.1
+     - 35.4
+   * - ``axil_clk`` to ``clk``
+     - kit update ECO
      - 335.0
      - 117.3
+     - 30.0
 
-At SS the ``axil_clk`` edge may therefore arrive up to 52 ps later or 102 ps earlier than the ``clk`` edge at
-the pins, over both databases. Only SS was timed on these views. Hold at FF bound the window in earlier runs
-(43 ps either way on the views of ``5512b37``), and it has not been timed on the present databases, so you
-should keep the two edges within 43 ps until it is. That window belongs to the chip's clock tree and must also
-hold the skew that the chip adds between the two pins. The crossings were not timed in scan shift.
+The ``axil_clk`` edge must therefore arrive within 28 ps of the ``clk`` edge at the pins, either way, with hold
+at FF binding in both directions: 28.8 ps for a late ``axil_clk`` edge in the frozen design and 30.0 ps for an
+early one in the ECO. That window belongs to the chip's clock tree and must also hold the skew that the chip
+adds between the two pins. The crossings were not timed in scan shift.
 
 The mean clock arrival at the block's port registers, from the full sign-off of the frozen design, is given
 below. The timing models hold these trees as clock tree arcs, so you must time the top with propagated
@@ -268,7 +277,9 @@ without help from the neighbours.
 
 In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each port
 group, timed by the router at SS on the written functional constraints with the extracted wires of each
-database, is given below. Hold was timed at SS only, and FF was not timed on these views.
+database, is given below with the hold slack at SS. At FF (``VIEWS_TIMING_CORNER=FF``) every port group meets
+hold too, the least being the ``axil_*`` inputs with 8.7 ps in the frozen design (12.5 ps in the ECO), the
+``ing_*`` inputs with 11.7 ps (19.2 ps) and the ``egr_*`` outputs with 32.2 ps (38.2 ps).
 
 .. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
@@ -581,8 +592,7 @@ section What is open.
   47.9 ps in the kit update ECO, the ECO's ingress inputs miss by 16.8 ps, and ``scan_out`` misses by 20.4
   and 24.3 ps. Sign-off of the frozen design meets every output at SS with 10.8 ps or more, and its slack at
   ``egr_tready`` at SS was not read (see `Port budgets`_).
-- The clock crossings and the port hold were timed at SS only on these views, so the window between the two
-  clock edges at FF is not known for the present databases.
+- Hold at FF leaves a window of 28 ps between the two clock edges at the pins (see `Clocks`_).
 - The block takes 1.78% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
   1.22% for the chip's grid above it.
 - The kit update ECO is built and its views are written, but its full sign-off figures are not in these notes
