@@ -12,8 +12,8 @@ Unless a figure says otherwise, it comes from the frozen design, the repaired ro
 ``615b3b6``. Timing at the ports and the model figures come from that database's hand-off views, written by
 ``make views`` and timed by ``make views-timing``, and the setup, hold, drop and power figures from the full
 sign-off of that database. Figures marked as the kit update ECO's come from its database, built at ``3fe55ea``
-from the frozen one, and from its own views, timed by ``make kit-eco-views-timing``. The ECO's full sign-off
-figures are not in these notes yet. The block is not signed off (see `Open items`_). Every timing and power
+from the frozen one, from its own views, timed by ``make kit-eco-views-timing``, and from its full sign-off at
+``3fe55ea``. The block is not signed off (see `Open items`_). Every timing and power
 figure rests on the typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -414,7 +414,8 @@ comes from a simulation without cell delays, so glitch power is left out.
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.78%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.22%.
-The kit update ECO upsizes cells and raises the current, and its power and drop are not in these notes yet.
+The kit update ECO upsizes cells and raises the power on the workload to 310.6 mW and the drop to 1.91% on
+``VDD`` (13.3 mV) and 1.39% on ``VSS``, in its own sign-off.
 
 Hand-off views
 --------------
@@ -573,8 +574,9 @@ the frozen database, its summary reads:
 The rounds cleared the slew misses that legalization and routing left and brought the worst setup slack to
 -67.3 ps, less negative than the frozen design's -81.7 ps. The total negative slack of the ECO is larger than
 the frozen design's with either set of rules, however. The outline, the pins, the pin order and the grid do not change, but the netlist, the timing models
-and the SPEF do, and the ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off figures are not
-in these notes yet.
+and the SPEF do, and the ECO's views hold them (see `Hand-off views`_). In its full sign-off the ECO misses
+setup at SS by 69.2 ps on 1,239 ends (20.3 ns in all), meets setup at TT and FF, meets hold with 7.3 ps at FF,
+and has no pin over the slew limit.
 
 Open items
 ----------
@@ -594,8 +596,7 @@ section What is open.
   ``egr_tready`` at SS was not read (see `Port budgets`_).
 - Hold at FF leaves a window of 28 ps between the two clock edges at the pins (see `Clocks`_).
 - The block takes 1.78% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.22% for the chip's grid above it.
-- The kit update ECO is built and its views are written, but its full sign-off figures are not in these notes
-  yet, so it is not signed off. In the router's timing it misses setup at SS by 67.3 ps at the raised
-  capacitance.
+  1.22% for the chip's grid above it. After the kit update ECO it takes 1.91%, which leaves 1.09%.
+- The kit update ECO is built, its views are written and it was signed off in full, but it misses setup at SS
+  by 69.2 ps on 1,239 ends at the raised capacitance, so it is not signed off either.
 - The memory views are typical only, so every timing and power figure is an estimate.
