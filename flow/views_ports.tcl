@@ -16,13 +16,21 @@ set ::clock_tree_built 1
 read_spef $views_dir/cancan_tre_$corner.spef
 read_sdc $views_dir/cancan_tre_func.sdc
 
-# Read the worst end of one report
+# Read the worst end of one report, over all of its path groups
+# The report gives one table for each clock group, so the first table is not always the worst.
 proc worst_end {arguments} {
   with_output_to_variable text [list report_checks {*}$arguments -format end -digits 1]
-  if {![regexp -line {^\s*(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)} $text -> end slack]} {
+  set pattern {^\s*(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)}
+  set worst {}
+  foreach {line end slack} [regexp -all -line -inline $pattern $text] {
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $end]
+    }
+  }
+  if {$worst eq ""} {
     error "views ports: no path for report_checks $arguments\n$text"
   }
-  list $slack $end
+  return $worst
 }
 
 # Time the register paths between the two clocks
