@@ -313,9 +313,9 @@ hold too, the least being the ``axil_*`` inputs with 8.7 ps in the frozen design
      - ``axil_awready``
      - 130.8
    * - ``rst_n``, ``scan_in``
-     - 208.5
-     - ``u_csr.axil_rresp[0]``, scan input
-     - 92.4
+     - -67.0
+     - ``g_lane[3].u_lane.p2_tree_sum[12]``, scan input
+     - 73.8
    * - ``scan_out``
      - -20.4
      - ``scan_out[14]``
@@ -353,9 +353,9 @@ hold too, the least being the ``axil_*`` inputs with 8.7 ps in the frozen design
      - ``axil_awready``
      - 128.9
    * - ``rst_n``, ``scan_in``
-     - 208.0
-     - ``u_csr.axil_rresp[0]``, scan input
-     - 86.7
+     - -53.9
+     - ``u_release.oq_data[0][129]``, scan input
+     - 69.1
    * - ``scan_out``
      - -24.3
      - ``scan_out[14]``
@@ -365,8 +365,8 @@ Sign-off times the frozen design with its own extraction and does not agree with
 At the outputs it reads more slack, with the worst setup at SS of 10.8 ps at ``scan_out[15]``, where the
 router reads -20.4 ps at ``scan_out[14]``, and the worst output hold of 58.6 ps at FF. At the inputs its
 worst setup at SS is the path from ``scan_in[15]`` into the scan input of the first flop of the east chain
-(``g_lane[3].u_lane.p2_tree_sum[12]``), 68.7 ps late, where the router's timing of the views finds no path
-from a scan input worse than 208.5 ps. The cause of that difference has not been found. Sign-off's worst input hold is 8.4 ps at FF, from
+(``g_lane[3].u_lane.p2_tree_sum[12]``), 68.7 ps late, where the router's timing of the views reads 67.0 ps.
+Sign-off's worst input hold is 8.4 ps at FF, from
 ``axil_araddr[0]``. Its reports list only the five worst paths of each clock, so its slack at ``egr_tready``
 is known at TT (81.3 ps at ``u_release.egr_tdata[212]``) but not at SS. Sign-off's figures are the ones that
 count. ``egr_tready`` misses its share in the router's timing of both databases, so the inspection engine
