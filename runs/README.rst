@@ -602,6 +602,36 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - not recorded
      - Closure flow at the fixed outline
+   * - Closure flow with setup repair on the routed wires in the repair ECO (rounds that route again, then one repair of the worst paths)
+     - ``c1e9770``
+     - repair ECO
+     - -82.1
+     - -2.8
+     - +8.7
+     - 7,939
+     - 0
+     - 67,138
+     - Setup repair on routed wires and the full sign-off
+   * - Kit update ECO on the row above, three repair rounds on its routed wires, slew to 20% under the limit
+     - ``c1e9770``
+     - kit update ECO
+     - -67.3
+     - -24.6
+     - +8.1
+     - not recorded
+     - 0
+     - 68,590
+     - Setup repair on routed wires and the full sign-off
+   * - Trial: scan chains cut into bands across the row, each chain out east and back west (not kept)
+     - ``c1e9770``
+     - repair ECO
+     - -119.5
+     - -3.1
+     - +9.3
+     - not recorded
+     - 0
+     - not recorded
+     - Setup repair on routed wires and the full sign-off
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
