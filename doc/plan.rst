@@ -905,7 +905,7 @@ term for an early count one below the limit (mutant 101) never finds the limit. 
 registers of lane cycle 1 as stage 0 loads them and assumes that each held interval starts at or before its
 last byte, which no proof covers. The top's copy of the core reset held low (mutant 8) gives the units the
 same ready flag and lane order whenever they can read them, which a side-by-side proof of the top and its
-mutated copy shows. It takes as given that the chunk manager and the lanes clear their ready and stage 2
+mutated copy shows at the units' inputs rather than at the ports. It takes as given that the chunk manager and the lanes clear their ready and stage 2
 flags in reset. Each proof has a variant that must fail (``make check-proof-bad``).
 
 Two mutants survive without a proof. Mutant 95 holds the term ``!head_left[0]`` of the chunk manager's
