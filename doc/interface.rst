@@ -176,11 +176,12 @@ Every segment is processed as follows, in ingress order.
    A later segment with the flag replaces the close point.
 4. Trim. With *a* the offset of the first byte, *e* = *a* + length, and *W* the class's window, bytes with
    offset below 0 are counted in ``TRIM_BELOW_BYTES``, bytes with offset *W* or more are counted in
-   ``TRIM_WINDOW_BYTES``, and the rest, offsets *lo* to *hi* - 1, are kept.
+   ``TRIM_WINDOW_BYTES``, and the rest, offsets *lo* to *hi* - 1, are kept. The segment's bytes have
+   offsets *a* to *e* - 1, which do not wrap.
 5. Out-of-order segment (*lo* > 0). The segment is refused if joining its kept range into the held
    intervals would give more intervals than the class's interval limit, or more held bytes than the
    class's byte limit, or if the chunk check below fails. A refused segment's kept bytes are counted in
-   ``LIMIT_DROP_BYTES`` and nothing else is changed. Otherwise the kept range is joined into the held
+   ``LIMIT_DROP_BYTES`` and are not held, and step 3 still applies. Otherwise the kept range is joined into the held
    intervals and its new bytes are stored.
 6. In-order segment (*lo* = 0). The segment is never refused. Its kept range is joined into the held
    intervals, and the interval that then starts at offset 0 is released: it is sent as one release run
@@ -190,7 +191,9 @@ Every segment is processed as follows, in ingress order.
    held byte stays; under the last policy the new byte replaces it. Released bytes always follow the
    policy.
 8. Close. If close pending is set and the release point is at or past the close point, the session closes
-   and the bytes of every interval still held are counted in ``RECLAIM_BYTES`` and freed.
+   and the bytes of every interval still held are counted in ``RECLAIM_BYTES`` and freed. The release
+   point is at or past the close point when the release point minus the close point, read as a signed
+   32-bit number, is 0 or more.
 
 The release run of step 6 is sent even when step 8 closes the session in the same segment.
 
@@ -217,7 +220,8 @@ Short segments
 ~~~~~~~~~~~~~~
 
 A short segment has committed its whole kept range, but only the bytes of the beats that arrived are
-stored. Its session is then closed ahead of any later segment of the same session.
+stored. Bytes that never arrived are not compared. Its session is then closed ahead of any later segment
+of the same session.
 
 - If the segment was in order, its release run ends after the kept bytes that arrived, and the held
   intervals that the run had joined are not sent.
@@ -280,7 +284,7 @@ writes to them are ignored. No writable field lies above bit 27.
      - 0
      - Session command. Bits 9:0 session, bits 13:12 operation (1 set class and policy, 2 read context),
        bits 17:16 class, bit 20 policy. A read returns the last value written. Operations 0 and 3 return
-       SLVERR and start nothing.
+       SLVERR, start nothing and leave ``CMD`` unchanged.
    * - 0x024
      - ``CTX_RP``
      - RO
@@ -372,6 +376,9 @@ has taken effect. While it runs, ``STATUS.CMD_BUSY`` is set and a further write 
 ``axil_awready`` stays low) until the first one completes. Set class and policy writes those fields of the
 context whether the session is open or closed, and a later open replaces them with ``DEFAULTS``. Read
 context copies the context into ``CTX_RP``, ``CTX_CLOSE`` and ``CTX_STATE`` before the write response.
+For a closed session, read context gives open, close pending, held bytes and interval count as 0, and the
+other fields as the session last had them, or 0 after a core reset. The port serves one access at a time and
+takes none while a command runs, so a read sees ``CMD_BUSY`` as 0.
 
 A command takes its lane's next loop ahead of any waiting segment, so it completes within one lane loop
 plus the crossing, whatever the traffic. A segment accepted at ingress after the command's write response
@@ -391,11 +398,13 @@ Resets
      - 8 ``clk`` cycles
      - Closes every session, frees every chunk, clears the counters and returns every register to its reset
        value. Ingress and egress transfers in progress are abandoned. An AXI4-Lite transaction that was
-       accepted before the reset completes with SLVERR.
+       accepted before the reset completes with SLVERR. A write whose address or data was accepted before
+       the reset completes with SLVERR and has no effect.
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
      - Ends the AXI4-Lite transaction in flight without a response and keeps the configuration, the
-       counters and the sessions. A session command already started completes in its lane.
+       counters and the sessions. A session command already started completes in its lane. Whether a write
+       or command that the reset ends takes effect is free.
    * - both
      - the longer of the two
      - Both effects.
