@@ -578,6 +578,10 @@ module tre_resolver (
   logic [9:0]  fin_link_chunk;
   logic [31:0] fin_link_wdata;
   logic        fin_pop;
+  logic        fin_clear;
+  logic        drop_pop;
+  logic        step_pop;
+  logic        free_last;
 
   // item view
   always_comb begin
@@ -994,6 +998,8 @@ module tre_resolver (
   // interval whose head is written or granted now, or a join without link writes or frees.
   assign plain = head.plain;
   assign frees_left = (junction_free != 8'd0) || (reclaim_left != 8'd0);
+  assign free_last = (junction_free == 8'd0 && (reclaim_left & (reclaim_left - 8'd1)) == 8'd0)
+                     || (reclaim_left == 8'd0 && (junction_free & (junction_free - 8'd1)) == 8'd0);
   assign quiet = plain || (reclaim_left == 8'd0 && (head_early ? rl_grant : !head_write_needed)
                            && (!head.d.join_valid || (!(trans_needed && !ahead_natural) && junction_free == 8'd0
                                                       && (cur_cov & (cur_cov - 8'd1)) == 8'd0)));
@@ -1007,9 +1013,20 @@ module tre_resolver (
   end
 
   assign pop = finish_now;
-  assign fin_pop = (state == ST_FIN) && items_done && (!head.releases || end_ready) && !(desc_pending && !desc_ready)
-                   && !(cur_push && !chunk_ready)
-                   && ((fin_step == FIN_END) || (fin_step == FIN_HEAD && (!fin_link_valid || rl_grant) && !frees_left));
+
+  // Pop in the step that leaves nothing to do: a drop with its last item and
+  // no frees, a head write with no frees, or the last free taken.
+  always_comb begin
+    fin_clear = (!head.releases || end_ready) && !(desc_pending && !desc_ready) && !(cur_push && !chunk_ready);
+    drop_pop = (state == ST_DROP) && !frees_left && (items_done || (consume && word_last && !word_short));
+    case (fin_step)
+      FIN_HEAD: step_pop = (!fin_link_valid || rl_grant) && !frees_left;
+      FIN_FREE: step_pop = !reclaim_valid || (reclaim_ready && free_last);
+      FIN_END: step_pop = 1'b1;
+      default: step_pop = 1'b0;
+    endcase
+    fin_pop = fin_clear && (drop_pop || ((state == ST_FIN) && items_done && step_pop));
+  end
 
   // release unit handshakes
   assign desc_valid = desc_pending;
@@ -1487,7 +1504,7 @@ module tre_resolver (
 
         ST_DROP: begin
           if (items_done || (consume && word_last)) begin
-            state <= ST_FIN;
+            state <= pop ? ST_IDLE : ST_FIN;
           end
         end
 
