@@ -850,8 +850,11 @@ Run                 What it drives and checks
                     lesser of the ingress and egress beats per 1,000 cycles in the steady window, and gives
                     the activity for power.
 ``headers``         One-beat in-order segments on sessions in lane rotation, including starts at 16 modulo
-                    32 and segments that cross a 64-byte boundary. It prints ``FIGURE headers_per_kcycle``
-                    and checks that the free count returns to 1,024.
+                    32 and segments that cross a 64-byte boundary, then one-beat segments that store
+                    nothing: zero-length segments, segments wholly below the release point or past the
+                    window, segments refused by the byte limit and segments for closed sessions. It prints
+                    ``FIGURE headers_per_kcycle`` for the slowest phase, fails when a phase takes fewer than
+                    950 headers per 1,000 cycles, and checks that the free count returns to 1,024.
 ``latency``         In-order segments on sessions with nothing held, without contention. It prints
                     ``FIGURE inorder_latency_cycles``, the worst case over the run.
 ``overlap``         Overlaps and retransmissions under both policies with conflict counts, back-to-back

@@ -352,6 +352,7 @@ module cancan_tre_tb;
   real       low_ns;
   int        errors;
   bit        run_done;
+  int        min_headers;
 
   tre_model    model;
   tre_framer   framer;
@@ -1388,44 +1389,82 @@ module cancan_tre_tb;
     if (model.free_chunks() != CHUNKS) fail("model holds chunks after every session closed");
   endtask
 
-  // One-beat segments, one header a cycle over the lanes
+  // One-beat segments, one header a cycle over the lanes, each kind on a fresh block of 64 sessions
   task automatic test_headers();
+    string kinds[7] = '{"32-byte segments at sequence offset 16 modulo 32",
+                        "32-byte segments at sequence offset 0 modulo 32",
+                        "zero-length segments at the release point",
+                        "segments wholly below the release point",
+                        "segments wholly past the window",
+                        "segments refused by a byte limit of 0",
+                        "segments for closed sessions"};
     int window = 8000;
     int worst = 1000;
     void'($value$plusargs("window=%d", window));
     egress_ready_percent = 100;
-    for (int phase = 0; phase < 2; phase++) begin
+    foreach (kinds[phase]) begin
       int base_session = 64 * phase;
       bit [31:0] next[64];
+      longint first;
       longint start;
       longint count;
       int rate;
       int k = 0;
       wait_idle(20);
-      note($sformatf("headers: 32-byte segments at sequence offset %0d modulo 32", phase == 0 ? 16 : 0));
-      for (int i = 0; i < 64; i++) begin
-        next[i] = (rand32() & ~32'h1F) | (phase == 0 ? 32'd16 : 32'd0);
-        stim.stream_epoch[base_session + i]++;
-        emit(stim.segment(base_session + i, next[i], 32, 1));
-        next[i] += 32;
+      note($sformatf("headers: %s", kinds[phase]));
+
+      // open the block, with data in the first two phases
+      if (phase == 5) begin
+        set_class(1, 2048, 0, 8);
+        set_defaults(1, 0);
       end
+      for (int i = 0; i < 64; i++) begin
+        int s = base_session + i;
+        stim.stream_epoch[s]++;
+        if (phase < 2) begin
+          next[i] = (rand32() & ~32'h1F) | (phase == 0 ? 32'd16 : 32'd0);
+          emit(stim.segment(s, next[i], 32, 1));
+          next[i] += 32;
+        end else begin
+          emit(stim.segment(s, rand32(), 0, 1, phase == 6));
+        end
+      end
+      if (phase >= 2) wait_idle(20);
+
+      // measure after the phase's first 64 headers
+      first = header_transfers;
       start = 0;
       while (start == 0 || cycle < start + window) begin
         while (stim.beat_q.size() < 64) begin
-          emit(stim.segment(base_session + k, next[k], 32));
-          next[k] += 32;
+          int s = base_session + k;
+          case (phase)
+            0, 1: begin
+              emit(stim.segment(s, next[k], 32));
+              next[k] += 32;
+            end
+            2: send_at(s, 0, 0);
+            3: send_at(s, -urange(32, 2000), urange(1, 32));
+            4: send_at(s, model.window[0] + urange(0, 100000), urange(1, 32));
+            5: send_at(s, urange(1, 2000), urange(1, 32));
+            default: emit(stim.segment(s, rand32(), urange(1, 32)));
+          endcase
           k = (k + 1) % 64;
         end
         @(posedge clk);
-        if (start == 0 && header_transfers > 0 && cycle > last_header_edge + 0 && ingress_transfers > 600) begin
+        if (start == 0 && header_transfers - first >= 64 && ingress_transfers > 600) begin
           start = cycle;
           count = header_transfers;
         end
       end
       count = header_transfers - count;
       rate = int'(count * 1000 / window);
-      note($sformatf("headers: %0d headers in %0d cycles", count, window));
+      note($sformatf("headers: %0d headers in %0d cycles, %0d per 1,000", count, window, rate));
+      if (rate < min_headers) fail($sformatf("headers: %0d per 1,000 cycles with %s, below %0d", rate, kinds[phase], min_headers));
       if (rate < worst) worst = rate;
+      if (phase == 5) begin
+        set_class(1, 2048, 2048, 8);
+        set_defaults(0, 0);
+      end
     end
     $display("FIGURE headers_per_kcycle %0d", worst);
   endtask
@@ -3228,6 +3267,8 @@ module cancan_tre_tb;
     void'($value$plusargs("seed=%d", seed));
     inject = 0;
     void'($value$plusargs("inject=%d", inject));
+    min_headers = 950;
+    void'($value$plusargs("min_headers=%d", min_headers));
     model = new();
     model.inject = inject;
     framer = new(model);
