@@ -531,6 +531,7 @@ module cancan_tre_tb;
   longint  observed_edge[$];
   int      egress_ready_percent;
   longint  egress_transfers;
+  longint  last_egress_edge;
   bit      held_valid;
   egress_beat_t held_beat;
 
@@ -573,6 +574,7 @@ module cancan_tre_tb;
         observed.push_back(seen);
         observed_edge.push_back(cycle);
         egress_transfers++;
+        last_egress_edge = cycle;
         if (latency_armed && first_out_edge == 0) first_out_edge = cycle;
         compare_egress();
       end
@@ -937,8 +939,14 @@ module cancan_tre_tb;
   endtask
 
   // Queue a segment, after a wait for rest when its chunk check would depend on timing
+  // A wait for rest holds ingress back, so the rates run reports those inside its windows
+  int rests;
+
   task automatic emit(segment_t g, bit force_exact = 0);
-    if (stim.needs_rest(g, cycle, force_exact)) service(OP_EXACT);
+    if (stim.needs_rest(g, cycle, force_exact)) begin
+      rests++;
+      service(OP_EXACT);
+    end
     stim.build(g, cycle);
   endtask
 
@@ -1467,6 +1475,219 @@ module cancan_tre_tb;
       end
     end
     $display("FIGURE headers_per_kcycle %0d", worst);
+  endtask
+
+  // Rates of other traffic, each kind on a fresh block of 64 sessions in lane rotation
+  int rate_at[64];
+  int rate_length[64];
+
+  function automatic int rate_of(longint count, longint cycles);
+    return cycles > 0 ? int'(count * 1000 / cycles) : 0;
+  endfunction
+
+  // Open a block at 64-byte aligned sequence numbers, so that held pieces fill whole chunks
+  task automatic open_block(int base);
+    for (int i = 0; i < 64; i++) begin
+      stim.stream_epoch[base + i]++;
+      emit(stim.segment(base + i, rand32() & ~32'h3F, 0, 1));
+    end
+    wait_idle(20);
+  endtask
+
+  // Release what a block still holds and close it
+  task automatic close_block(int base);
+    for (int i = 0; i < 64; i++) begin
+      tre_session ctx = model.session[base + i];
+      send_at(base + i, 0, ctx.ivl_hi.size() > 0 ? ctx.ivl_hi[ctx.ivl_hi.size() - 1] : 0, -1, 1);
+    end
+    wait_idle(20);
+  endtask
+
+  // Queue the next segments of a steady kind
+  task automatic rate_step(string kind, int base, int step);
+    int group = step % 16;
+    case (kind)
+      "repeat_same", "repeat_ten": begin
+        int s = base + step % 64;
+        send_at(s, rate_at[step % 64], rate_length[step % 64]);
+      end
+      "repeat_other": begin
+        int s = base + step % 64;
+        send_at(s, rate_at[step % 64], rate_length[step % 64], 7000 + urange(0, 15));
+      end
+      "pairs_32", "pairs_64", "pairs_400", "pairs_1000": begin
+        int low = kind == "pairs_32" ? 1 : (kind == "pairs_64" ? 33 : (kind == "pairs_400" ? 200 : 600));
+        int high = kind == "pairs_32" ? 32 : (kind == "pairs_64" ? 64 : (kind == "pairs_400" ? 400 : 1000));
+        int earlier[4];
+        for (int lane = 0; lane < 4; lane++) begin
+          earlier[lane] = urange(low, high);
+          send_at(base + 4 * group + lane, earlier[lane], urange(low, high));
+        end
+        for (int lane = 0; lane < 4; lane++) send_at(base + 4 * group + lane, 0, earlier[lane]);
+      end
+      "groups_30", "groups_all": begin
+        int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+        bit [31:0] start[4];
+        int offset[4][4];
+        int order[4];
+        for (int lane = 0; lane < 4; lane++) begin
+          int s = base + 4 * group + lane;
+          start[lane] = rp_of(s);
+          offset[lane][0] = 0;
+          for (int j = 1; j < 4; j++) offset[lane][j] = offset[lane][j - 1] + urange(1, 680);
+          order[lane] = (kind == "groups_all" || chance(30)) ? urange(1, 5) : 0;
+        end
+        for (int slot = 0; slot < 3; slot++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int piece = orders[order[lane]][slot];
+            int s = base + 4 * group + lane;
+            emit(stim.segment(s, start[lane] + 32'(offset[lane][piece]), offset[lane][piece + 1] - offset[lane][piece]));
+          end
+        end
+      end
+      default: send_at(base + step % 64, 0, 32);
+    endcase
+  endtask
+
+  // Steady stream of one kind, counted over a window after a warm-up
+  task automatic rate_stream(string kind, int base, string what, int window, output int rate);
+    int step = 0;
+    bit started = 0;
+    longint window_start;
+    longint first;
+    longint in_start;
+    longint out_start;
+    int rests_start;
+    note($sformatf("rates: %s", what));
+    open_block(base);
+
+    // hold the bytes that the kind repeats
+    for (int i = 0; i < 64; i++) begin
+      int s = base + i;
+      case (kind)
+        "repeat_same", "repeat_other": begin
+          rate_length[i] = 32;
+          rate_at[i] = urange(1, 2000);
+          send_at(s, rate_at[i], 32);
+        end
+        "repeat_ten": begin
+          rate_length[i] = 320;
+          rate_at[i] = urange(1, 1700);
+          send_at(s, rate_at[i], 320);
+        end
+        default: ;
+      endcase
+    end
+    wait_idle(20);
+    if (kind == "repeat_other") for (int i = 1; i < 64; i += 2) session_command(base + i, 1, 0, 1);
+
+    window_start = cycle + 300;
+    while (!started || cycle < first + window) begin
+      while (stim.beat_q.size() < 96) rate_step(kind, base, step++);
+      @(posedge clk);
+      if (!started && cycle >= window_start) begin
+        started = 1;
+        first = cycle;
+        in_start = ingress_transfers;
+        out_start = egress_transfers;
+        rests_start = rests;
+      end
+    end
+    rate = rate_of(ingress_transfers - in_start, cycle - first);
+    note($sformatf("rates: %0d ingress and %0d egress beats in %0d cycles, %0d waits for rest",
+                   ingress_transfers - in_start, egress_transfers - out_start, cycle - first, rests - rests_start));
+    $display("FIGURE rate_%s %0d", kind, rate);
+    close_block(base);
+  endtask
+
+  // Held pieces and the fills that release them, in rounds that each start on an idle block. Held
+  // pieces are counted from their first to their last ingress beat, fills from their first ingress beat
+  // to the last egress beat of their runs, so that a fill rate held down by the egress is not
+  // overstated, and long runs from their first to their last egress beat.
+  task automatic rate_rounds(string kind, int base, string what, int window);
+    longint beats = 0;
+    longint cycles = 0;
+    string port = "ingress";
+    if (kind == "long_runs") port = "egress";
+    note($sformatf("rates: %s", what));
+    open_block(base);
+    for (int round = 0; round < 8 && cycles < window; round++) begin
+      int first_session = kind == "long_runs" ? base + 16 * (round % 4) : base;
+      int sessions = kind == "long_runs" ? 16 : 64;
+      longint in_start;
+      longint out_start;
+      longint first = 0;
+      longint last;
+
+      // hold the pieces that the fills release
+      wait_idle(20);
+      for (int j = 0; j < 8; j++) begin
+        for (int i = first_session; i < first_session + sessions; i++) begin
+          case (kind)
+            "fill_one": send_at(i, 32 + 64 * j, 32);
+            "fill_ten": if (j == 0) send_at(i, 320, 640);
+            "long_runs": if (j == 0) send_at(i, 1, 2047);
+            default: ;
+          endcase
+        end
+      end
+      wait_idle(20);
+
+      // send the counted segments
+      in_start = ingress_transfers;
+      out_start = egress_transfers;
+      for (int j = 0; j < 16; j++) begin
+        for (int i = first_session; i < first_session + sessions; i++) begin
+          case (kind)
+            "held": if (j < 8) send_at(i, 32 + 64 * j, 32);
+            "held_append": send_at(i, 32 + 32 * j, 32);
+            "fill_one": if (j < 8) send_at(i, 0, 32);
+            default: if (j == 0) send_at(i, 0, kind == "fill_ten" ? 320 : 1);
+          endcase
+        end
+      end
+      while (stim.beat_q.size() > 0 || presenting || model.expected.size() > 0) begin
+        @(posedge clk);
+        if (first == 0 && kind != "long_runs" && ingress_transfers > in_start) first = last_ingress_edge;
+        if (first == 0 && kind == "long_runs" && egress_transfers > out_start) first = last_egress_edge;
+      end
+      last = kind == "held" || kind == "held_append" ? last_ingress_edge : last_egress_edge;
+      beats += kind == "long_runs" ? egress_transfers - out_start : ingress_transfers - in_start;
+      cycles += last - first + 1;
+      note($sformatf("rates: round %0d, %0d ingress and %0d egress beats in %0d cycles", round,
+                     ingress_transfers - in_start, egress_transfers - out_start, last - first + 1));
+
+      // release the held pieces
+      if (kind == "held") for (int i = base; i < base + 64; i++) send_at(i, 0, 32 + 64 * 8);
+      if (kind == "held_append") for (int i = base; i < base + 64; i++) send_at(i, 0, 32);
+    end
+    note($sformatf("rates: %0d %s beats in %0d cycles", beats, port, cycles));
+    $display("FIGURE rate_%s %0d", kind, rate_of(beats, cycles));
+    close_block(base);
+  endtask
+
+  // Steady rates of other traffic, reported and not judged except for in-order segments
+  task automatic test_rates();
+    int window = 2500;
+    int rate;
+    void'($value$plusargs("window=%d", window));
+    egress_ready_percent = 100;
+    rate_stream("repeat_same", 0, "one-beat segments that repeat 32 held bytes", window, rate);
+    rate_stream("repeat_other", 64, "one-beat segments that repeat 32 held positions with other bytes", window, rate);
+    rate_stream("repeat_ten", 128, "ten-beat segments that repeat 320 held bytes", window, rate);
+    rate_rounds("fill_one", 192, "one-beat fills, each releasing one of eight 32-byte pieces held a session", window);
+    rate_rounds("fill_ten", 256, "ten-beat fills, each releasing a held 640-byte piece", window);
+    rate_rounds("held", 320, "one-beat pieces held as eight intervals a session", window);
+    rate_rounds("held_append", 896, "one-beat pieces appended to one held interval, 16 a session", window);
+    rate_stream("pairs_32", 384, "pairs of 1 to 32 bytes, later piece first", window, rate);
+    rate_stream("pairs_64", 448, "pairs of 33 to 64 bytes, later piece first", window, rate);
+    rate_stream("pairs_400", 512, "pairs of 200 to 400 bytes, later piece first", window, rate);
+    rate_stream("pairs_1000", 576, "pairs of 600 to 1,000 bytes, later piece first", window, rate);
+    rate_stream("groups_30", 640, "groups of three segments of 1 to 680 bytes, 30% shuffled", window, rate);
+    rate_stream("groups_all", 704, "groups of three segments of 1 to 680 bytes, all shuffled", window, rate);
+    rate_rounds("long_runs", 768, "runs of 2,048 bytes, 2,047 held and released by a one-byte fill, 16 sessions a round", window);
+    rate_stream("inorder", 832, "one-beat in-order segments of 32 bytes", window, rate);
+    if (rate < min_headers) fail($sformatf("rates: %0d in-order beats per 1,000 cycles, below %0d", rate, min_headers));
   endtask
 
   // First ingress beat to first egress beat of one in-order segment on an idle block
@@ -3163,6 +3384,14 @@ module cancan_tre_tb;
     end
   end
 
+  initial begin : run_rates
+    wait (test_start);
+    if (test_name == "rates") begin
+      test_rates();
+      test_finished = 1;
+    end
+  end
+
   initial begin : run_random
     wait (test_start);
     if (test_name == "random") begin
@@ -3174,7 +3403,7 @@ module cancan_tre_tb;
   initial begin : run_unknown
     wait (test_start);
     case (test_name)
-      "workload", "headers", "latency", "overlap", "limits", "framing", "csr", "close", "reset", "reset_random", "random": ;
+      "workload", "headers", "latency", "overlap", "limits", "framing", "csr", "close", "reset", "reset_random", "random", "rates": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1;
@@ -3244,6 +3473,8 @@ module cancan_tre_tb;
     last_ingress_edge = 0;
     egress_ready_percent = 100;
     egress_transfers = 0;
+    last_egress_edge = 0;
+    rests = 0;
     held_valid = 0;
     first_in_edge = 0;
     first_out_edge = 0;
