@@ -884,10 +884,12 @@ Run                 What it drives and checks
 ``rates``           Steady streams of other traffic on 64 sessions in lane rotation with the egress always
                     ready: repeats of held bytes, fills that release held pieces, held pieces as new
                     intervals and appended to one, pairs sent later piece first, groups of three segments
-                    partly or wholly shuffled, runs of 2,048 held bytes, and one-beat in-order segments. It
-                    prints one ``FIGURE rate_<kind>`` per kind, in ingress beats per 1,000 cycles except
-                    ``rate_long_runs`` in egress beats, and fails only when the in-order segments take
-                    fewer than 950 beats per 1,000 cycles.
+                    partly or wholly shuffled, runs of 2,048 held bytes, and in-order segments on sessions
+                    with nothing held, of one beat, of ten beats, and of 1 to 1,460 bytes at random offsets
+                    within a 32-byte word. It prints one ``FIGURE rate_<kind>`` per kind, in ingress beats
+                    per 1,000 cycles except ``rate_long_runs`` in egress beats, and its log gives the
+                    egress rate of each streamed kind as well. It fails only when the one-beat in-order
+                    segments take fewer than 950 beats per 1,000 cycles.
 ==================  ========================================================================================
 
 The specification's goals for these figures are at least 950 beats and 950 headers per 1,000 cycles at

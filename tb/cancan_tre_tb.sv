@@ -1477,7 +1477,7 @@ module cancan_tre_tb;
     $display("FIGURE headers_per_kcycle %0d", worst);
   endtask
 
-  // Rates of other traffic, each kind on a fresh block of 64 sessions in lane rotation
+  // Rates of other traffic, each kind on a block of 64 sessions in lane rotation
   int rate_at[64];
   int rate_length[64];
 
@@ -1485,11 +1485,12 @@ module cancan_tre_tb;
     return cycles > 0 ? int'(count * 1000 / cycles) : 0;
   endfunction
 
-  // Open a block at 64-byte aligned sequence numbers, so that held pieces fill whole chunks
-  task automatic open_block(int base);
+  // Open a block at random sequence numbers, 64-byte aligned unless told otherwise, so that held pieces
+  // fill whole chunks
+  task automatic open_block(int base, bit aligned = 1);
     for (int i = 0; i < 64; i++) begin
       stim.stream_epoch[base + i]++;
-      emit(stim.segment(base + i, rand32() & ~32'h3F, 0, 1));
+      emit(stim.segment(base + i, aligned ? rand32() & ~32'h3F : rand32(), 0, 1));
     end
     wait_idle(20);
   endtask
@@ -1545,6 +1546,8 @@ module cancan_tre_tb;
           end
         end
       end
+      "inorder_ten": send_at(base + step % 64, 0, 320);
+      "inorder_mixed": send_at(base + step % 64, 0, urange(1, 1460));
       default: send_at(base + step % 64, 0, 32);
     endcase
   endtask
@@ -1559,7 +1562,7 @@ module cancan_tre_tb;
     longint out_start;
     int rests_start;
     note($sformatf("rates: %s", what));
-    open_block(base);
+    open_block(base, kind != "inorder_mixed");
 
     // hold the bytes that the kind repeats
     for (int i = 0; i < 64; i++) begin
@@ -1594,8 +1597,9 @@ module cancan_tre_tb;
       end
     end
     rate = rate_of(ingress_transfers - in_start, cycle - first);
-    note($sformatf("rates: %0d ingress and %0d egress beats in %0d cycles, %0d waits for rest",
-                   ingress_transfers - in_start, egress_transfers - out_start, cycle - first, rests - rests_start));
+    note($sformatf("rates: %0d ingress and %0d egress beats in %0d cycles, %0d egress beats per 1,000, %0d waits for rest",
+                   ingress_transfers - in_start, egress_transfers - out_start, cycle - first,
+                   rate_of(egress_transfers - out_start, cycle - first), rests - rests_start));
     $display("FIGURE rate_%s %0d", kind, rate);
     close_block(base);
   endtask
@@ -1666,7 +1670,7 @@ module cancan_tre_tb;
     close_block(base);
   endtask
 
-  // Steady rates of other traffic, reported and not judged except for in-order segments
+  // Steady rates of other traffic, reported and not judged except for one-beat in-order segments
   task automatic test_rates();
     int window = 2500;
     int rate;
@@ -1686,6 +1690,11 @@ module cancan_tre_tb;
     rate_stream("groups_30", 640, "groups of three segments of 1 to 680 bytes, 30% shuffled", window, rate);
     rate_stream("groups_all", 704, "groups of three segments of 1 to 680 bytes, all shuffled", window, rate);
     rate_rounds("long_runs", 768, "runs of 2,048 bytes, 2,047 held and released by a one-byte fill, 16 sessions a round", window);
+
+    // Ten-beat and mixed in-order segments leave nothing held and each kind closes its block at the end,
+    // so both run on sessions 960 to 1,023 and the second reopens them.
+    rate_stream("inorder_ten", 960, "ten-beat in-order segments of 320 bytes", window, rate);
+    rate_stream("inorder_mixed", 960, "in-order segments of 1 to 1,460 bytes at random offsets within a 32-byte word", window, rate);
     rate_stream("inorder", 832, "one-beat in-order segments of 32 bytes", window, rate);
     if (rate < min_headers) fail($sformatf("rates: %0d in-order beats per 1,000 cycles, below %0d", rate, min_headers));
   endtask
@@ -3505,7 +3514,7 @@ module cancan_tre_tb;
     framer = new(model);
     stim = new(model, framer, seed);
     note($sformatf("test %s seed %0d clock %0.3f ns%s", test_name, seed, period_ns,
-                   inject != 0 ? ", one expected byte corrupted" : ""));
+                   inject != 0 ? $sformatf(", a byte of expected egress beat %0d corrupted", inject) : ""));
 
     power_on();
     test_start = 1;

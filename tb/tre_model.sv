@@ -206,12 +206,12 @@ package tre_model_pkg;
 
     // bad-input demonstration
     int          inject;
-    bit          injected;
+    int          pushed_beats;
 
     function new();
       foreach (session[i]) session[i] = new();
       inject = 0;
-      injected = 0;
+      pushed_beats = 0;
       reset();
     endfunction
 
@@ -345,10 +345,8 @@ package tre_model_pkg;
           beat.data[8*b +: 8] = session[s].data[at];
         end
         beat.last = (j == beats - 1);
-        if (inject != 0 && !injected) begin
-          beat.data[7:0] = ~beat.data[7:0];
-          injected = 1;
-        end
+        pushed_beats++;
+        if (pushed_beats == inject) beat.data[7:0] = ~beat.data[7:0];
         expected.push_back(beat);
       end
       run_beats.push_back(beats);
