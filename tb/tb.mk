@@ -44,7 +44,7 @@ sim-one: $(TB_BIN)
 	@start=$$(date +%s%N); \
 	$(TB_BIN) $(TB_RUN_$(TEST)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/$(TEST).log 2>&1; \
 	end=$$(date +%s%N); \
-	grep -E '^(FIGURE|BENCH)' $(TB_BUILD)/$(TEST).log | head -20; \
+	grep -E '^(FIGURE|BENCH)' $(TB_BUILD)/$(TEST).log | head -40; \
 	echo "run $(TEST) took $$(( (end - start) / 1000000 )) ms"; \
 	grep -v '^- ' $(TB_BUILD)/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
 
