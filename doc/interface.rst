@@ -431,13 +431,61 @@ Throughput and latency
 ----------------------
 
 Sessions are striped over four lanes by session index modulo 4, and each lane starts a loop every four
-cycles, so a lane takes at most one segment in any four cycles. The block takes one segment header and one
-32-byte beat per cycle, and sends one beat per cycle, when no lane receives more than one of any four
-consecutive headers. An in-order segment of a session with nothing held, with no other traffic, leaves the
-egress port within 14 cycles of its first ingress beat: the first egress beat transfers at most 14 rising
-edges after the first ingress beat, with ``egr_tready`` high. For a segment that starts below the release
-point, the first ingress beat that carries a byte at or above the release point counts as its first beat,
-since the beats before it are trimmed whole.
+cycles, so a lane takes at most one segment in any four cycles. When no lane receives more than one of any
+four consecutive headers, the block takes one segment header and one 32-byte beat per cycle, and sends one
+beat per cycle, for in-order segments of sessions with nothing held, for segments that store nothing
+(zero-length segments, segments wholly below the release point or past the window, refused segments and
+segments for a closed session) and for one-beat out-of-order segments that each start a new held interval.
+A 32-byte segment that starts at 16 modulo 32 writes two words, so such segments go in at 980 per 1,000
+cycles.
+
+Other traffic takes the resolver more than a cycle a beat, because it reads, compares and writes back held
+words, reads a tail link to append, follows a chain of links, or takes finish steps to write links and free
+chunks. A release longer than its segment also needs more egress beats than the segment brings. The table
+gives the steady rates on 64 sessions in lane rotation, with ``ing_tvalid`` high whenever a beat is ready and
+``egr_tready`` always high, measured by the testbench's ``rates`` and ``headers`` runs (seed 1, at
+``8f29f58``). The rates below 1,000 are figures of the block, not limits, and they fall short of one header
+and one beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Ingress beats per 1,000 cycles
+   * - In-order segments of 32 bytes, 320 bytes, and 1 to 1,460 bytes at random start offsets
+     - 1,000
+   * - In-order segments of 32 bytes at 16 modulo 32
+     - 980
+   * - One-beat segments that store nothing, of each kind above
+     - 1,000
+   * - One-beat out-of-order pieces, each a new held interval
+     - 1,000
+   * - One-beat pieces appended to one held interval
+     - 127
+   * - One-beat segments that repeat 32 held bytes, with the same or other bytes
+     - 73 and 77
+   * - Ten-beat segments that repeat held bytes
+     - 167
+   * - One-beat in-order fills, each releasing one held 32-byte piece
+     - 248
+   * - Ten-beat in-order fills, each releasing a held 640-byte piece
+     - 319 (each fill sends three times its own beats, so at most 333)
+   * - Pairs of one session sent later piece first, pieces of 1 to 32, 33 to 64, 200 to 400 and 600 to 1,000
+       bytes
+     - 227, 360, 756 and 886
+   * - Groups of three segments of 1 to 680 bytes, 30% of the groups shuffled, and all shuffled
+     - 866 and 718
+   * - Runs of 2,048 held bytes, each released by a one-byte fill
+     - 942 egress beats
+
+On the workload of the ``workload`` run (20% of the segments out of order and 2% retransmitted) the block
+sustains 950 beats per 1,000 cycles, in and out.
+
+An in-order segment of a session with nothing held, with no other traffic, leaves the egress port within
+14 cycles of its first ingress beat: the first egress beat transfers at most 14 rising edges after the first
+ingress beat, with ``egr_tready`` high. For a segment that starts below the release point, the first ingress
+beat that carries a byte at or above the release point counts as its first beat, since the beats before it
+are trimmed whole.
 
 Where requests meet
 -------------------

@@ -336,7 +336,8 @@ For each decision that has words, the resolver takes the segment's items from th
 a segment covers stream bytes (*seq* & ~31) + 32\ *k* to + 31. The ingress masks cover only the bytes
 that arrived within the length, and the resolver clears the mask bits outside the decision's kept range
 [``keep_lo``, ``keep_hi``) before it writes, so that trimmed bytes never reach a bank. A refused or
-discarded decision consumes its items and writes nothing.
+discarded decision consumes its items and writes nothing, and it leaves the queue in the cycle that takes its
+last item unless it has chunks to free.
 
 The write pipeline is two cycles deep and can write two words a cycle, one to an even bank and one to
 an odd bank. A word that already holds bytes and takes new ones is read, merged under the byte mask and
@@ -354,7 +355,8 @@ cycle in which its last held read returns, so it stalls the run for about four c
 last kept slot is merged only when two intervals meet in that position, because with one interval there the
 merge would write nothing. A new interval writes its head link, with its tail and second chunk, during its
 last position. A decision finishes in its last slot cycle unless it still needs a transition link, a head
-write or a free, and only then does it take the finish steps. The stall cycles by cause are kept in the runs
+write or a free, and only then does it take the finish steps, leaving in the step that completes the last of
+them. The stall cycles by cause are kept in the runs
 records.
 
 A segment that begins inside a held interval needs the chunk of its first position. The walker starts at
