@@ -62,8 +62,7 @@
       "+test=reset +seed=1",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=rates +seed=1"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

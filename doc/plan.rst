@@ -856,7 +856,15 @@ Run                 What it drives and checks
                     nothing: zero-length segments, segments wholly below the release point or past the
                     window, segments refused by the byte limit and segments for closed sessions. It prints
                     ``FIGURE headers_per_kcycle`` for the slowest phase, fails when a phase takes fewer than
-                    950 headers per 1,000 cycles, and checks that the free count returns to 1,024.
+                    950 headers per 1,000 cycles, and checks that the free count returns to 1,024. It then
+                    measures steady streams of other traffic on 64 sessions in lane rotation with the egress
+                    always ready: repeats of held bytes, fills that release held pieces, held pieces as new
+                    intervals and appended to one, pairs sent later piece first, groups of three segments
+                    partly or wholly shuffled, runs of 2,048 held bytes, and in-order segments of one beat,
+                    of ten beats, and of 1 to 1,460 bytes at random offsets. It prints one
+                    ``FIGURE rate_<kind>`` per kind, in ingress beats per 1,000 cycles except
+                    ``rate_long_runs`` in egress beats, and fails when the one-beat in-order segments take
+                    fewer than 950 beats per 1,000 cycles.
 ``latency``         In-order segments on sessions with nothing held, without contention. It prints
                     ``FIGURE inorder_latency_cycles``, the worst case over the run.
 ``overlap``         Overlaps and retransmissions under both policies with conflict counts, back-to-back
@@ -883,15 +891,6 @@ Run                 What it drives and checks
                     registers.
 ``random``          Constrained random traffic of all kinds with random egress backpressure and random
                     commands.
-``rates``           Steady streams of other traffic on 64 sessions in lane rotation with the egress always
-                    ready: repeats of held bytes, fills that release held pieces, held pieces as new
-                    intervals and appended to one, pairs sent later piece first, groups of three segments
-                    partly or wholly shuffled, runs of 2,048 held bytes, and in-order segments on sessions
-                    with nothing held, of one beat, of ten beats, and of 1 to 1,460 bytes at random offsets
-                    within a 32-byte word. It prints one ``FIGURE rate_<kind>`` per kind, in ingress beats
-                    per 1,000 cycles except ``rate_long_runs`` in egress beats, and its log gives the
-                    egress rate of each streamed kind as well. It fails only when the one-beat in-order
-                    segments take fewer than 950 beats per 1,000 cycles.
 ==================  ========================================================================================
 
 The specification's goals for these figures are at least 950 beats and 950 headers per 1,000 cycles at

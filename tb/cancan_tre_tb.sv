@@ -3333,6 +3333,7 @@ module cancan_tre_tb;
     wait (test_start);
     if (test_name == "headers") begin
       test_headers();
+      test_rates();
       test_finished = 1;
     end
   end
@@ -3393,14 +3394,6 @@ module cancan_tre_tb;
     end
   end
 
-  initial begin : run_rates
-    wait (test_start);
-    if (test_name == "rates") begin
-      test_rates();
-      test_finished = 1;
-    end
-  end
-
   initial begin : run_random
     wait (test_start);
     if (test_name == "random") begin
@@ -3412,7 +3405,7 @@ module cancan_tre_tb;
   initial begin : run_unknown
     wait (test_start);
     case (test_name)
-      "workload", "headers", "latency", "overlap", "limits", "framing", "csr", "close", "reset", "reset_random", "random", "rates": ;
+      "workload", "headers", "latency", "overlap", "limits", "framing", "csr", "close", "reset", "reset_random", "random": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1;

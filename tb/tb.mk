@@ -23,8 +23,7 @@ TB_RUN_reset := +test=reset +seed=1
 TB_RUN_reset_random := +test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3
 TB_RUN_random := +test=random +seed=1
 TB_RUN_random2 := +test=random +seed=2
-TB_RUN_rates := +test=rates +seed=1
-TB_TESTS := workload headers latency overlap limits framing csr close reset reset_random random random2 rates
+TB_TESTS := workload headers latency overlap limits framing csr close reset reset_random random random2
 
 .PHONY: sim sim-one sim-build
 
