@@ -9,13 +9,13 @@ Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE
 
 Unless a figure says otherwise, it comes from the frozen design, the repaired routed database of the flow.
 Timing at the ports, the clock crossings and the model figures come from the hand-off views of that database as
-built at ``d283e7f``, written by ``make views`` and timed by ``make views-timing``. The clock arrival and skew
-at the port registers come from sign-off's clocks check on the same database, in a run of a few checks rather
-than the full sign-off. The setup, hold, drop and power figures come from the full sign-off of the same
-database. Figures marked as the kit update ECO's come from its own database, built at ``d283e7f`` from the
-frozen one. Its views were timed by ``make kit-eco-views-timing``, and its setup, hold, clock, power and drop
-figures come from sign-off's checks of those groups, since its full sign-off at ``d283e7f`` did not complete. The block is not signed off (see `Open items`_). Every timing
-and power figure rests on the typical-only SRAM views, so each one is an estimate.
+built at ``eb1a9d2``, written by ``make views`` and timed by ``make views-timing``. The clock arrival and skew
+at the port registers and the setup, hold, drop and power figures come from the full sign-off of the same
+database. Figures marked as the kit update ECO's come from its own database, built at ``eb1a9d2`` from the
+frozen one, and its views were timed by ``make kit-eco-views-timing``. The ECO's sign-off figures (setup and
+hold, clock skew at the port registers, power and drop) have not yet been measured on the database built at
+``eb1a9d2``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
 ----------------
@@ -155,36 +155,36 @@ functional constraints and the wires extracted (``make views-timing`` and ``make
      - Hold FF (ps)
    * - ``clk`` to ``axil_clk``
      - frozen
-     - 157.4
-     - 52.4
-     - 25.0
+     - 68.0
+     - 53.8
+     - 34.1
    * - ``clk`` to ``axil_clk``
      - kit update ECO
-     - 142.8
-     - 55.9
-     - 26.6
+     - 30.7
+     - 69.7
+     - 43.7
    * - ``axil_clk`` to ``clk``
      - frozen
-     - 343.5
-     - 117.8
-     - 36.1
+     - 274.1
+     - 141.7
+     - 43.9
    * - ``axil_clk`` to ``clk``
      - kit update ECO
-     - 346.8
-     - 114.9
-     - 34.0
+     - 311.0
+     - 117.5
+     - 34.7
 
-The ``axil_clk`` edge must therefore arrive at the pins no more than 25.0 ps after the ``clk`` edge and no more
-than 34.0 ps before it, with hold at FF binding in both directions. A late ``axil_clk`` edge is bound by the
-frozen design (25.0 ps, 26.6 ps in the ECO), and an early one by the ECO (34.0 ps, 36.1 ps in the frozen
-design). That window belongs to the chip's clock tree and must also hold the skew that the chip adds between the
-two pins. The crossings were not timed in scan shift.
+The ``axil_clk`` edge must therefore arrive at the pins no more than 34.1 ps after the ``clk`` edge and no more
+than 30.7 ps before it. A late ``axil_clk`` edge is bound by hold at FF in the frozen design (34.1 ps, 43.7 ps in
+the ECO). An early one is bound by setup at SS on the ECO's paths from ``clk`` to ``axil_clk`` (30.7 ps). The
+frozen design alone would allow 43.9 ps, bound by its hold at FF. That window belongs to the chip's clock tree
+and must also hold the skew that the chip adds between the two pins. The crossings were not timed in scan shift.
 
 The mean clock arrival at the block's port registers, from sign-off's clocks check on the frozen database of
-``d283e7f`` (not a full sign-off), is given below. The timing models hold these trees as clock tree arcs, so you
+``eb1a9d2``, is given below. The timing models hold these trees as clock tree arcs, so you
 must time the top with propagated clocks. With ideal clocks a timer takes the block's tree out of every arc. In
-a top of one instance the SS clock-to-output of ``egr_tvalid`` in the frozen design's model then read 209.2 ps
-instead of 759.4 ps, and the setup slack of ``ing_tvalid`` moved from 1,063.0 ps to 652.5 ps.
+a top of one instance the SS clock-to-output of ``egr_tvalid`` in the frozen design's model then read 190.6 ps
+instead of 647.6 ps, and the setup slack of ``ing_tvalid`` moved from 972.0 ps to 600.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -193,18 +193,18 @@ instead of 759.4 ps, and the setup slack of ``ing_tvalid`` moved from 1,063.0 ps
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 691 port registers
-     - 475.5
-     - 366.4
-     - 304.8
+   * - ``clk``, 690 port registers
+     - 437.3
+     - 339.5
+     - 284.1
    * - ``axil_clk``, 99 port registers
-     - 506.0
-     - 376.8
-     - 300.5
+     - 466.8
+     - 347.4
+     - 276.8
 
-The same check found every port register of ``clk`` within 32.3 ps of the mean at SS (28.5 ps at TT and 28.0 ps
+The same check found every port register of ``clk`` within 29.1 ps of the mean at SS (24.8 ps at TT and 22.2 ps
 at FF), against its limit of 43.5 ps (5% of the ``clk`` period), and every port register of ``axil_clk`` within
-0.9 ps at SS and 2.5 ps at FF.
+0.5 ps at SS and 0.7 ps at FF.
 
 Resets
 ------
@@ -281,8 +281,8 @@ without help from the neighbours.
 In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each port
 group, timed by the router at SS on the written functional constraints with the extracted wires of each
 database, is given below with the hold slack at SS. At FF (``VIEWS_TIMING_CORNER=FF``) every port group meets
-hold too, the least being the ``axil_*`` inputs with 12.7 ps in the frozen design (11.8 ps in the ECO), the
-``ing_*`` inputs with 15.5 ps (22.2 ps) and the ``egr_*`` outputs with 28.5 ps (25.4 ps).
+hold too, the least being the ``axil_*`` inputs with 10.2 ps in the frozen design (10.1 ps in the ECO), the
+``ing_*`` inputs with 20.7 ps (17.4 ps) and ``egr_tready`` with 25.1 ps (18.4 ps).
 
 .. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
@@ -292,37 +292,37 @@ hold too, the least being the ``axil_*`` inputs with 12.7 ps in the frozen desig
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 38.9
-     - ``u_ingress.port_beat[161]``
-     - 46.5
+     - 52.0
+     - ``u_ingress.port_beat[138]``
+     - 43.2
    * - ``ing_tready``
-     - 89.3
+     - 163.2
      - ``ing_tready``
-     - 248.3
+     - 224.1
    * - ``egr_tready``
-     - 0.6
-     - ``u_release.egr_tdata[137]``
-     - 74.1
+     - 38.6
+     - ``u_release.egr_seq[28]``
+     - 53.9
    * - ``egr_*`` outputs
-     - 20.6
-     - ``egr_seq[12]``
-     - 61.7
+     - 18.9
+     - ``egr_seq[28]``
+     - 71.7
    * - ``axil_*`` inputs
-     - 375.0
-     - ``u_csr.axil_awready``
-     - 42.4
+     - 418.8
+     - ``u_csr.axil_arready``
+     - 36.8
    * - ``axil_*`` outputs
-     - 436.2
-     - ``axil_awready``
-     - 121.9
+     - 488.8
+     - ``axil_arready``
+     - 116.8
    * - ``rst_n``, ``scan_in``
-     - 11.2
-     - ``g_lane[3].u_lane.p2_tree_sum[12]``, scan input
-     - 81.7
+     - -70.1
+     - ``g_lane[3].u_lane.p1_count_eff[2]``, scan input
+     - 79.3
    * - ``scan_out``
-     - 90.0
+     - 29.7
      - ``scan_out[15]``
-     - 121.8
+     - 125.9
 
 .. list-table:: Kit update ECO (``make kit-eco-views-timing``)
    :header-rows: 1
@@ -332,46 +332,46 @@ hold too, the least being the ``axil_*`` inputs with 12.7 ps in the frozen desig
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 27.9
-     - ``u_ingress.port_beat[139]``
-     - 54.6
+     - 82.3
+     - ``u_ingress.port_beat[127]``
+     - 51.6
    * - ``ing_tready``
-     - 106.1
+     - 162.3
      - ``ing_tready``
-     - 270.1
+     - 206.6
    * - ``egr_tready``
-     - -8.4
-     - ``u_release.egr_tdata[237]``
-     - 84.5
+     - 14.8
+     - ``u_release.egr_seq[28]``
+     - 49.1
    * - ``egr_*`` outputs
-     - 34.5
-     - ``egr_seq[12]``
-     - 64.8
+     - 1.8
+     - ``egr_seq[18]``
+     - 67.8
    * - ``axil_*`` inputs
-     - 363.3
+     - 419.1
      - ``u_csr.axil_arready``
-     - 46.7
+     - 36.7
    * - ``axil_*`` outputs
-     - 486.9
+     - 502.5
      - ``axil_arready``
-     - 116.1
+     - 111.4
    * - ``rst_n``, ``scan_in``
-     - -13.2
-     - ``g_lane[3].u_lane.p2_tree_sum[12]``, scan input
-     - 82.4
+     - -85.0
+     - ``g_lane[3].u_lane.p1_count_eff[2]``, scan input
+     - 76.6
    * - ``scan_out``
-     - 34.6
+     - 7.9
      - ``scan_out[15]``
-     - 100.3
+     - 105.3
 
 Sign-off times the frozen design with its own extraction and need not agree with the router at every port. Its
-reports list only the five worst paths of each clock and corner. In the full sign-off of ``d283e7f`` no port
+reports list only the five worst paths of each clock and corner. In the full sign-off of ``eb1a9d2`` no port
 path is among them for setup at SS, where the five worst ends lie inside the block. The path from
 ``scan_in[15]`` into the scan input of the first flop of the east chain is the worst setup path at TT
-(104.9 ps) and FF (158.7 ps), and the worst input hold among them is 12.2 ps at FF, from ``axil_wdata[14]``.
-Sign-off's figures are the ones that count. ``egr_tready`` meets its share by only 0.6 ps in the router's timing
-of the frozen design and misses it by 8.4 ps in the ECO's, so the inspection engine should not take more than
-its 350 ps.
+(32.6 ps) and FF (89.5 ps), and the worst input hold among them is 9.0 ps at FF, from ``axil_wdata[21]``.
+Sign-off's figures are the ones that count. In the router's timing at SS the scan inputs miss their share by
+70.1 ps in the frozen design and by 85.0 ps in the ECO, and the ECO's ``egr_*`` outputs meet theirs by only 1.8 ps, so
+the inspection engine should not take more than its 350 ps.
 
 Power
 -----
@@ -390,33 +390,33 @@ both databases hold the same straps.
    * - Figure
      - Value
    * - Power on the workload (run ``workload``, seed 1, functional mode, TT)
-     - 306.2 mW
+     - 302.6 mW
    * - Of which macros
      - 221.9 mW
    * - Sequential cells
-     - 39.2 mW
+     - 39.3 mW
    * - Combinational cells
-     - 26.3 mW
+     - 23.9 mW
    * - Clock trees
-     - 18.8 mW
+     - 17.6 mW
    * - Leakage, in the figures above
-     - 5.0 mW
+     - 4.9 mW
    * - Static drop on ``VDD``
-     - 1.90% (13.3 mV of 0.7 V), at the buffer ``rebuffer257915`` at (349.8, 60.2) um
+     - 1.74% (12.2 mV of 0.7 V), at the buffer ``rebuffer43548`` at (349.6, 51.6) um
    * - Static drop on ``VSS``
-     - 1.42% (9.95 mV), at the buffer ``rebuffer259503`` at (388.2, 84.2) um
+     - 1.48% (10.4 mV), at the clock buffer ``clkbuf_7_17_0_clk`` at (445.4, 97.2) um
 
 Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
 stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
-add to 188.2 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
+add to 184.6 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
 replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
-every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.90%
-of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.10%.
-The kit update ECO upsizes cells, which gives 309.1 mW on the workload and a drop of 2.08% (14.5 mV) on ``VDD`` and
-1.72% on ``VSS`` in sign-off's power and drop checks of its database.
+every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.74%
+of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.26%.
+The kit update ECO upsizes cells, and its power and drop have not yet been measured on its database built at
+``eb1a9d2``.
 
 Hand-off views
 --------------
@@ -456,20 +456,20 @@ the pin capacitances. No model of the scan shift mode is written. The load table
 port's own capacitance inside the block, and a timer adds your load to it.
 
 The setup and hold arcs carry the block's derates (5% on cells and wires, 10% on the memories), and the
-clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 31 to 41 ps below the block's derated
-paths in the frozen design's model and 32 to 42 ps below in the ECO's. To give them the block's derate, set a
+clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 28.2 to 36.9 ps below the block's derated
+paths in the frozen design's model and 28.7 to 37.0 ps below in the ECO's. To give them the block's derate, set a
 cell delay derate on the model's cell (``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
 ``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and hold arcs as they are.
-In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 759.4 to 797.3 ps in the frozen
-design's model, against 796.9 ps in the block's own derated timing, and from 784.5 to 823.8 ps in the ECO's,
-against 823.3 ps. The FF models were compared with the block in the same way, and their late clock-to-output
-arcs lie 19 to 27 ps below its derated paths. The TT models and the early clock-to-output arcs were not compared
+In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 647.6 to 680.0 ps in the frozen
+design's model, against 679.5 ps in the block's own derated timing, and from 664.1 to 697.3 ps in the ECO's,
+against 696.4 ps. The FF models were compared with the block in the same way, and their late clock-to-output
+arcs lie 16.9 to 22.5 ps below its derated paths. The TT models and the early clock-to-output arcs were not compared
 with the block.
 
 The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
 twice. Written with the drivers, the SS and FF models of both databases were the same files. The memory views
 are typical only, so every arc through a memory and the minimum period of ``clk`` are estimates. That minimum
-period is 911.2 ps in the frozen design's SS model and 930.2 ps in the ECO's, above the 869 ps clock, which is
+period is 970.7 ps in the frozen design's SS model and 998.3 ps in the ECO's, above the 869 ps clock, which is
 the setup miss of `Open items`_.
 
 .. list-table::
@@ -481,25 +481,25 @@ the setup miss of `Open items`_.
      - ECO, SS (ps)
      - ECO, FF (ps)
    * - ``clk`` to ``egr_tvalid``, late rise
-     - 750.1
-     - 474.0
-     - 777.9
-     - 493.0
+     - 633.5
+     - 377.0
+     - 653.5
+     - 389.1
    * - ``ing_tvalid`` setup, rise
-     - -206.3
-     - -142.8
-     - -226.6
-     - -154.8
+     - -103.0
+     - -93.5
+     - -151.1
+     - -117.1
    * - ``ing_tvalid`` hold, rise
-     - 359.7
-     - 238.7
-     - 372.4
-     - 247.5
+     - 223.0
+     - 164.6
+     - 266.3
+     - 185.9
    * - ``clk`` minimum period
-     - 911.2
-     - 658.3
-     - 930.2
-     - 657.5
+     - 970.7
+     - 701.2
+     - 998.3
+     - 781.4
 
 Kit update
 ----------
@@ -516,7 +516,7 @@ The ECO (``make kit-eco``) starts from a copy of the frozen routed database. It 
 next allowed drive of its function in its own flavour, repairs at the new capacitance with the banned cells
 barred, legalizes, routes the changed nets and extracts again with the updated rules. It then repairs in rounds
 on its routed wires, three at most, and goes on while slew misses remain. Each round places its new and
-resized cells with the others locked and routes again only the nets that it changed. Built at ``d283e7f`` on
+resized cells with the others locked and routes again only the nets that it changed. Built at ``eb1a9d2`` on
 the frozen database, its summary reads:
 
 .. list-table::
@@ -525,17 +525,17 @@ the frozen database, its summary reads:
    * - Change
      - Count
    * - Banned instances swapped
-     - 61,767
+     - 63,158
    * - Cells of another master after the swap and the first repair
-     - 61,786
+     - 63,198
    * - Cells added by the first repair
-     - 234
+     - 174
    * - Cells moved by legalization
-     - 44,711
+     - 39,118
    * - Rounds on the routed wires
-     - 1, with 290 cells resized, 655 added and 1,408 nets routed again
+     - 3, with 453 cells resized, 811 added and 1,877 nets routed again
    * - Nets routed again in all
-     - 128,279
+     - 124,323
    * - Router violations at the end
      - 0
 
@@ -549,37 +549,37 @@ the frozen database, its summary reads:
      - Hold FF (ps)
      - Pins over the slew limit
    * - Frozen design, kit's rules
-     - -41.7
-     - -0.23
-     - +19.5
-     - +10.0
-     - 0
+     - -101.4
+     - -18.6
+     - +24.8
+     - +9.9
+     - 1
    * - Frozen design, updated rules
-     - -64.4
-     - -2.5
-     - +20.4
-     - +10.0
-     - 34
+     - -135.1
+     - -29.7
+     - +25.0
+     - +9.9
+     - 36
    * - Routed, before the first round
-     - -64.4
-     - -6.6
-     - +18.5
-     - +7.2
-     - 19
+     - -164.4
+     - -46.5
+     - +25.9
+     - +3.0
+     - 7
    * - After the ECO, updated rules
-     - -61.3
-     - -7.1
-     - +20.0
-     - +9.2
-     - 0
+     - -129.3
+     - -47.4
+     - +26.8
+     - +10.0
+     - 3
 
-The round cleared the slew misses that legalization and routing left. The worst setup slack after the ECO,
--61.3 ps, is 3.1 ps better than the frozen design's under the updated rules and 19.6 ps worse than under the
-kit's rules, and the total negative slack of the ECO is larger than the frozen design's with either set of
-rules. The outline, the pins, the pin order and the grid do not change, but the netlist, the timing models and
-the SPEF do, and the ECO's views hold them (see `Hand-off views`_). In sign-off's slack check the ECO misses
-setup at SS by 60.7 ps on 566 ends (6.85 ns in all), meets setup at TT and FF, meets hold with 1.7 ps at FF,
-and has no pin over the slew limit.
+All three rounds ran, and they brought the slew misses that legalization and routing left from 7 pins to 3,
+which remain over the limit in the router's timing. The worst setup slack after the ECO, -129.3 ps, is 5.8 ps
+better than the frozen design's under the updated rules and 27.9 ps worse than under the kit's rules, and the
+total negative slack of the ECO is larger than the frozen design's with either set of rules. The outline, the
+pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do, and the
+ECO's views hold them (see `Hand-off views`_). The ECO's sign-off slack, electrical, clock, power and drop
+figures have not yet been measured on its database built at ``eb1a9d2``.
 
 Open items
 ----------
@@ -587,21 +587,20 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses at SS by 32.2 ps on 5 of 59,516 ends, 0.091 ns in all, in the full sign-off of the frozen design
-  at ``d283e7f``, which reads SIGNOFF OPEN. The five ends are the resolver's last and first head registers,
-  loaded from lane 0's interval register with each decision, inside the block. Setup at TT and FF and hold at
-  every corner are met, hold at FF by 0.3 ps. The minimum period of the SS model of ``d283e7f`` (911.2 ps)
-  shows the same misses.
-- In the router's timing at SS the kit update ECO misses its setup share at ``egr_tready`` by 8.4 ps and at
-  the scan inputs by 13.2 ps. The frozen design meets every port group, ``egr_tready`` by only 0.6 ps.
-- Hold at FF leaves 25.0 ps for a late ``axil_clk`` edge and 34.0 ps for an early one against the ``clk`` edge
-  at the pins (see `Clocks`_).
-- The block takes 1.90% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.10% for the chip's grid above it. After the kit update ECO it takes 2.08%, which leaves 0.92%.
-- The kit update ECO is built and its views are written, but it misses setup at SS by 60.7 ps on 566 ends at
-  the raised capacitance, so it is not signed off either, and its full sign-off at ``d283e7f`` did not
-  complete.
-- In the kit update ECO one ``clk`` port register of the ingress unit is clocked 47.5 ps after the mean
-  arrival at SS, over sign-off's limit of 43.45 ps (5% of the period), so a neighbour clocked at the mean sees
-  that much more skew at that register.
+- Setup misses at SS by 107.8 ps on 409 of 59,516 ends, 17.81 ns in all, in the full sign-off of the frozen
+  design at ``eb1a9d2``, which reads SIGNOFF OPEN. The five worst ends lie inside the block, at the resolver's
+  ``head_q`` and ``ivl_lo`` registers and the control unit's ``context_q`` register. Setup at TT and FF and hold
+  at every corner are met, hold at FF by 2.6 ps. The minimum period of the SS model (970.7 ps) shows the same
+  misses.
+- In the router's timing at SS the scan inputs miss their setup share by 70.1 ps in the frozen design and by
+  85.0 ps in the kit update ECO. Every other port group meets, the ECO's ``egr_*`` outputs by only 1.8 ps.
+- The clock crossings leave 34.1 ps for a late ``axil_clk`` edge and 30.7 ps for an early one against the
+  ``clk`` edge at the pins (see `Clocks`_).
+- The block takes 1.74% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
+  1.26% for the chip's grid above it. The drop of the kit update ECO has not yet been measured on its database
+  built at ``eb1a9d2``.
+- The kit update ECO is built and its views are written, but in the router's timing it misses setup at SS by
+  129.3 ps (47.4 ns in all) at the raised capacitance and leaves three pins over the slew limit, so it is not
+  signed off either. Its sign-off slack and the clock skew at its port registers have not yet been measured on
+  its database built at ``eb1a9d2``.
 - The memory views are typical only, so every timing and power figure is an estimate.
