@@ -692,6 +692,56 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 68,695
      - Clock tree depth and skew
+   * - Reference: the flow of ``3ca739a`` rebuilt from an empty build folder
+     - ``c1e9770``
+     - repair ECO
+     - -42.2
+     - -0.23
+     - +10.0
+     - 11,688
+     - 0
+     - 67,491
+     - Resolver finish steps and the layout of ``eb1a9d2``
+   * - Resolver pops a decision in the finish step that leaves nothing to do, placer seed 2 (kept)
+     - ``50248b4``
+     - repair ECO
+     - -101.6
+     - -18.66
+     - +9.9
+     - 3,890
+     - 0
+     - 66,460
+     - Resolver finish steps and the layout of ``eb1a9d2``
+   * - As above, placer seed 1 (stopped in the repair ECO)
+     - ``50248b4``
+     - detailed route
+     - -304.8
+     - -36.6
+     - -2.8
+     - 5,480
+     - not counted
+     - not recorded
+     - Resolver finish steps and the layout of ``eb1a9d2``
+   * - Trial: as the kept row, without the pop on the last free taken (not kept)
+     - ``50248b4``, changed as the row says
+     - repair ECO
+     - -120.8
+     - -39.8
+     - +9.3
+     - 12,836
+     - 0
+     - 66,765
+     - Resolver finish steps and the layout of ``eb1a9d2``
+   * - Kit update ECO on the kept row (flow at ``eb1a9d2``), wires extracted by the updated rules
+     - ``50248b4``
+     - kit update ECO
+     - -129.3
+     - -47.35
+     - +10.0
+     - not recorded
+     - 0
+     - 67,726
+     - Resolver finish steps and the layout of ``eb1a9d2``
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
