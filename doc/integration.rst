@@ -12,9 +12,8 @@ Timing at the ports, the clock crossings and the model figures come from the han
 built at ``eb1a9d2``, written by ``make views`` and timed by ``make views-timing``. The clock arrival and skew
 at the port registers and the setup, hold, drop and power figures come from the full sign-off of the same
 database. Figures marked as the kit update ECO's come from its own database, built at ``eb1a9d2`` from the
-frozen one, and its views were timed by ``make kit-eco-views-timing``. The ECO's sign-off figures (setup and
-hold, clock skew at the port registers, power and drop) have not yet been measured on the database built at
-``eb1a9d2``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+frozen one, and its views were timed by ``make kit-eco-views-timing``. Its sign-off figures come from its own
+full sign-off. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
 typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -204,7 +203,8 @@ instead of 647.6 ps, and the setup slack of ``ing_tvalid`` moved from 972.0 ps t
 
 The same check found every port register of ``clk`` within 29.1 ps of the mean at SS (24.8 ps at TT and 22.2 ps
 at FF), against its limit of 43.5 ps (5% of the ``clk`` period), and every port register of ``axil_clk`` within
-0.5 ps at SS and 0.7 ps at FF.
+0.5 ps at SS and 0.7 ps at FF. In the kit update ECO the ``clk`` port registers lie within 43.0 ps of their
+mean at SS, 0.45 ps inside the limit (35.9 ps at TT and 32.2 ps at FF), with a mean of 457.2 ps at SS.
 
 Resets
 ------
@@ -415,8 +415,8 @@ comes from a simulation without cell delays, so glitch power is left out.
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.74%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.26%.
-The kit update ECO upsizes cells, and its power and drop have not yet been measured on its database built at
-``eb1a9d2``.
+The kit update ECO upsizes cells. Its sign-off reads 305.4 mW on the same workload and a drop of 1.82% on
+``VDD`` (12.7 mV) and 1.36% on ``VSS``, so it takes 1.82% of the 3% and leaves 1.18% for the chip's grid.
 
 Hand-off views
 --------------
@@ -578,8 +578,7 @@ which remain over the limit in the router's timing. The worst setup slack after 
 better than the frozen design's under the updated rules and 27.9 ps worse than under the kit's rules, and the
 total negative slack of the ECO is larger than the frozen design's with either set of rules. The outline, the
 pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do, and the
-ECO's views hold them (see `Hand-off views`_). The ECO's sign-off slack, electrical, clock, power and drop
-figures have not yet been measured on its database built at ``eb1a9d2``.
+ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off reads SIGNOFF FAIL (see `Open items`_).
 
 Open items
 ----------
@@ -597,10 +596,10 @@ section What is open.
 - The clock crossings leave 34.1 ps for a late ``axil_clk`` edge and 30.7 ps for an early one against the
   ``clk`` edge at the pins (see `Clocks`_).
 - The block takes 1.74% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.26% for the chip's grid above it. The drop of the kit update ECO has not yet been measured on its database
-  built at ``eb1a9d2``.
-- The kit update ECO is built and its views are written, but in the router's timing it misses setup at SS by
-  129.3 ps (47.4 ns in all) at the raised capacitance and leaves three pins over the slew limit, so it is not
-  signed off either. Its sign-off slack and the clock skew at its port registers have not yet been measured on
-  its database built at ``eb1a9d2``.
+  1.26% for the chip's grid above it. The kit update ECO takes 1.82%, which leaves 1.18%.
+- The kit update ECO is built and its views are written, but its full sign-off reads SIGNOFF FAIL. It misses
+  setup at SS by 140.1 ps on 1,445 ends (52.51 ns in all) at the raised capacitance, misses hold at FF by 4.3 ps
+  on 10 paths from the ingress port registers into their skid registers, and leaves three pins over the slew
+  limit at every corner. Its ``clk`` port registers lie within 43.0 ps of their mean at SS, 0.45 ps inside the
+  limit.
 - The memory views are typical only, so every timing and power figure is an estimate.

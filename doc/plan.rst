@@ -927,7 +927,7 @@ prefetch choice at 0. After every build of the free lists both prefetch pairs ar
 the lanes then take chunk 1 and the resolver chunk 0 instead of the reverse. That changes the unit's outputs,
 so no proof of the unit applies, and no run of the testbench shows a difference at the ports. Mutant 9 holds
 the write enable of payload bank 7's high macro at 1, which can change only a word read twice with no write
-between. ``make rereads`` counts such reads in every run and found none in 142,691.
+between. ``make rereads`` counts such reads in every run and found none in 190,969.
 
 Kit update ECO plan
 -------------------

@@ -226,7 +226,61 @@ case failing. The local density fails as before, with 4,060 of 18,287 lengths ov
 density check's bad case was not run after that failure. On the kit update ECO, ``make kit-eco-checks`` passes
 (no banned instance, scan, reset, SLVT 24.80%, clock tree, equivalence with the RTL), each bad case failing.
 
-ECO_SIGNOFF_TEXT
+The full sign-off of the kit update ECO (``signoff run --record`` on ``signoff/cancan_tre_eco.toml``, four
+jobs, 78 minutes) ran after the frozen design's, alone on the machine. It reads SIGNOFF FAIL: 26 groups pass,
+and slack, electrical and clocks fail.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1329 s
+           fail slew/func/SS: 3 pins over; worst load_slew527848/A 0.4105 ns (at most 0.32), ...
+   FAIL  slack        33 of 36 items passed, 1339 s
+           fail hold/func/FF: -0.004254 ns (at least 0), u_ingress.port_beat[10]$_DFFE_PP_/QN to
+           u_ingress.skid_beat[10]$_DFF_P_/D; 10 of 59516 endpoints miss, by 0.01032 ns in all
+           fail setup/func/SS: -0.14011 ns (at least 0), u_resolver.item_word[6]$_DFFE_PP_/QN to
+           u_resolver.head_q[105]$_DFFE_PP_/D; 1445 of 59516 endpoints miss, by 52.51 ns in all
+   FAIL  clocks       16 of 17 items passed, 3301 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+           cancan_tre_eco:clocks:port_skew/func/SS/clk: remove the row
+   SIGNOFF FAIL cancan_tre_eco (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The clocks group failed only because the port register that the earlier ECO clocked 47.5 ps from the mean
+now lies within the limit (the worst is 43.0 ps at SS against 43.45 ps), so the pending row was removed. The
+hold misses lie on short paths from the ingress port registers into their skid registers, which the router's
+timing of the ECO meets by 10.0 ps, and the 3 slew pins are those that the router's timing also reports
+after the ECO's three repair rounds. Both are listed, and the ECO's script was not changed for them in this
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Kit update ECO at ``d283e7f`` (checks run with ``--only``)
+     - Kit update ECO at ``eb1a9d2`` (full run)
+   * - Setup at SS
+     - -60.7 ps, 566 ends, 6.85 ns in all
+     - -140.1 ps, 1,445 ends, 52.51 ns in all
+   * - Setup at TT and FF
+     - +91.8 and +148.0 ps
+     - +25.7 and +84.2 ps
+   * - Hold, worst corner
+     - +1.7 ps at FF
+     - -4.3 ps at FF, 10 ends
+   * - Pins over the slew limit
+     - none
+     - 3 at every corner
+   * - Port registers from their mean, SS
+     - 47.5 ps
+     - 43.0 ps
+   * - Static drop, VDD and VSS
+     - 2.08% and 1.72%
+     - 1.82% and 1.36%
+   * - Power on the workload, TT
+     - 309.1 mW
+     - 305.4 mW
+   * - Frozen table, equivalence, mutants
+     - not run
+     - pass (0 changes to ports, pins, pin order, outline and logic; 27 of 30 and 17 of 20 mutants)
 
 Not run or not checked
 ----------------------
