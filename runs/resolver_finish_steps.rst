@@ -285,6 +285,11 @@ run.
 Not run or not checked
 ----------------------
 
+The change does not reach every finish step with nothing to do. A decision whose finish starts at the
+head-write step (``FIN_HEAD``) without a head link to write, but with chunks to free, spends one cycle there
+before ``FIN_FREE``, and ``FIN_TRANS_WRITE`` always moves to ``FIN_HEAD``, whether a head write is due or not.
+No run measures the rate that these cycles cost.
+
 The register stage on the decision at the resolver, which would take the head-load ends out, was not made,
 since it changes the resolver's pipeline. The rates of other traffic were measured on seed 1 of the testbench
 only. Every timing figure rests on the typical-only SRAM views, so it is an estimate.
