@@ -218,7 +218,6 @@ module tre_resolver (
   // finish
   logic [2:0]  fin_step;
   logic        last_wait;
-  logic        last_known;
   logic [9:0]  last_next;
   logic [9:0]  last_tail;
   logic        head_write_needed;
@@ -570,6 +569,8 @@ module tre_resolver (
 
   // finish
   logic        trans_needed;
+  logic        trans_write;
+  logic        trans_fold;
   logic [9:0]  merged_tail;
   logic [2:0]  free_index;
   logic        free_is_junction;
@@ -881,6 +882,10 @@ module tre_resolver (
   // finish steps
   always_comb begin
     trans_needed = head.d.accept && !head.kempty && !tail_here && (ahead_cov != 8'd0);
+    // The transfer link is written on its own, or, when the run's next chunk was
+    // deferred to the head write, folded into the head write's next link.
+    trans_write = trans_needed && !ahead_natural && !res_defer;
+    trans_fold = trans_needed && !ahead_natural && res_defer;
     if (tail_here) begin
       merged_tail = cur_chunk;
     end else if (last_single) begin
@@ -912,28 +917,27 @@ module tre_resolver (
     if (state == ST_FIN) begin
       case (fin_step)
         FIN_TRANS: begin
-          if (trans_needed && !ahead_starts && !ahead_natural && !last_known && !last_wait) begin
+          if (trans_needed && !ahead_starts && !ahead_natural && !last_wait) begin
             fin_link_valid = 1'b1;
             fin_link_chunk = last_head;
-          end else if (head_write_needed && !tail_here && !last_known && !last_wait && !last_single) begin
+          end else if (head_write_needed && !tail_here && !last_wait && !last_single) begin
             fin_link_valid = 1'b1;
             fin_link_chunk = last_head;
           end
         end
         FIN_TRANS_WRITE: begin
-          if (!res_defer) begin
-            fin_link_valid = 1'b1;
-            fin_link_write = 1'b1;
-            fin_link_chunk = cur_chunk;
-            fin_link_wdata = {2'b01, head.d.session, 10'd0, ahead_starts ? ahead_head : last_next};
-          end
+          fin_link_valid = 1'b1;
+          fin_link_write = 1'b1;
+          fin_link_chunk = cur_chunk;
+          fin_link_wdata = {2'b01, head.d.session, 10'd0, ahead_starts ? ahead_head : last_next};
         end
         FIN_HEAD: begin
           if (head_write_needed) begin
             fin_link_valid = 1'b1;
             fin_link_write = 1'b1;
             fin_link_chunk = head.d.merged_head;
-            fin_link_wdata = {2'b01, head.d.session, merged_tail, head_next};
+            fin_link_wdata = {2'b01, head.d.session, merged_tail,
+                              trans_fold ? (ahead_starts ? ahead_head : last_next) : head_next};
           end
         end
         default: begin
@@ -987,10 +991,13 @@ module tre_resolver (
   // during the last slots instead of in a finish step.
   assign head_early = (state == ST_RUN) && !head.d.join_valid && head_write_needed && at_last;
 
-  // Enter the finish steps at the first one with work. A decision without joined
-  // intervals goes there from its last slot, since its last position has no junction.
-  assign fin_first = ((trans_needed && !ahead_natural) || (head_write_needed && !tail_here && !last_single))
-                     ? FIN_TRANS : FIN_HEAD;
+  // Enter the finish steps at the first one with work: the link read when a write
+  // needs the last joined interval's link, else the transfer write, else the head
+  // write, else the frees. A decision without joined intervals goes there from its
+  // last slot, since its last position has no junction.
+  assign fin_first = ((trans_needed && !ahead_natural && !ahead_starts) || (head_write_needed && !tail_here && !last_single))
+                     ? FIN_TRANS
+                     : (trans_write ? FIN_TRANS_WRITE : (head_write_needed ? FIN_HEAD : FIN_FREE));
   assign early_fin = (state == ST_RUN) && !plain && !head.d.join_valid && slot_step && !advance
                      && (run_b ? last_two : last_one);
 
@@ -1015,11 +1022,13 @@ module tre_resolver (
   assign pop = finish_now;
 
   // Pop in the step that leaves nothing to do: a drop with its last item and
-  // no frees, a head write with no frees, or the last free taken.
+  // no frees, a transfer write with no head write and no frees, a head write
+  // with no frees, or the last free taken.
   always_comb begin
     fin_clear = (!head.releases || end_ready) && !(desc_pending && !desc_ready) && !(cur_push && !chunk_ready);
     drop_pop = (state == ST_DROP) && !frees_left && (items_done || (consume && word_last && !word_short));
     case (fin_step)
+      FIN_TRANS_WRITE: step_pop = rl_grant && !head_write_needed && !frees_left;
       FIN_HEAD: step_pop = (!fin_link_valid || rl_grant) && !frees_left;
       FIN_FREE: step_pop = !reclaim_valid || (reclaim_ready && free_last);
       FIN_END: step_pop = 1'b1;
@@ -1182,7 +1191,6 @@ module tre_resolver (
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
       last_wait <= 1'b0;
-      last_known <= 1'b0;
       prog <= 12'd0;
     end else if (head_load) begin
       slot <= load_entry.slot_lo;
@@ -1232,7 +1240,6 @@ module tre_resolver (
       first_wait <= 1'b0;
       walk_wait <= 1'b0;
       last_wait <= 1'b0;
-      last_known <= 1'b0;
       if (!load_entry.d.accept || load_entry.kempty) begin
         state <= load_entry.d.has_words ? ST_DROP : ST_FIN;
         fin_step <= FIN_FREE;
@@ -1458,7 +1465,8 @@ module tre_resolver (
             merge_request <= merge_start != 8'd0;
           end else if (((run_to_fin && !plain) || early_fin) && !pop) begin
             state <= ST_FIN;
-            fin_step <= fin_first;
+            // a head written early in this cycle leaves the frees
+            fin_step <= (head_early && rl_grant) ? FIN_FREE : fin_first;
           end
         end
 
@@ -1516,28 +1524,18 @@ module tre_resolver (
                   last_wait <= 1'b1;
                 end
               end else if (last_wait) begin
+                // the read is made only for a transfer write or a head write
                 if (rl_rvalid) begin
                   last_wait <= 1'b0;
-                  last_known <= 1'b1;
                   last_next <= rl_rdata[9:0];
                   last_tail <= rl_rdata[19:10];
+                  fin_step <= trans_write ? FIN_TRANS_WRITE : (head_write_needed ? FIN_HEAD : FIN_FREE);
                 end
-              end else if (trans_needed && !ahead_natural) begin
-                fin_step <= FIN_TRANS_WRITE;
-              end else if (head_write_needed) begin
-                fin_step <= FIN_HEAD;
-              end else if (frees_left) begin
-                fin_step <= FIN_FREE;
-              end else begin
-                fin_step <= FIN_END;
               end
             end
             FIN_TRANS_WRITE: begin
-              if (!fin_link_valid) begin
-                head_next <= ahead_starts ? ahead_head : last_next;
-                fin_step <= FIN_HEAD;
-              end else if (rl_grant) begin
-                fin_step <= FIN_HEAD;
+              if (rl_grant) begin
+                fin_step <= head_write_needed ? FIN_HEAD : (frees_left ? FIN_FREE : FIN_END);
               end
             end
             FIN_HEAD: begin

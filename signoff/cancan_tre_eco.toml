@@ -63,9 +63,3 @@ reason = "no register of the map stores bits 31:28; the widest writable field, t
 
 [power]
 workload = "test=workload,seed=1"
-
-# finish step without work
-[[coverage.exclude]]
-module = "tre_resolver"
-text = ["end else if (frees_left) begin"]
-reason = "the finish enters FIN_TRANS only when fin_first finds a transfer write or a head write due, and both conditions rest on the head decision, the joined intervals and the current position's coverage, which hold still through the finish, so FIN_TRANS always leaves through FIN_TRANS_WRITE or FIN_HEAD and never falls through to the frees or the end"
