@@ -114,7 +114,7 @@ check-clocks-bad:
 # chunk_fits: the lanes' chunk check equals the arithmetic over the range of the lane's copy, and fails
 # without that range. chunk_reserve: the copy's timing keeps the reserve in every run from reset, and fails
 # without the reservation of one cycle earlier. finish_wait: the resolver waits for the finish's link read
-# only in that step, and fails from any start state. byte_gate: a byte count's amount is zero while its
+# only in that step, the step always has a read to make or to await, and the proof fails from any start state. byte_gate: a byte count's amount is zero while its
 # gate is shut, and fails with a one-cycle core reset. interval_limit: no held interval lies both below and
 # above an out-of-order segment, and fails on unordered intervals. top_reset: the top's copy without its own
 # core reset gives the units the same ready flag and lane order, and fails with a one-cycle core reset.
