@@ -443,7 +443,7 @@ Other traffic takes the resolver more than a cycle a beat, because it reads, com
 words, reads a tail link to append, follows a chain of links, or takes finish steps to write links and free
 chunks. A release longer than its segment also needs more egress beats than the segment brings. The table
 gives the steady rates on 64 sessions in lane rotation, with ``ing_tvalid`` high whenever a beat is ready and
-``egr_tready`` always high, measured by the testbench's ``headers`` run (seed 1, at ``1f5d3e8``). The rates below 1,000 are figures of the block, not limits, and they fall short of one header
+``egr_tready`` always high, measured by the testbench's ``headers`` run (seed 1, at ``8af942d``). The rates below 1,000 are figures of the block, not limits, and they fall short of one header
 and one beat per cycle.
 
 .. list-table::
@@ -471,9 +471,9 @@ and one beat per cycle.
      - 319 (each fill sends three times its own beats, so at most 333)
    * - Pairs of one session sent later piece first, pieces of 1 to 32, 33 to 64, 200 to 400 and 600 to 1,000
        bytes
-     - 225, 360, 758 and 884
+     - 228, 365, 758 and 886
    * - Groups of three segments of 1 to 680 bytes, 30% of the groups shuffled, and all shuffled
-     - 878 and 736
+     - 926 and 767
    * - Runs of 2,048 held bytes, each released by a one-byte fill
      - 942 egress beats
 

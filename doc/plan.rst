@@ -355,7 +355,8 @@ cycle in which its last held read returns, so it stalls the run for about four c
 last kept slot is merged only when two intervals meet in that position, because with one interval there the
 merge would write nothing. A new interval writes its head link, with its tail and second chunk, during its
 last position. A decision finishes in its last slot cycle unless it still needs a transition link, a head
-write or a free, and only then does it take the finish steps, leaving in the step that completes the last of
+write or a free, and only then does it take the finish steps. It enters them at the first step with work,
+moves from each step straight to the next one with work, and leaves in the step that completes the last of
 them. The stall cycles by cause are kept in the runs
 records.
 
