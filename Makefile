@@ -397,14 +397,15 @@ own-checks: check-proof check-proof-bad checks checks-bad check-floorplan check-
 # Every part always runs, and the target fails if any does.
 SIGNOFF_OUT := build/signoff/cancan_tre
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 KIT_ECO_SIGNOFF_CONFIG := signoff/cancan_tre_eco.toml
 KIT_ECO_SIGNOFF_OUT := build/signoff/cancan_tre_eco
 .PHONY: signoff signoff-command kit-eco-signoff-command
 signoff-command: $(FLOW)/final/cancan_tre.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 kit-eco-signoff-command: $(KIT_ECO)/final/cancan_tre.gds
-	signoff run $(KIT_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(KIT_ECO_SIGNOFF_OUT)
+	signoff run $(KIT_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(KIT_ECO_SIGNOFF_OUT)
 
 # The frozen design signs off first, then the kit update ECO on its routed database
 signoff: $(FLOW)/final/cancan_tre.gds
