@@ -183,13 +183,14 @@ measure swapped "banned cells swapped, updated rules"
 # Repair slew, capacitance, setup and hold with the banned cells barred
 # Setup repair keeps each cell in its flavour, so that no cell moves to SLVT against the leakage budget, and
 # keeps the pin order, because a rebuilt cone of logic is no longer a change that the frozen logic allows.
-# Hold is repaired to 5 ps, which leaves room for the difference from sign-off's own extraction.
+# Hold is repaired to 20 ps. At eb1a9d2 the router read +10.0 ps on the ingress skid paths, whose capture clock
+# passes the skid's clock gate, and sign-off read -4.3 ps on the same paths.
 repair_design
 source $root_dir/tools/eco_repair_settings.tcl
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 measure repaired "repaired, before legalization"
 
 # Legalize with bounded moves (um)
@@ -268,7 +269,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 20
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -330,6 +331,43 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
   }
   puts "kit eco: clean-up $attempt: [llength $nets] nets of the last violations to route again"
+  route_changed kit_eco
+  set rerouted [lsort -unique [concat $rerouted $nets]]
+}
+
+# Route the nets of pins still over the slew limit again from a new global route, at most twice
+# At eb1a9d2 three two-pin nets between repair buffers 38 um apart were laid over 214 to 231 um, and three
+# rounds of repair left their loads at 0.40 to 0.46 ns against the limit of 0.32 ns.
+proc slew_nets {} {
+  extract_for_timing $::updated_rules
+  set_case_analysis 0 [get_ports scan_en]
+  set report [file join $::reports kit_eco_slew_violators.rpt]
+  report_check_types -max_slew -violators > $report
+  unset_case_analysis [get_ports scan_en]
+  set nets {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set nets [slew_nets]
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "kit eco: slew $attempt: [llength $nets] nets of pins over the slew limit to route again"
   route_changed kit_eco
   set rerouted [lsort -unique [concat $rerouted $nets]]
 }
