@@ -150,3 +150,77 @@ rereads-bad:
 	@if awk "$$REREAD_JUDGE" $(REREAD_BAD)/workload.log; then \
 	  echo "rereads-bad: the judge passed a run with a reread"; exit 1; \
 	else echo "rereads-bad: the judge refused the reread, as it must"; fi
+
+# Idle finish cycles of the resolver, from a monitor bound to the resolver
+# A finish cycle is idle when it raises no link or reclaim request, awaits no link read, does not pop, and has
+# no word item or release handshake outstanding. Any resolver source can be given in place of the RTL's.
+FINISH_BUILD ?= build/tb_finish
+FINISH_RESOLVER ?= rtl/tre_resolver.sv
+FINISH_TESTS ?= workload headers overlap random random2
+FINISH_TIMEOUT ?= 600
+
+# Build the testbench with the monitor and one resolver source
+# Usage: $(call finish_binary,BUILD FOLDER,RESOLVER SOURCE)
+define finish_binary
+$(1)/obj/Vcancan_tre_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL) $(TB_MODELS) $(2) tb/finish_monitor.sv
+	@mkdir -p $(1)
+	@echo "finish-idle: building the testbench with the finish monitor and $(2)"
+	$$(TB_VERILATOR) $$(TB_FLAGS) --top-module cancan_tre_tb -Mdir $(1)/obj $$(TB_MODELS) \
+	  $$(filter-out rtl/tre_resolver.sv,$$(TB_RTL)) $(2) $$(TB_SOURCES) tb/finish_monitor.sv \
+	  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; exit 1)
+endef
+
+# Judge one run's log
+# Every run must end with exactly one summary line, which the monitor writes only when the simulation reaches its
+# end. With expect=none the run must also pass, reach the finish steps and count no idle cycle.
+define FINISH_JUDGE
+/^BENCH PASS$$/ { passed = 1 }
+/^BENCH FAIL/ { failed = 1 }
+NF && !/^- / && !/^finish idle/ { last = $$0 }
+/^finish idle: [0-9]+ cycles \(.*\) in [0-9]+ finish cycles$$/ { summaries++; idle = $$3; finish = $$(NF - 2); line = $$0 }
+END {
+  if (summaries != 1) { printf "%s: run %s: %d summary lines, not one (exit %s)\n", target, run, summaries, status; exit 1 }
+  sub(/^finish idle: /, "", line)
+  sub(/ cycles \(/, " idle cycles (", line)
+  printf "%s: run %s: %s\n", target, run, line
+  if (expect != "none") exit 0
+  if (status != 0 || !passed || failed || last != "BENCH PASS") { printf "%s: run %s did not pass (exit %s)\n", target, run, status; exit 1 }
+  if (finish == 0) { printf "%s: run %s never reached the finish steps\n", target, run; exit 1 }
+  exit idle != 0
+}
+endef
+export FINISH_JUDGE
+
+# Run one entry and judge it
+# Usage: $(call finish_run,BUILD FOLDER,RUN,EXPECT)
+finish_run = timeout $(FINISH_TIMEOUT) $(1)/obj/Vcancan_tre_tb $(TB_RUN_$(2)) +period_ns=$(TB_PERIOD) > $(1)/$(2).log 2>&1; \
+  status=$$?; awk -v target=$@ -v run=$(2) -v expect=$(3) -v status=$$status "$$FINISH_JUDGE" $(1)/$(2).log
+
+.PHONY: finish-idle finish-idle-bad
+
+$(eval $(call finish_binary,$(FINISH_BUILD),$(FINISH_RESOLVER)))
+
+finish-idle: $(FINISH_BUILD)/obj/Vcancan_tre_tb
+	@failed=0; \
+	$(foreach t,$(FINISH_TESTS),echo "finish-idle: run $(t): $(TB_RUN_$(t))"; { $(call finish_run,$(FINISH_BUILD),$(t),none); } || failed=1;) \
+	if [ $$failed = 0 ]; then echo "finish-idle: PASS"; else echo "finish-idle: FAIL"; fi; exit $$failed
+
+# The bad case is a resolver copy that enters the head-write step for a decision with frees and no head write,
+# which then spends one idle cycle there. The headers run has no such decision, so the overlap run is added, and
+# the count is judged over both runs.
+FINISH_BAD_BUILD ?= build/tb_finish_bad
+FINISH_BAD_RESOLVER := $(FINISH_BAD_BUILD)/tre_resolver.sv
+FINISH_BAD_TESTS ?= headers overlap
+
+$(FINISH_BAD_RESOLVER): rtl/tre_resolver.sv tb/finish_idle_mutant.sed checks/mutant_copy.sh
+	checks/mutant_copy.sh $< tre_resolver tre_resolver tb/finish_idle_mutant.sed $@
+
+$(eval $(call finish_binary,$(FINISH_BAD_BUILD),$(FINISH_BAD_RESOLVER)))
+
+finish-idle-bad: $(FINISH_BAD_BUILD)/obj/Vcancan_tre_tb
+	@failed=0; \
+	$(foreach t,$(FINISH_BAD_TESTS),echo "finish-idle-bad: run $(t): $(TB_RUN_$(t))"; { $(call finish_run,$(FINISH_BAD_BUILD),$(t),any); } || failed=1;) \
+	if [ $$failed != 0 ]; then echo "finish-idle-bad: a run of the bad copy did not reach its end"; exit 1; fi; \
+	total=$$(cat $(foreach t,$(FINISH_BAD_TESTS),$(FINISH_BAD_BUILD)/$(t).log) | awk '/^finish idle: [0-9]+ cycles \(/ { total += $$3 } END { print total + 0 }'); \
+	if [ "$$total" -gt 0 ]; then echo "finish-idle-bad: the monitor found $$total idle cycles in the bad copy, as it must"; \
+	else echo "finish-idle-bad: the monitor found no idle cycle in the bad copy"; exit 1; fi
