@@ -156,7 +156,7 @@ rereads-bad:
 # no word item or release handshake outstanding. Any resolver source can be given in place of the RTL's.
 FINISH_BUILD ?= build/tb_finish
 FINISH_RESOLVER ?= rtl/tre_resolver.sv
-FINISH_TESTS ?= workload headers overlap random random2
+FINISH_TESTS ?= workload headers overlap limits close random random2
 FINISH_TIMEOUT ?= 600
 
 # Build the testbench with the monitor and one resolver source
