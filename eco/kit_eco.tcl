@@ -27,6 +27,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Give the ingress skid registers 15 ps more hold uncertainty
+# Their clock passes the skid's clock gate, and at eb1a9d2 sign-off read their hold 14 ps worse than the
+# router (-4.3 against +10.0 ps). A hold margin of 20 ps on every path instead added 17,651 buffers.
+set_clock_uncertainty -hold 23 [get_pins -regexp {u_ingress\.skid_beat\[[0-9]+\].*/CLK}]
 set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
 
 # Apply the updated wire values
@@ -183,14 +188,13 @@ measure swapped "banned cells swapped, updated rules"
 # Repair slew, capacitance, setup and hold with the banned cells barred
 # Setup repair keeps each cell in its flavour, so that no cell moves to SLVT against the leakage budget, and
 # keeps the pin order, because a rebuilt cone of logic is no longer a change that the frozen logic allows.
-# Hold is repaired to 20 ps. At eb1a9d2 the router read +10.0 ps on the ingress skid paths, whose capture clock
-# passes the skid's clock gate, and sign-off read -4.3 ps on the same paths.
+# Hold is repaired to 5 ps, which leaves room for the difference from sign-off's own extraction.
 repair_design
 source $root_dir/tools/eco_repair_settings.tcl
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 measure repaired "repaired, before legalization"
 
 # Legalize with bounded moves (um)
@@ -269,7 +273,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 20
+  repair_timing -hold -hold_margin 5
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
