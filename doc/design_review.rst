@@ -7,7 +7,8 @@ run that covers it. Cases R1 to R10 are the findings of the design review, and c
 afterwards by reading the plan. Cases F1 to F5 are the findings of the review of the regrouped payload
 banks and the kept merges, which changed the floorplan and the read select. Cases W1 to W9 were worked in the
 review of the resolver's changed set-up, merge and finish, the five changes from ``d5fc745`` to ``4f47118``,
-and W1 to W7 showed no fault. The runs are those of the testbench in the Cancan-TRE plan, section
+and W1 to W7 showed no fault. Case W10 was worked for the finish steps of ``8af942d``, which skip every step
+without work. The runs are those of the testbench in the Cancan-TRE plan, section
 Verification plan.
 
 .. list-table::
@@ -231,7 +232,7 @@ Verification plan.
      - The chunk of the last position belongs to the interval that continues, so its next link exists and
        the release walk starts on it. A short segment cannot finish in the cycle of its last item, so its end
        length comes from the progress register. A merge held off by a handshake still writes, and the
-       decision then finishes from the run or from ``FIN_HEAD`` without a link write. Note that the
+       decision then finishes from the run, or from ``FIN_FREE`` with nothing to free. Note that the
        assertion that a run has reached its last position is made only in ``ST_FIN`` and no longer sees
        these joins.
      - overlap and close runs, random runs with egress held back
@@ -269,6 +270,19 @@ Verification plan.
      - low
      - Open. No end misses before wires are added, but no placement has been run on this RTL.
      - CI synthesis
+   * - W10. A finish step that is skipped or left early loses a link write or a free
+     - The finish is entered at the first step with work and each step moves straight to the next one with
+       work. The link read step is left when its read returns, a transfer link deferred to the head write is
+       written as that write's next link, and a head write granted early in the cycle that enters the finish
+       goes on to the frees.
+     - none found
+     - The conditions that choose the steps rest on the head decision, the joined intervals and the current
+       position's coverage, which no finish step changes, and the entry cycle neither advances nor loads.
+       The read step always has a read to make or to await (``make check-proof``, finish wait proof). No
+       proof shows that a deferred transfer link always comes with a head write, and the runs reach the
+       fold only ten times. The step that follows a deferred transfer was ``FIN_HEAD`` before the change as
+       well, so the condition is not new.
+     - ``make finish-idle`` (no finish cycle without work), overlap, limits, close and random runs
 
 The decisions listed in the Cancan-TRE plan, section Decisions after the review, were made to close cases
 C1 to C4. Cases M1 and M2 were found by the pipeline model, which is described in Verification models, and
@@ -286,3 +300,9 @@ testbench, also kept outside, put a gap fill right behind a one-word out-of-orde
 the shared word read three cycles after its write register was loaded, the earliest that the change allows,
 but none of those writes was parked. The mutant check, the full sign-off and the flow were not run on this
 RTL.
+
+Case W10 was worked through the RTL of ``8af942d``. With the finish monitor of ``make finish-idle``, the random
+run with seeds 1 to 40, the overlap run with seeds 1 to 20, and the limits, close and headers runs with seeds
+1 to 12 spent 892,932 cycles in the finish steps and none without work. Every run passed except the headers run
+with seed 6, whose phase of 32-byte segments at 16 modulo 32 gave 948 headers per 1,000 cycles against 950.
+The RTL before the change gives the same 948 there, so the miss does not come from the finish steps.
