@@ -279,8 +279,8 @@ Verification plan.
      - The conditions that choose the steps rest on the head decision, the joined intervals and the current
        position's coverage, which no finish step changes, and the entry cycle neither advances nor loads.
        The read step always has a read to make or to await (``make check-proof``, finish wait proof). No
-       proof shows that a deferred transfer link always comes with a head write, and the runs reach the
-       fold only ten times. The step that follows a deferred transfer was ``FIN_HEAD`` before the change as
+       proof shows that a deferred transfer link always comes with a head write, and the runs of seed 1
+       spend only ten finish cycles with a folded link. The step that follows a deferred transfer was ``FIN_HEAD`` before the change as
        well, so the condition is not new.
      - ``make finish-idle`` (no finish cycle without work), overlap, limits, close and random runs
 
