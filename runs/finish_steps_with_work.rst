@@ -1,0 +1,135 @@
+Finish steps with work and the layout of ``d5a932e``
+=====================================================
+
+After ``50248b4`` the resolver still spent finish cycles with nothing to do. A decision that freed chunks
+without a head link to write entered the finish at ``FIN_HEAD`` and spent one cycle there before
+``FIN_FREE``. ``FIN_TRANS_WRITE`` always moved to ``FIN_HEAD``, with or without a head write, and a transfer
+link deferred to the head write spent a cycle in ``FIN_TRANS_WRITE`` without a request. ``FIN_TRANS`` spent a
+cycle after its read returned, or a cycle with no read at all, before choosing the next step.
+
+Fix
+---
+
+The resolver now enters the finish at the first step with work: the link read when a write needs the last
+joined interval's link, else the transfer write, else the head write, else the frees (``8af942d``). The read
+step moves on in the cycle in which its read returns, a deferred transfer link is written as the head write's
+next link, and the transfer write pops the decision when no head write and no free follow. A head write
+granted early in the cycle that enters the finish goes on to the frees. The coverage exclusion of the
+fall-through in ``FIN_TRANS``, which no longer exists, was removed from both sign-off configurations.
+
+``make finish-idle`` builds the testbench with a monitor bound to the resolver and counts finish cycles in
+which no link request, link read, free, pop, outstanding item or release handshake is seen. It runs the
+workload, headers, overlap, limits, close and random runs (seeds 1 and 2) and fails on any such cycle.
+``make finish-idle-bad`` makes the entry pick ``FIN_HEAD`` again for a decision without a head write and
+must see idle cycles. The finish wait proof now also proves that the read step always has a read to make or
+to await, so the step cannot hang. It passes by k-induction at depth 2, and the resolver of ``50248b4``
+leaves it undecided, which fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (seed 1)
+     - Idle finish cycles at ``50248b4``
+     - Idle finish cycles at ``8af942d``
+     - With the bad copy
+   * - headers
+     - 52
+     - 0
+     - 0
+   * - overlap
+     - 470
+     - 0
+     - 56
+   * - limits
+     - 43
+     - 0
+     - 0
+   * - close
+     - 6
+     - 0
+     - 6
+   * - random, seeds 1 and 2
+     - 41 and 27
+     - 0 and 0
+     - 20 and 28
+   * - workload
+     - 0
+     - 0
+     - 0
+
+Every testbench run passes, and the workload stays at 950 beats per 1,000 cycles. The rates of the headers
+run that change are those of pieces sent out of order in pairs (225, 360 and 884 become 228, 365 and 886 for
+the sizes of 1 to 32, 33 to 64 and 600 to 1,000 bytes) and in shuffled groups (878 and 736 become 926 and
+767). The other rates are unchanged. Case W10 of the design review covers the change.
+
+Layout
+------
+
+The flow ran from synthesis on the RTL of ``8af942d``. The flow's scripts and constraints are those of
+``eb1a9d2``, and the commits up to ``d5a932e`` change only the testbench, the checks, the documents and the
+kit update ECO. Synthesis gave 135,052 cells, and the placement with the flow's seed (2) came out
+39.9 ps better than at ``eb1a9d2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``eb1a9d2``
+     - ``d5a932e``
+   * - Placement, WNS / TNS
+     - -44.9 ps / -3.64 ns
+     - -5.0 ps / -0.015 ns
+   * - Clock trees, WNS / TNS
+     - -24.7 ps / -0.18 ns
+     - -20.2 ps / -0.02 ns
+   * - Global route, WNS / TNS / hold
+     - -337.1 ps / -116.4 ns / +10.0 ps
+     - -279.6 ps / -30.7 ns / +10.0 ps
+   * - Overflow after repair (tracks on gcell edges)
+     - 3,890 on 3,174
+     - 10,566 on 8,594
+   * - Detailed route, WNS / TNS / hold, violations
+     - -135.8 ps / -27.4 ns / +7.0 ps, 0
+     - -127.5 ps / -6.99 ns / +6.6 ps, 0
+   * - Repair ECO, WNS / TNS / hold, violations
+     - -101.6 ps / -18.66 ns / +9.9 ps, 0
+     - -95.7 ps / -3.85 ns / +9.7 ps, 0
+   * - Area after the repair ECO (um2, with macros)
+     - 66,460
+     - 67,242
+
+The head-load paths no longer lead. After the repair ECO the worst ends are a lane's command-done flag into
+the control unit's context register, which crosses the die through some 25 repeaters and launches 78 ps later
+than it is captured:
+
+.. code-block:: text
+
+   -95.7 g_lane[2].u_lane.cmd_done            u_csr.context_q[66]
+   -68.5 g_lane[3].u_lane.p0_seq[6]           g_lane[3].u_lane.d_seq[6]
+   -63.8 u_resolver.queue_count[0]            u_resolver.ivl_hi[2][4]
+   -54.9 g_lane[3].u_lane.p1_ivl[125]         u_resolver.ivl_lo[3][9]
+
+Kit update ECO
+--------------
+
+At ``eb1a9d2`` sign-off read hold at FF 14 ps worse than the router on the ingress skid registers, whose
+clock passes the skid's clock gate, and found 3 pins over the slew limit that three repair rounds had left.
+The 3 pins were loads of two-pin nets whose drivers stood 38 um away, routed over 214 to 231 um. A hold
+margin of 20 ps on every path was tried on that database and stopped after its first repair, which had added
+17,651 cells, so the ECO now keeps its margin of 5 ps and gives only the skid registers 15 ps more hold
+uncertainty. After
+its repair rounds it routes the nets of any pin still over the slew limit again from a new global route, at
+most twice.
+
+On the new frozen database the ECO swapped 59,846 banned instances, moved 40,888 cells, resized 59,914 and
+added 554, then took three rounds on its routed wires (513 resized, 1,379 added). Three pins were still over
+the slew limit after the rounds, and one new route of their nets cleared them.
+
+.. code-block:: text
+
+   routed, before round 3               -118.2   -22809.5     155.1      24.4       5.6      3
+   after the ECO, updated rules         -105.8   -21876.7     153.9      24.5       5.7      0
+
+The columns are setup at SS, TNS at SS, setup at FF, hold at SS and at FF (ps) and the pins over the slew
+limit. The hold figure at FF includes the skid registers' extra uncertainty. The ECO ends with no banned
+instance and no router violation.
