@@ -9,11 +9,12 @@ Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE
 
 Unless a figure says otherwise, it comes from the frozen design, the repaired routed database of the flow.
 Timing at the ports, the clock crossings and the model figures come from the hand-off views of that database as
-built at ``eb1a9d2``, written by ``make views`` and timed by ``make views-timing``. The clock arrival and skew
-at the port registers and the setup, hold, drop and power figures come from the full sign-off of the same
-database. Figures marked as the kit update ECO's come from its own database, built at ``eb1a9d2`` from the
-frozen one, and its views were timed by ``make kit-eco-views-timing``. Its sign-off figures come from its own
-full sign-off. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+built at ``d5a932e`` (RTL of ``8af942d``), written by ``make views`` and timed by ``make views-timing``. The
+clock arrival and skew at the port registers and the setup, hold, drop and power figures come from the full
+sign-off of the database as built at ``eb1a9d2``, and have not yet been renewed for ``d5a932e``. Figures marked
+as the kit update ECO's come from its own database, built from the frozen one. Its views were written at
+``d5a932e`` and timed by ``make kit-eco-views-timing``, and its sign-off figures come from its own full sign-off
+at ``eb1a9d2``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
 typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -154,36 +155,37 @@ functional constraints and the wires extracted (``make views-timing`` and ``make
      - Hold FF (ps)
    * - ``clk`` to ``axil_clk``
      - frozen
-     - 68.0
-     - 53.8
-     - 34.1
+     - 118.2
+     - 65.2
+     - 40.7
    * - ``clk`` to ``axil_clk``
      - kit update ECO
-     - 30.7
-     - 69.7
-     - 43.7
+     - 94.7
+     - 83.8
+     - 49.2
    * - ``axil_clk`` to ``clk``
      - frozen
-     - 274.1
-     - 141.7
-     - 43.9
+     - 104.4
+     - 140.4
+     - 41.4
    * - ``axil_clk`` to ``clk``
      - kit update ECO
-     - 311.0
-     - 117.5
-     - 34.7
+     - 115.8
+     - 126.1
+     - 33.3
 
-The ``axil_clk`` edge must therefore arrive at the pins no more than 34.1 ps after the ``clk`` edge and no more
-than 30.7 ps before it. A late ``axil_clk`` edge is bound by hold at FF in the frozen design (34.1 ps, 43.7 ps in
-the ECO). An early one is bound by setup at SS on the ECO's paths from ``clk`` to ``axil_clk`` (30.7 ps). The
-frozen design alone would allow 43.9 ps, bound by its hold at FF. That window belongs to the chip's clock tree
-and must also hold the skew that the chip adds between the two pins. The crossings were not timed in scan shift.
+The ``axil_clk`` edge must therefore arrive at the pins no more than 40.7 ps after the ``clk`` edge and no more
+than 33.3 ps before it. Both limits are set by hold at FF. A late ``axil_clk`` edge is bound by the frozen
+design's paths from ``clk`` to ``axil_clk`` (40.7 ps, 49.2 ps in the ECO). An early one is bound by the ECO's
+paths from ``axil_clk`` to ``clk`` (33.3 ps), and the frozen design alone would allow 41.4 ps on the same paths.
+That window belongs to the chip's clock tree and must also hold the skew that the chip adds between the two
+pins. The crossings were not timed in scan shift.
 
 The mean clock arrival at the block's port registers, from sign-off's clocks check on the frozen database of
 ``eb1a9d2``, is given below. The timing models hold these trees as clock tree arcs, so you
 must time the top with propagated clocks. With ideal clocks a timer takes the block's tree out of every arc. In
-a top of one instance the SS clock-to-output of ``egr_tvalid`` in the frozen design's model then read 190.6 ps
-instead of 647.6 ps, and the setup slack of ``ing_tvalid`` moved from 972.0 ps to 600.0 ps.
+a top of one instance the SS clock-to-output of ``egr_tvalid`` in the frozen design's model of ``d5a932e`` then
+read 147.0 ps instead of 638.6 ps, and the setup slack of ``ing_tvalid`` moved from 1,040.0 ps to 645.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +283,9 @@ without help from the neighbours.
 In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock. The worst slack at each port
 group, timed by the router at SS on the written functional constraints with the extracted wires of each
 database, is given below with the hold slack at SS. At FF (``VIEWS_TIMING_CORNER=FF``) every port group meets
-hold too, the least being the ``axil_*`` inputs with 10.2 ps in the frozen design (10.1 ps in the ECO), the
-``ing_*`` inputs with 20.7 ps (17.4 ps) and ``egr_tready`` with 25.1 ps (18.4 ps).
+hold too. The least slack is at the ``axil_*`` inputs, 13.1 ps in the frozen design and 12.3 ps in the ECO.
+Next come the ``ing_*`` inputs (17.5 ps) and ``egr_tready`` (17.9 ps) in the frozen design, and the ``egr_*``
+outputs (13.2 ps) and ``scan_out`` (16.3 ps) in the ECO.
 
 .. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
@@ -292,37 +295,37 @@ hold too, the least being the ``axil_*`` inputs with 10.2 ps in the frozen desig
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 52.0
-     - ``u_ingress.port_beat[138]``
-     - 43.2
+     - 57.2
+     - ``u_ingress.port_beat[175]``
+     - 40.1
    * - ``ing_tready``
-     - 163.2
+     - 187.7
      - ``ing_tready``
-     - 224.1
+     - 180.0
    * - ``egr_tready``
-     - 38.6
-     - ``u_release.egr_seq[28]``
-     - 53.9
+     - 53.1
+     - ``u_release.egr_tdata[245]``
+     - 29.3
    * - ``egr_*`` outputs
-     - 18.9
-     - ``egr_seq[28]``
-     - 71.7
+     - 115.4
+     - ``egr_session[7]``
+     - 73.3
    * - ``axil_*`` inputs
-     - 418.8
-     - ``u_csr.axil_arready``
-     - 36.8
+     - 370.9
+     - ``u_csr.w_full``
+     - 43.1
    * - ``axil_*`` outputs
-     - 488.8
-     - ``axil_arready``
-     - 116.8
+     - 480.4
+     - ``axil_bvalid``
+     - 155.6
    * - ``rst_n``, ``scan_in``
-     - -70.1
-     - ``g_lane[3].u_lane.p1_count_eff[2]``, scan input
-     - 79.3
+     - 25.6
+     - ``g_lane[3].u_lane.p1_interval_limit[2]``, scan input
+     - 94.0
    * - ``scan_out``
-     - 29.7
+     - 35.1
      - ``scan_out[15]``
-     - 125.9
+     - 76.5
 
 .. list-table:: Kit update ECO (``make kit-eco-views-timing``)
    :header-rows: 1
@@ -332,46 +335,45 @@ hold too, the least being the ``axil_*`` inputs with 10.2 ps in the frozen desig
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 82.3
-     - ``u_ingress.port_beat[127]``
-     - 51.6
+     - 42.9
+     - ``u_ingress.port_beat[138]``
+     - 45.8
    * - ``ing_tready``
-     - 162.3
+     - 210.8
      - ``ing_tready``
-     - 206.6
+     - 161.8
    * - ``egr_tready``
-     - 14.8
-     - ``u_release.egr_seq[28]``
-     - 49.1
+     - 34.2
+     - ``u_release.egr_tdata[245]``
+     - 33.9
    * - ``egr_*`` outputs
-     - 1.8
-     - ``egr_seq[18]``
-     - 67.8
+     - 101.2
+     - ``egr_session[6]``
+     - 66.6
    * - ``axil_*`` inputs
-     - 419.1
+     - 385.9
      - ``u_csr.axil_arready``
-     - 36.7
+     - 39.3
    * - ``axil_*`` outputs
-     - 502.5
-     - ``axil_arready``
-     - 111.4
+     - 506.3
+     - ``axil_bvalid``
+     - 142.9
    * - ``rst_n``, ``scan_in``
-     - -85.0
-     - ``g_lane[3].u_lane.p1_count_eff[2]``, scan input
-     - 76.6
+     - 5.0
+     - ``g_lane[3].u_lane.p1_interval_limit[2]``, scan input
+     - 88.3
    * - ``scan_out``
-     - 7.9
+     - 15.7
      - ``scan_out[15]``
-     - 105.3
+     - 59.2
 
 Sign-off times the frozen design with its own extraction and need not agree with the router at every port. Its
 reports list only the five worst paths of each clock and corner. In the full sign-off of ``eb1a9d2`` no port
 path is among them for setup at SS, where the five worst ends lie inside the block. The path from
 ``scan_in[15]`` into the scan input of the first flop of the east chain is the worst setup path at TT
 (32.6 ps) and FF (89.5 ps), and the worst input hold among them is 9.0 ps at FF, from ``axil_wdata[21]``.
-Sign-off's figures are the ones that count. In the router's timing at SS the scan inputs miss their share by
-70.1 ps in the frozen design and by 85.0 ps in the ECO, and the ECO's ``egr_*`` outputs meet theirs by only 1.8 ps, so
-the inspection engine should not take more than its 350 ps.
+Sign-off's figures are the ones that count. In the router's timing at SS every port group meets its share,
+the scan inputs by only 25.6 ps in the frozen design and 5.0 ps in the ECO.
 
 Power
 -----
@@ -456,20 +458,20 @@ the pin capacitances. No model of the scan shift mode is written. The load table
 port's own capacitance inside the block, and a timer adds your load to it.
 
 The setup and hold arcs carry the block's derates (5% on cells and wires, 10% on the memories), and the
-clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 28.2 to 36.9 ps below the block's derated
-paths in the frozen design's model and 28.7 to 37.0 ps below in the ECO's. To give them the block's derate, set a
+clock-to-output arcs carry none. At SS the late clock-to-output arcs lie 29.9 to 37.7 ps below the block's derated
+paths in the frozen design's model and 30.3 to 36.9 ps below in the ECO's. To give them the block's derate, set a
 cell delay derate on the model's cell (``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
 ``[get_lib_cells cancan_tre_SS/cancan_tre]``). A cell delay derate leaves the setup and hold arcs as they are.
-In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 647.6 to 680.0 ps in the frozen
-design's model, against 679.5 ps in the block's own derated timing, and from 664.1 to 697.3 ps in the ECO's,
-against 696.4 ps. The FF models were compared with the block in the same way, and their late clock-to-output
-arcs lie 16.9 to 22.5 ps below its derated paths. The TT models and the early clock-to-output arcs were not compared
+In a top of one instance this took the SS clock-to-output of ``egr_tvalid`` from 638.6 to 670.6 ps in the frozen
+design's model, against 669.8 ps in the block's own derated timing, and from 647.5 to 679.9 ps in the ECO's,
+against 679.1 ps. The FF models were compared with the block in the same way, and their late clock-to-output
+arcs lie 17.7 to 21.7 ps below its derated paths. The TT models and the early clock-to-output arcs were not compared
 with the block.
 
 The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
 twice. Written with the drivers, the SS and FF models of both databases were the same files. The memory views
 are typical only, so every arc through a memory and the minimum period of ``clk`` are estimates. That minimum
-period is 970.7 ps in the frozen design's SS model and 998.3 ps in the ECO's, above the 869 ps clock, which is
+period is 964.6 ps in the frozen design's SS model and 974.8 ps in the ECO's, above the 869 ps clock, which is
 the setup miss of `Open items`_.
 
 .. list-table::
@@ -481,25 +483,25 @@ the setup miss of `Open items`_.
      - ECO, SS (ps)
      - ECO, FF (ps)
    * - ``clk`` to ``egr_tvalid``, late rise
-     - 633.5
-     - 377.0
-     - 653.5
-     - 389.1
+     - 623.9
+     - 370.5
+     - 636.8
+     - 378.5
    * - ``ing_tvalid`` setup, rise
-     - -103.0
-     - -93.5
-     - -151.1
-     - -117.1
+     - -170.9
+     - -125.1
+     - -202.9
+     - -145.5
    * - ``ing_tvalid`` hold, rise
-     - 223.0
-     - 164.6
-     - 266.3
-     - 185.9
+     - 296.7
+     - 197.3
+     - 327.6
+     - 218.3
    * - ``clk`` minimum period
-     - 970.7
-     - 701.2
-     - 998.3
-     - 781.4
+     - 964.6
+     - 661.7
+     - 974.8
+     - 679.6
 
 Kit update
 ----------
@@ -589,11 +591,11 @@ section What is open.
 - Setup misses at SS by 107.8 ps on 409 of 59,516 ends, 17.81 ns in all, in the full sign-off of the frozen
   design at ``eb1a9d2``, which reads SIGNOFF OPEN. The five worst ends lie inside the block, at the resolver's
   ``head_q`` and ``ivl_lo`` registers and the control unit's ``context_q`` register. Setup at TT and FF and hold
-  at every corner are met, hold at FF by 2.6 ps. The minimum period of the SS model (970.7 ps) shows the same
-  misses.
-- In the router's timing at SS the scan inputs miss their setup share by 70.1 ps in the frozen design and by
-  85.0 ps in the kit update ECO. Every other port group meets, the ECO's ``egr_*`` outputs by only 1.8 ps.
-- The clock crossings leave 34.1 ps for a late ``axil_clk`` edge and 30.7 ps for an early one against the
+  at every corner are met, hold at FF by 2.6 ps. The SS model of ``d5a932e`` still gives a minimum period above
+  the clock period (964.6 ps).
+- In the router's timing at SS every port group meets its setup share, but the scan inputs only by 25.6 ps in
+  the frozen design and by 5.0 ps in the kit update ECO.
+- The clock crossings leave 40.7 ps for a late ``axil_clk`` edge and 33.3 ps for an early one against the
   ``clk`` edge at the pins (see `Clocks`_).
 - The block takes 1.74% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
   1.26% for the chip's grid above it. The kit update ECO takes 1.82%, which leaves 1.18%.
