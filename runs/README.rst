@@ -742,6 +742,27 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,726
      - Resolver finish steps and the layout of ``eb1a9d2``
+   * - Resolver takes only finish steps with work, placer seed 2 (kept)
+     - ``8af942d``
+     - repair ECO
+     - -95.7
+     - -3.85
+     - +9.7
+     - 10,566
+     - 0
+     - 67,242
+     - Finish steps with work and the layout of ``d5a932e``
+   * - Kit update ECO on the kept row (flow at ``d5a932e``), skid registers' hold uncertainty and slew-net
+       reroute, wires extracted by the updated rules
+     - ``8af942d``
+     - kit update ECO
+     - -105.8
+     - -21.88
+     - +5.7
+     - not recorded
+     - 0
+     - 68,520
+     - Finish steps with work and the layout of ``d5a932e``
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
