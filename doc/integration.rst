@@ -182,7 +182,7 @@ That window belongs to the chip's clock tree and must also hold the skew that th
 pins. The crossings were not timed in scan shift.
 
 The mean clock arrival at the block's port registers, from sign-off's clocks check on the frozen database of
-``eb1a9d2``, is given below. The timing models hold these trees as clock tree arcs, so you
+``d5a932e``, is given below. The timing models hold these trees as clock tree arcs, so you
 must time the top with propagated clocks. With ideal clocks a timer takes the block's tree out of every arc. In
 a top of one instance the SS clock-to-output of ``egr_tvalid`` in the frozen design's model of ``d5a932e`` then
 read 147.0 ps instead of 638.6 ps, and the setup slack of ``ing_tvalid`` moved from 1,040.0 ps to 645.3 ps.
@@ -194,18 +194,18 @@ read 147.0 ps instead of 638.6 ps, and the setup slack of ``ing_tvalid`` moved f
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 690 port registers
-     - 437.3
-     - 339.5
-     - 284.1
+   * - ``clk``, 689 port registers
+     - 466.4
+     - 359.1
+     - 298.7
    * - ``axil_clk``, 99 port registers
-     - 466.8
-     - 347.4
-     - 276.8
+     - 488.6
+     - 363.6
+     - 289.8
 
-The same check found every port register of ``clk`` within 29.1 ps of the mean at SS (24.8 ps at TT and 22.2 ps
+The same check found every port register of ``clk`` within 24.9 ps of the mean at SS (17.7 ps at TT and 14.7 ps
 at FF), against its limit of 43.5 ps (5% of the ``clk`` period), and every port register of ``axil_clk`` within
-0.5 ps at SS and 0.7 ps at FF. In the kit update ECO the ``clk`` port registers lie within 43.0 ps of their
+0.6 ps at SS and 1.3 ps at FF. In the kit update ECO the ``clk`` port registers lie within 43.0 ps of their
 mean at SS, 0.45 ps inside the limit (35.9 ps at TT and 32.2 ps at FF), with a mean of 457.2 ps at SS.
 
 Resets
@@ -368,10 +368,11 @@ outputs (13.2 ps) and ``scan_out`` (16.3 ps) in the ECO.
      - 59.2
 
 Sign-off times the frozen design with its own extraction and need not agree with the router at every port. Its
-reports list only the five worst paths of each clock and corner. In the full sign-off of ``eb1a9d2`` no port
-path is among them for setup at SS, where the five worst ends lie inside the block. The path from
-``scan_in[15]`` into the scan input of the first flop of the east chain is the worst setup path at TT
-(32.6 ps) and FF (89.5 ps), and the worst input hold among them is 9.0 ps at FF, from ``axil_wdata[21]``.
+reports list only the five worst paths of each clock and corner. In the full sign-off of ``d5a932e`` no port
+path is among them for setup at SS and TT, where the worst ends lie inside the block. The path from
+``scan_in[15]`` into the scan input of the first flop of the east chain is the worst setup path at FF
+(161.2 ps), and the worst hold path at TT and FF runs from the input ``ing_tdata[28]`` into its port register
+(14.9 ps at TT and 3.4 ps at FF).
 Sign-off's figures are the ones that count. In the router's timing at SS every port group meets its share,
 the scan inputs by only 25.6 ps in the frozen design and 5.0 ps in the ECO.
 
@@ -392,31 +393,31 @@ both databases hold the same straps.
    * - Figure
      - Value
    * - Power on the workload (run ``workload``, seed 1, functional mode, TT)
-     - 302.6 mW
+     - 305.7 mW
    * - Of which macros
      - 221.9 mW
    * - Sequential cells
-     - 39.3 mW
+     - 39.4 mW
    * - Combinational cells
-     - 23.9 mW
+     - 26.2 mW
    * - Clock trees
-     - 17.6 mW
+     - 18.1 mW
    * - Leakage, in the figures above
-     - 4.9 mW
+     - 5.1 mW
    * - Static drop on ``VDD``
-     - 1.74% (12.2 mV of 0.7 V), at the buffer ``rebuffer43548`` at (349.6, 51.6) um
+     - 1.67% (11.7 mV of 0.7 V), at the buffer ``rebuffer276979`` at (349.8, 52.7) um
    * - Static drop on ``VSS``
-     - 1.48% (10.4 mV), at the clock buffer ``clkbuf_7_17_0_clk`` at (445.4, 97.2) um
+     - 1.01% (7.1 mV), at the clock buffer ``clkbuf_9_65__f_clk`` at (530.2, 82.1) um
 
 Of the macros' 221.9 mW, 103.9 mW come from their Liberty views and 118.0 mW from the specification's
 stated macro power (28 × 4 mW and 4 × 1.5 mW), so both are counted. The internal, switching and leakage power
-add to 184.6 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
+add to 187.7 mW, and the stated macro power makes up the rest of the total. If the stated figure is meant to
 replace the Liberty power of the memories rather than add to it, the total is 103.9 mW too high. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
-every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.74%
-of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.26%.
+every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.67%
+of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.33%.
 The kit update ECO upsizes cells. Its sign-off reads 305.4 mW on the same workload and a drop of 1.82% on
 ``VDD`` (12.7 mV) and 1.36% on ``VSS``, so it takes 1.82% of the 3% and leaves 1.18% for the chip's grid.
 
@@ -518,8 +519,10 @@ The ECO (``make kit-eco``) starts from a copy of the frozen routed database. It 
 next allowed drive of its function in its own flavour, repairs at the new capacitance with the banned cells
 barred, legalizes, routes the changed nets and extracts again with the updated rules. It then repairs in rounds
 on its routed wires, three at most, and goes on while slew misses remain. Each round places its new and
-resized cells with the others locked and routes again only the nets that it changed. Built at ``eb1a9d2`` on
-the frozen database, its summary reads:
+resized cells with the others locked and routes again only the nets that it changed. The nets of pins still
+over the slew limit are then routed again from a new global route. Hold is repaired with 15 ps more
+uncertainty at the ingress skid registers than the constraints give. Built at ``d5a932e`` on the frozen
+database, its summary reads:
 
 .. list-table::
    :header-rows: 1
@@ -527,17 +530,19 @@ the frozen database, its summary reads:
    * - Change
      - Count
    * - Banned instances swapped
-     - 63,158
+     - 59,846
    * - Cells of another master after the swap and the first repair
-     - 63,198
+     - 59,914
    * - Cells added by the first repair
-     - 174
+     - 554
    * - Cells moved by legalization
-     - 39,118
+     - 40,888
    * - Rounds on the routed wires
-     - 3, with 453 cells resized, 811 added and 1,877 nets routed again
+     - 3, with 513 cells resized, 1,379 added and 2,801 nets routed again
+   * - Nets of slew pins routed again after the rounds
+     - 3
    * - Nets routed again in all
-     - 124,323
+     - 124,595
    * - Router violations at the end
      - 0
 
@@ -551,34 +556,35 @@ the frozen database, its summary reads:
      - Hold FF (ps)
      - Pins over the slew limit
    * - Frozen design, kit's rules
-     - -101.4
-     - -18.6
-     - +24.8
-     - +9.9
-     - 1
+     - -95.6
+     - -3.8
+     - +17.2
+     - -4.5
+     - 0
    * - Frozen design, updated rules
-     - -135.1
-     - -29.7
-     - +25.0
-     - +9.9
-     - 36
+     - -116.5
+     - -8.0
+     - +17.3
+     - -4.5
+     - 16
    * - Routed, before the first round
-     - -164.4
-     - -46.5
-     - +25.9
-     - +3.0
-     - 7
+     - -148.4
+     - -22.2
+     - +12.4
+     - +0.2
+     - 4
    * - After the ECO, updated rules
-     - -129.3
-     - -47.4
-     - +26.8
-     - +10.0
-     - 3
+     - -105.8
+     - -21.9
+     - +24.5
+     - +5.7
+     - 0
 
-All three rounds ran, and they brought the slew misses that legalization and routing left from 7 pins to 3,
-which remain over the limit in the router's timing. The worst setup slack after the ECO, -129.3 ps, is 5.8 ps
-better than the frozen design's under the updated rules and 27.9 ps worse than under the kit's rules, and the
-total negative slack of the ECO is larger than the frozen design's with either set of rules. The outline, the
+The hold figures include the skid registers' extra uncertainty, which is why the frozen design reads -4.5 ps at
+FF here. All three rounds ran and left 3 pins over the slew limit, and one new route of their nets cleared
+them. The worst setup slack after the ECO, -105.8 ps, is 10.7 ps better than the frozen design's under the
+updated rules and 10.2 ps worse than under the kit's rules, and the total negative slack of the ECO is larger
+than the frozen design's with either set of rules. The outline, the
 pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do, and the
 ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off reads SIGNOFF FAIL (see `Open items`_).
 

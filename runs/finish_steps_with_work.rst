@@ -133,3 +133,113 @@ the slew limit after the rounds, and one new route of their nets cleared them.
 The columns are setup at SS, TNS at SS, setup at FF, hold at SS and at FF (ps) and the pins over the slew
 limit. The hold figure at FF includes the skid registers' extra uncertainty. The ECO ends with no banned
 instance and no router violation.
+
+Sign-off
+--------
+
+One run of ``make signoff SIGNOFF_FLAGS=--record`` in the checkout of ``d5a932e`` signed off both databases,
+ran the project's own checks on each, and wrote the recorded figures. The frozen design's sign-off (four jobs,
+75 minutes) reads SIGNOFF OPEN: 27 groups pass, and setup at SS, which the pending list names, is open.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1301 s
+           fail setup/func/SS: -0.11074 ns (at least 0), g_lane[2].u_lane.cmd_done$_DFF_P_/QN to
+           u_csr.context_q[45]$_DFF_P_/D; 177 of 59514 endpoints miss, by 4.542 ns in all
+   PASS  mutants      2 of 2 items passed, 4508 s
+   SIGNOFF OPEN cancan_tre (not signed off): 27 passed; open: slack
+
+The failing ends of sign-off's setup report at SS, grouped by their start and end registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start registers
+     - End registers
+     - Worst (ps)
+     - Ends
+     - Sum (ns)
+   * - ``g_lane[2].u_lane.cmd_done``
+     - ``u_csr.context_q``
+     - -110.7
+     - 52
+     - -2.49
+   * - ``g_lane[*].u_lane.p1_ivl``
+     - ``u_resolver.ivl_lo``
+     - -67.0
+     - 11
+     - -0.43
+   * - ``u_resolver.queue_count``
+     - ``u_resolver.ivl_hi``
+     - -63.1
+     - 12
+     - -0.19
+   * - ``g_lane[3].u_lane.p0_seq``
+     - ``g_lane[3].u_lane.d_seq``
+     - -52.4
+     - 1
+     - -0.05
+   * - ``u_resolver.queue_count``
+     - ``u_resolver.ivl_lo``
+     - -48.5
+     - 28
+     - -0.59
+   * - 15 other groups
+     - resolver and chunk manager registers
+     - -48.1 to -2.7
+     - 73
+     - -0.79
+
+The command-done path crosses the die. Its launch clock reaches lane 2 at 501.4 ps and its capture clock
+reaches the context register, behind the context gate, at 418.9 ps. The two branches part at the third level
+of the tree. Before derates the capture branch is about 32 ps shorter, and the 5% derates on some 300 ps of
+unshared branch on each side make up the rest, less 21.8 ps of reconvergence credit. The project's clock check
+reads both clock pins at 485 ps at SS, and the difference between its reading and the path's was not resolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Frozen design at ``eb1a9d2``
+     - Frozen design at ``d5a932e``
+   * - Setup at SS
+     - -107.8 ps, 409 ends, 17.81 ns in all
+     - -110.7 ps, 177 ends, 4.54 ns in all
+   * - Setup at TT and FF
+     - +32.6 and +89.5 ps
+     - +87.3 and +161.2 ps
+   * - Hold, worst corner
+     - +2.6 ps at FF
+     - +3.4 ps at FF (``ing_tdata[28]`` into its port register)
+   * - Port registers from their mean, SS
+     - 29.1 ps
+     - 24.9 ps
+   * - Static drop, VDD and VSS
+     - 1.74% and 1.48%
+     - 1.67% and 1.01%
+   * - Power on the workload, TT
+     - 302.6 mW
+     - 305.7 mW
+   * - Coverage, lines and branches
+     - 99.9% and 99.9%
+     - 99.9% and 99.6%
+   * - Mutants, all and control
+     - 27 of 30, 17 of 20 (survivors 8, 9, 11, 95, 99, 101)
+     - 27 of 30, 17 of 20 (survivors 8, 9, 11, 95, 101, 110; 99 proved equivalent)
+   * - DRC windows
+     - 213 of 1,065
+     - 213 of 1,065
+
+Coverage no longer reaches three branches of the finish steps: the implied else of the head write in
+``FIN_HEAD``, which is now entered only with a head write due, the implied else of the read step, which the
+finish wait proof rules out, and the frees after a read for a folded transfer link without a head write, which
+case W10 leaves without a proof. The mutant check proved mutant 99 (``last_wait`` held at 0 in the read step)
+equivalent and drew mutant 110 in its place, which holds the read strobe at 0 in the load of a byte counter's
+high-word latch. That latch keeps its reset value of 0 until a counter passes 2^32 bytes, so no run can show
+the difference, and no test was made.
+
+The project's own checks passed on the same build, each with its bad case failing: the six proofs, the
+finish-cycle check, the scan shift through all 16 chains, the reset simulation, the SLVT share (28.54%, after
+6.5% in synthesis and 24.91% at ``eb1a9d2``), the clock tree at SS and FF and the floorplan check. The local
+density fails as before, with 4,809 of 18,287 lengths over 70% (mean 51.8%). ``make rereads`` finds no payload
+word read twice without a write between in 189,749 reads.
