@@ -11,10 +11,9 @@ Unless a figure says otherwise, it comes from the frozen design, the repaired ro
 Timing at the ports, the clock crossings and the model figures come from the hand-off views of that database as
 built at ``d5a932e`` (RTL of ``8af942d``), written by ``make views`` and timed by ``make views-timing``. The
 clock arrival and skew at the port registers and the setup, hold, drop and power figures come from the full
-sign-off of the database as built at ``eb1a9d2``, and have not yet been renewed for ``d5a932e``. Figures marked
-as the kit update ECO's come from its own database, built from the frozen one. Its views were written at
-``d5a932e`` and timed by ``make kit-eco-views-timing``, and its sign-off figures come from its own full sign-off
-at ``eb1a9d2``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+sign-off of the same database. Figures marked as the kit update ECO's come from its own database, built from the
+frozen one at ``d5a932e``. Its views were timed by ``make kit-eco-views-timing``, and its sign-off figures come
+from its own full sign-off. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
 typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -205,8 +204,8 @@ read 147.0 ps instead of 638.6 ps, and the setup slack of ``ing_tvalid`` moved f
 
 The same check found every port register of ``clk`` within 24.9 ps of the mean at SS (17.7 ps at TT and 14.7 ps
 at FF), against its limit of 43.5 ps (5% of the ``clk`` period), and every port register of ``axil_clk`` within
-0.6 ps at SS and 1.3 ps at FF. In the kit update ECO the ``clk`` port registers lie within 43.0 ps of their
-mean at SS, 0.45 ps inside the limit (35.9 ps at TT and 32.2 ps at FF), with a mean of 457.2 ps at SS.
+0.6 ps at SS and 1.3 ps at FF. In the kit update ECO the ``clk`` port registers lie within 28.9 ps of their
+mean at SS (19.6 ps at TT and 15.8 ps at FF), with a mean of 488.1 ps at SS.
 
 Resets
 ------
@@ -418,8 +417,8 @@ comes from a simulation without cell delays, so glitch power is left out.
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.67%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.33%.
-The kit update ECO upsizes cells. Its sign-off reads 305.4 mW on the same workload and a drop of 1.82% on
-``VDD`` (12.7 mV) and 1.36% on ``VSS``, so it takes 1.82% of the 3% and leaves 1.18% for the chip's grid.
+The kit update ECO upsizes cells. Its sign-off reads 308.8 mW on the same workload and a drop of 1.66% on
+``VDD`` (11.6 mV) and 1.08% on ``VSS``, so it takes 1.66% of the 3% and leaves 1.34% for the chip's grid.
 
 Hand-off views
 --------------
@@ -586,7 +585,7 @@ them. The worst setup slack after the ECO, -105.8 ps, is 10.7 ps better than the
 updated rules and 10.2 ps worse than under the kit's rules, and the total negative slack of the ECO is larger
 than the frozen design's with either set of rules. The outline, the
 pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do, and the
-ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off reads SIGNOFF FAIL (see `Open items`_).
+ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off reads SIGNOFF OPEN (see `Open items`_).
 
 Open items
 ----------
@@ -594,20 +593,18 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses at SS by 107.8 ps on 409 of 59,516 ends, 17.81 ns in all, in the full sign-off of the frozen
-  design at ``eb1a9d2``, which reads SIGNOFF OPEN. The five worst ends lie inside the block, at the resolver's
-  ``head_q`` and ``ivl_lo`` registers and the control unit's ``context_q`` register. Setup at TT and FF and hold
-  at every corner are met, hold at FF by 2.6 ps. The SS model of ``d5a932e`` still gives a minimum period above
+- Setup misses at SS by 110.7 ps on 177 of 59,514 ends, 4.54 ns in all, in the full sign-off of the frozen
+  design at ``d5a932e``, which reads SIGNOFF OPEN. The worst ends lie inside the block, at the control unit's
+  ``context_q`` register (from lane 2's command-done flag) and the resolver's ``ivl_lo`` and ``ivl_hi``
+  registers. Setup at TT and FF and hold at every corner are met, hold at FF by 3.4 ps. The SS model of ``d5a932e`` still gives a minimum period above
   the clock period (964.6 ps).
 - In the router's timing at SS every port group meets its setup share, but the scan inputs only by 25.6 ps in
   the frozen design and by 5.0 ps in the kit update ECO.
 - The clock crossings leave 40.7 ps for a late ``axil_clk`` edge and 33.3 ps for an early one against the
   ``clk`` edge at the pins (see `Clocks`_).
-- The block takes 1.74% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.26% for the chip's grid above it. The kit update ECO takes 1.82%, which leaves 1.18%.
-- The kit update ECO is built and its views are written, but its full sign-off reads SIGNOFF FAIL. It misses
-  setup at SS by 140.1 ps on 1,445 ends (52.51 ns in all) at the raised capacitance, misses hold at FF by 4.3 ps
-  on 10 paths from the ingress port registers into their skid registers, and leaves three pins over the slew
-  limit at every corner. Its ``clk`` port registers lie within 43.0 ps of their mean at SS, 0.45 ps inside the
-  limit.
+- The block takes 1.67% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
+  1.33% for the chip's grid above it. The kit update ECO takes 1.66%, which leaves 1.34%.
+- The kit update ECO is built and its views are written, and its full sign-off reads SIGNOFF OPEN. It misses
+  setup at SS by 117.6 ps on 791 ends (20.07 ns in all) at the raised capacitance, on the same paths as the
+  frozen design. Its hold (+3.5 ps at FF) and slew are met.
 - The memory views are typical only, so every timing and power figure is an estimate.

@@ -243,3 +243,56 @@ finish-cycle check, the scan shift through all 16 chains, the reset simulation, 
 6.5% in synthesis and 24.91% at ``eb1a9d2``), the clock tree at SS and FF and the floorplan check. The local
 density fails as before, with 4,809 of 18,287 lengths over 70% (mean 51.8%). ``make rereads`` finds no payload
 word read twice without a write between in 189,749 reads.
+
+The kit update ECO's sign-off (``signoff/cancan_tre_eco.toml``, four jobs, 78 minutes) ran next in the same
+command. It reads SIGNOFF OPEN: 28 groups pass, and only setup at SS, which the pending list names, is open.
+Hold and slew, which failed at ``eb1a9d2``, are met. The skid paths that missed hold by 4.3 ps are now the
+worst hold paths at FF, at +3.5 ps.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1211 s
+           fail setup/func/SS: -0.11758 ns (at least 0), g_lane[2].u_lane.cmd_done$_DFF_P_/QN to
+           u_csr.context_q[31]$_DFF_P_/D; 791 of 59514 endpoints miss, by 20.07 ns in all
+   PASS  electrical   13 of 13 items passed, 1202 s
+   SIGNOFF OPEN cancan_tre_eco (not signed off): 28 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Kit update ECO at ``eb1a9d2``
+     - Kit update ECO at ``d5a932e``
+   * - Setup at SS
+     - -140.1 ps, 1,445 ends, 52.51 ns in all
+     - -117.6 ps, 791 ends, 20.07 ns in all
+   * - Setup at TT and FF
+     - +25.7 and +84.2 ps
+     - +81.5 and +147.1 ps
+   * - Hold, worst corner
+     - -4.3 ps at FF, 10 ends
+     - +3.5 ps at FF (``port_beat[229]`` into ``skid_beat[229]``)
+   * - Pins over the slew limit
+     - 3 at every corner
+     - none (worst 0.262 ns at SS against 0.32 ns)
+   * - Port registers from their mean, SS
+     - 43.0 ps
+     - 28.9 ps
+   * - Static drop, VDD and VSS
+     - 1.82% and 1.36%
+     - 1.66% and 1.08%
+   * - Power on the workload, TT
+     - 305.4 mW
+     - 308.8 mW
+   * - Frozen table, equivalence, mutants
+     - pass
+     - pass (0 changes to ports, pins, pin order, outline and logic; 27 of 30 and 17 of 20 mutants)
+
+Not run or not checked
+----------------------
+
+The register stage on the decision at the resolver, which would take the head-load ends out, was not made, and
+nothing was changed for the command-done path into the context register, which now leads both sign-offs. The
+release run was not made. The finish monitor and the seed runs of case W10 ran on the RTL only, and the rates
+of other traffic were measured on seed 1 of the testbench only. Every timing figure rests on the typical-only
+SRAM views, so it is an estimate.
