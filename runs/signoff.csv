@@ -40,32 +40,32 @@ cancan_tre_eco,bench_headers_per_kcycle,980
 cancan_tre_eco,bench_inorder_latency_cycles,14
 cancan_tre_eco,bench_rate_fill_one,248
 cancan_tre_eco,bench_rate_fill_ten,319
-cancan_tre_eco,bench_rate_groups_30,878
-cancan_tre_eco,bench_rate_groups_all,736
+cancan_tre_eco,bench_rate_groups_30,926
+cancan_tre_eco,bench_rate_groups_all,767
 cancan_tre_eco,bench_rate_held,1000
 cancan_tre_eco,bench_rate_held_append,127
 cancan_tre_eco,bench_rate_inorder,1000
 cancan_tre_eco,bench_rate_inorder_mixed,1000
 cancan_tre_eco,bench_rate_inorder_ten,1000
 cancan_tre_eco,bench_rate_long_runs,942
-cancan_tre_eco,bench_rate_pairs_1000,884
-cancan_tre_eco,bench_rate_pairs_32,225
+cancan_tre_eco,bench_rate_pairs_1000,886
+cancan_tre_eco,bench_rate_pairs_32,228
 cancan_tre_eco,bench_rate_pairs_400,758
-cancan_tre_eco,bench_rate_pairs_64,360
+cancan_tre_eco,bench_rate_pairs_64,365
 cancan_tre_eco,bench_rate_repeat_other,76
 cancan_tre_eco,bench_rate_repeat_same,75
 cancan_tre_eco,bench_rate_repeat_ten,166
 cancan_tre_eco,bench_window_end_ns,28922
 cancan_tre_eco,bench_window_start_ns,2852
-cancan_tre_eco,cell_area_um2,26612.8
+cancan_tre_eco,cell_area_um2,27406.9
 cancan_tre_eco,core_area_um2,94568.6
 cancan_tre_eco,die_area_um2,98182.1
 cancan_tre_eco,excepted_endpoints,0
 cancan_tre_eco,exceptions,2
-cancan_tre_eco,hold_slack_ns,-0.004254
+cancan_tre_eco,hold_slack_ns,0.003535
 cancan_tre_eco,period_ns,0.869
-cancan_tre_eco,power_mw,305.388
-cancan_tre_eco,setup_slack_ns,-0.140111
-cancan_tre_eco,synth_cells,134692
-cancan_tre_eco,timed_endpoints,119812
-cancan_tre_eco,wire_length_um,2.96477e+06
+cancan_tre_eco,power_mw,308.782
+cancan_tre_eco,setup_slack_ns,-0.117583
+cancan_tre_eco,synth_cells,135052
+cancan_tre_eco,timed_endpoints,119808
+cancan_tre_eco,wire_length_um,3.11834e+06
