@@ -586,7 +586,7 @@ The ``clk`` tree runs as a trunk on M6 and M7 from the west pin to the middle of
 is balanced from there, so that the port registers along both long edges are clocked within 30 ps of
 the mean. The flow does not steer the trunk to the middle of the row, because the tree that the tree builder
 makes already meets that rule: the clock tree check measured the port registers of each long edge within
-10.6 ps of their mean at SS and 10.5 ps at FF on the repaired database of ``eb1a9d2``, whose tree is built under
+11.2 ps of their mean at SS and 16.1 ps at FF on the repaired database of ``d5a932e``, whose tree is built under
 a skew bound of 120 ps so that it stays shallow (runs record Clock tree depth and skew). For both clocks the flow
 keeps the builder's trunk, the chain of single buffers from the clock pin to the first branch, on M6 and
 M7. The SRAM clock pins are sinks of the same tree as the registers and are balanced with them.
