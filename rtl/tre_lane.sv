@@ -1232,11 +1232,22 @@ module tre_lane
     end
   end
 
+  // Register the command response, zero between responses
+  // The lanes' responses are merged by an OR alone, so that the response of an east lane crosses the row
+  // to the control unit without the done flag's fanout on its way. The loop holds p1_ctx from the firing
+  // cycle to the next read, so this equals the context that the done cycle used to present.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      cmd_context <= '0;
+    end else begin
+      cmd_context <= (fire && cmd_done_next) ? p1_ctx : '0;
+    end
+  end
+
   assign reserve_add = d_reserve_add;
   assign trim_below = p2_below_bytes;
   assign trim_window = p2_window_bytes;
   assign closed_drop = p1_len;
-  assign cmd_context = p1_ctx;
   assign limit_drop = d_refused ? limit_kept : 12'd0;
 
   // Check that headers and commands reach only their own lane
