@@ -1232,15 +1232,16 @@ module tre_lane
     end
   end
 
-  // Register the command response, zero between responses
+  // Register the command response, zero unless a command is in the loop
   // The lanes' responses are merged by an OR alone, so that the response of an east lane crosses the row
-  // to the control unit without the done flag's fanout on its way. The loop holds p1_ctx from the firing
-  // cycle to the next read, so this equals the context that the done cycle used to present.
+  // to the control unit without the done flag's fanout on its way. Only one command is in the block at a
+  // time, so the other lanes present zero. The loop holds p1_ctx from its decision stage to the next read,
+  // so the done cycle sees the context that the command read.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       cmd_context <= '0;
     end else begin
-      cmd_context <= (fire && cmd_done_next) ? p1_ctx : '0;
+      cmd_context <= (stage2 && cmd_done_next) ? p1_ctx : '0;
     end
   end
 
