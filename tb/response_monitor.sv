@@ -1,9 +1,11 @@
 // Lane command response monitor
-module tre_response_monitor (
+module tre_response_monitor #(
+  parameter int LANES = 4
+) (
   input logic                clk,
-  input logic                core_rst,
-  input logic                cmd_done,
-  input tre_pkg::context_t   cmd_context
+  input logic                rst_n,
+  input logic [LANES-1:0]    cmd_done,
+  input tre_pkg::context_t   cmd_context [LANES]
 );
 
   localparam int SHOWN = 20;
@@ -13,35 +15,43 @@ module tre_response_monitor (
   longint nonzero_responses = 0;
   longint stray = 0;
 
-  // count responses, and any context driven between them
+  // count responses, and any other lane's context driven beside one
   always @(posedge clk) begin
     cycle++;
-    if (!core_rst) begin
-      if (cmd_done) begin
-        responses++;
-        if (cmd_context != '0) nonzero_responses++;
-      end else if (cmd_context != '0) begin
-        stray++;
-        if (stray <= SHOWN) begin
-          $display("command response: %m drives context %h without done at clock cycle %0d", cmd_context, cycle);
-        end
-        if (stray == SHOWN + 1) begin
-          $display("command response: further cycles are counted but not shown");
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (cmd_done[lane]) begin
+          responses++;
+          if (cmd_context[lane] != '0) nonzero_responses++;
+          for (int other = 0; other < LANES; other++) begin
+            if (other != lane && cmd_context[other] != '0) begin
+              stray++;
+              if (stray <= SHOWN) begin
+                $display("command response: lane %0d drives context %h beside the response of lane %0d at clock cycle %0d",
+                         other, cmd_context[other], lane, cycle);
+              end
+              if (stray == SHOWN + 1) begin
+                $display("command response: further cases are counted but not shown");
+              end
+            end
+          end
         end
       end
     end
   end
 
   final begin
-    $display("command response: %0d cycles with context and no done, %0d responses (%0d with a nonzero context) in %m",
+    $display("command response: %0d contexts beside a response, %0d responses (%0d with a nonzero context)",
              stray, responses, nonzero_responses);
   end
 
 endmodule
 
-bind tre_lane tre_response_monitor u_response_monitor (
+bind cancan_tre tre_response_monitor #(
+  .LANES (LANES)
+) u_response_monitor (
   .clk         (clk),
-  .core_rst    (core_rst),
-  .cmd_done    (cmd_done),
-  .cmd_context (cmd_context)
+  .rst_n       (rst_n),
+  .cmd_done    (lane_cmd_done),
+  .cmd_context (lane_cmd_context)
 );

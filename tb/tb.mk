@@ -225,9 +225,9 @@ finish-idle-bad: $(FINISH_BAD_BUILD)/obj/Vcancan_tre_tb
 	if [ "$$total" -gt 0 ]; then echo "finish-idle-bad: the monitor found $$total idle cycles in the bad copy, as it must"; \
 	else echo "finish-idle-bad: the monitor found no idle cycle in the bad copy"; exit 1; fi
 
-# Lane command responses, from a monitor bound to every lane
-# The top merges the lanes' command responses with an OR and no select, so a lane must drive its response
-# at zero in every cycle without its done flag.
+# Lane command responses, from a monitor bound to the top
+# The top merges the lanes' command responses with an OR and no select, so whenever one lane presents its
+# response with its done flag, every other lane must present zero.
 RESPONSE_BUILD ?= build/tb_response
 RESPONSE_LANE ?= rtl/tre_lane.sv
 RESPONSE_TESTS ?= csr random
@@ -245,18 +245,18 @@ $(1)/obj/Vcancan_tre_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL) $(TB_MODELS) $(2
 endef
 
 # Judge one run's log
-# Every run must end with one summary line a lane. With expect=none the run must also pass, see responses with
-# a nonzero context, and count no cycle with a context and no done.
+# Every run must end with exactly one summary line. With expect=none the run must also pass, see responses with
+# a nonzero context, and count no other lane's context beside a response.
 define RESPONSE_JUDGE
 /^BENCH PASS$$/ { passed = 1 }
 /^BENCH FAIL/ { failed = 1 }
 NF && !/^- / && !/^command response/ { last = $$0 }
-/^command response: [0-9]+ cycles with context and no done, [0-9]+ responses \([0-9]+ with a nonzero context\) in / {
-  summaries++; stray += $$3; responses += $$10; nonzero += substr($$12, 2)
+/^command response: [0-9]+ contexts beside a response, [0-9]+ responses \([0-9]+ with a nonzero context\)$$/ {
+  summaries++; stray = $$3; responses = $$8; nonzero = substr($$10, 2)
 }
 END {
-  if (summaries != 4) { printf "%s: run %s: %d summary lines, not one a lane (exit %s)\n", target, run, summaries, status; exit 1 }
-  printf "%s: run %s: %d cycles with context and no done, %d responses, %d with a nonzero context\n", target, run, stray, responses, nonzero
+  if (summaries != 1) { printf "%s: run %s: %d summary lines, not one (exit %s)\n", target, run, summaries, status; exit 1 }
+  printf "%s: run %s: %d contexts beside a response, %d responses, %d with a nonzero context\n", target, run, stray, responses, nonzero
   if (expect != "none") exit 0
   if (status != 0 || !passed || failed || last != "BENCH PASS") { printf "%s: run %s did not pass (exit %s)\n", target, run, status; exit 1 }
   if (nonzero == 0) { printf "%s: run %s gave no response with a nonzero context\n", target, run; exit 1 }
@@ -279,7 +279,7 @@ command-response: $(RESPONSE_BUILD)/obj/Vcancan_tre_tb
 	$(foreach t,$(RESPONSE_TESTS),echo "command-response: run $(t): $(TB_RUN_$(t))"; { $(call response_run,$(RESPONSE_BUILD),$(t),none); } || failed=1;) \
 	if [ $$failed = 0 ]; then echo "command-response: PASS"; else echo "command-response: FAIL"; fi; exit $$failed
 
-# The bad case is a lane copy that presents its loop context at every cycle, as a lane without the response
+# The bad case is a lane copy that presents its loop context in every cycle, as a lane without the response
 # register does.
 RESPONSE_BAD_BUILD ?= build/tb_response_bad
 RESPONSE_BAD_LANE := $(RESPONSE_BAD_BUILD)/tre_lane.sv
@@ -294,6 +294,6 @@ command-response-bad: $(RESPONSE_BAD_BUILD)/obj/Vcancan_tre_tb
 	@failed=0; \
 	$(foreach t,$(RESPONSE_BAD_TESTS),echo "command-response-bad: run $(t): $(TB_RUN_$(t))"; { $(call response_run,$(RESPONSE_BAD_BUILD),$(t),any); } || failed=1;) \
 	if [ $$failed != 0 ]; then echo "command-response-bad: a run of the bad copy did not reach its end"; exit 1; fi; \
-	total=$$(cat $(foreach t,$(RESPONSE_BAD_TESTS),$(RESPONSE_BAD_BUILD)/$(t).log) | awk '/^command response: [0-9]+ cycles with context and no done/ { total += $$3 } END { print total + 0 }'); \
-	if [ "$$total" -gt 0 ]; then echo "command-response-bad: the monitor found $$total cycles with context and no done in the bad copy, as it must"; \
+	total=$$(cat $(foreach t,$(RESPONSE_BAD_TESTS),$(RESPONSE_BAD_BUILD)/$(t).log) | awk '/^command response: [0-9]+ contexts beside a response/ { total += $$3 } END { print total + 0 }'); \
+	if [ "$$total" -gt 0 ]; then echo "command-response-bad: the monitor found $$total contexts beside a response in the bad copy, as it must"; \
 	else echo "command-response-bad: the monitor found no such cycle in the bad copy"; exit 1; fi
