@@ -1480,6 +1480,7 @@ module cancan_tre_tb;
   // Rates of other traffic, each kind on a block of 64 sessions in lane rotation
   int rate_at[64];
   int rate_length[64];
+  bit random_offsets;
 
   function automatic int rate_of(longint count, longint cycles);
     return cycles > 0 ? int'(count * 1000 / cycles) : 0;
@@ -1495,12 +1496,15 @@ module cancan_tre_tb;
     wait_idle(20);
   endtask
 
+  // Offset of the end of what a session holds
+  function automatic int held_end(int s);
+    tre_session ctx = model.session[s];
+    return ctx.ivl_hi.size() > 0 ? ctx.ivl_hi[ctx.ivl_hi.size() - 1] : 0;
+  endfunction
+
   // Release what a block still holds and close it
   task automatic close_block(int base);
-    for (int i = 0; i < 64; i++) begin
-      tre_session ctx = model.session[base + i];
-      send_at(base + i, 0, ctx.ivl_hi.size() > 0 ? ctx.ivl_hi[ctx.ivl_hi.size() - 1] : 0, -1, 1);
-    end
+    for (int i = 0; i < 64; i++) send_at(base + i, 0, held_end(base + i), -1, 1);
     wait_idle(20);
   endtask
 
@@ -1562,7 +1566,7 @@ module cancan_tre_tb;
     longint out_start;
     int rests_start;
     note($sformatf("rates: %s", what));
-    open_block(base, kind != "inorder_mixed");
+    open_block(base, kind != "inorder_mixed" && !random_offsets);
 
     // hold the bytes that the kind repeats
     for (int i = 0; i < 64; i++) begin
@@ -1612,9 +1616,18 @@ module cancan_tre_tb;
     longint beats = 0;
     longint cycles = 0;
     string port = "ingress";
+    int rests_start = rests;
+    bit held_kind = kind == "held" || kind == "held_append";
+    int pieces = 8;
+
+    // Hold four pieces a session at random offsets, where a piece can take two chunks. Eight would hold
+    // up to 1,024 chunks, so the chunk check would refuse pieces or the testbench would wait for rest.
+    if (random_offsets && kind != "held_append") pieces = 4;
+
     if (kind == "long_runs") port = "egress";
     note($sformatf("rates: %s", what));
-    open_block(base);
+    if (kind == "held" || kind == "fill_one") note($sformatf("rates: %0d pieces a session", pieces));
+    open_block(base, !random_offsets);
     for (int round = 0; round < 8 && cycles < window; round++) begin
       int first_session = kind == "long_runs" ? base + 16 * (round % 4) : base;
       int sessions = kind == "long_runs" ? 16 : 64;
@@ -1625,7 +1638,7 @@ module cancan_tre_tb;
 
       // hold the pieces that the fills release
       wait_idle(20);
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < pieces; j++) begin
         for (int i = first_session; i < first_session + sessions; i++) begin
           case (kind)
             "fill_one": send_at(i, 32 + 64 * j, 32);
@@ -1643,9 +1656,9 @@ module cancan_tre_tb;
       for (int j = 0; j < 16; j++) begin
         for (int i = first_session; i < first_session + sessions; i++) begin
           case (kind)
-            "held": if (j < 8) send_at(i, 32 + 64 * j, 32);
+            "held": if (j < pieces) send_at(i, 32 + 64 * j, 32);
             "held_append": send_at(i, 32 + 32 * j, 32);
-            "fill_one": if (j < 8) send_at(i, 0, 32);
+            "fill_one": if (j < pieces) send_at(i, 0, 32);
             default: if (j == 0) send_at(i, 0, kind == "fill_ten" ? 320 : 1);
           endcase
         end
@@ -1655,17 +1668,16 @@ module cancan_tre_tb;
         if (first == 0 && kind != "long_runs" && ingress_transfers > in_start) first = last_ingress_edge;
         if (first == 0 && kind == "long_runs" && egress_transfers > out_start) first = last_egress_edge;
       end
-      last = kind == "held" || kind == "held_append" ? last_ingress_edge : last_egress_edge;
+      last = held_kind ? last_ingress_edge : last_egress_edge;
       beats += kind == "long_runs" ? egress_transfers - out_start : ingress_transfers - in_start;
       cycles += last - first + 1;
       note($sformatf("rates: round %0d, %0d ingress and %0d egress beats in %0d cycles", round,
                      ingress_transfers - in_start, egress_transfers - out_start, last - first + 1));
 
       // release the held pieces
-      if (kind == "held") for (int i = base; i < base + 64; i++) send_at(i, 0, 32 + 64 * 8);
-      if (kind == "held_append") for (int i = base; i < base + 64; i++) send_at(i, 0, 32);
+      if (held_kind) for (int i = base; i < base + 64; i++) send_at(i, 0, kind == "held_append" ? 32 : held_end(i) + 32);
     end
-    note($sformatf("rates: %0d %s beats in %0d cycles", beats, port, cycles));
+    note($sformatf("rates: %0d %s beats in %0d cycles, %0d waits for rest", beats, port, cycles, rests - rests_start));
     $display("FIGURE rate_%s %0d", kind, rate_of(beats, cycles));
     close_block(base);
   endtask
@@ -1674,14 +1686,27 @@ module cancan_tre_tb;
   task automatic test_rates();
     int window = 2500;
     int rate;
+    string offsets = "aligned";
     void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("session_offset=%s", offsets));
     egress_ready_percent = 100;
+
+    // choose where sessions open
+    case (offsets)
+      "aligned": random_offsets = 0;
+      "random": random_offsets = 1;
+      default: begin
+        fail($sformatf("rates: session_offset=%s, not aligned or random", offsets));
+        return;
+      end
+    endcase
+    note($sformatf("rates: sessions opened at %s sequence numbers", random_offsets ? "random" : "64-byte aligned"));
     rate_stream("repeat_same", 0, "one-beat segments that repeat 32 held bytes", window, rate);
     rate_stream("repeat_other", 64, "one-beat segments that repeat 32 held positions with other bytes", window, rate);
     rate_stream("repeat_ten", 128, "ten-beat segments that repeat 320 held bytes", window, rate);
-    rate_rounds("fill_one", 192, "one-beat fills, each releasing one of eight 32-byte pieces held a session", window);
+    rate_rounds("fill_one", 192, "one-beat fills, each releasing one held 32-byte piece", window);
     rate_rounds("fill_ten", 256, "ten-beat fills, each releasing a held 640-byte piece", window);
-    rate_rounds("held", 320, "one-beat pieces held as eight intervals a session", window);
+    rate_rounds("held", 320, "one-beat pieces at 64-byte steps, each a new held interval", window);
     rate_rounds("held_append", 896, "one-beat pieces appended to one held interval, 16 a session", window);
     rate_stream("pairs_32", 384, "pairs of 1 to 32 bytes, later piece first", window, rate);
     rate_stream("pairs_64", 448, "pairs of 33 to 64 bytes, later piece first", window, rate);
