@@ -865,7 +865,12 @@ Run                 What it drives and checks
                     of ten beats, and of 1 to 1,460 bytes at random offsets. It prints one
                     ``FIGURE rate_<kind>`` per kind, in ingress beats per 1,000 cycles except
                     ``rate_long_runs`` in egress beats, and fails when the one-beat in-order segments take
-                    fewer than 950 beats per 1,000 cycles.
+                    fewer than 950 beats per 1,000 cycles. The streams open their sessions on 64-byte
+                    boundaries, or at random sequence numbers with ``+session_offset=random``. With
+                    ``+all_rates`` it also measures held pieces that lie inside one chunk, that cross a
+                    chunk boundary or that sit at 100-byte steps, in-order segments of 16 to 32 bytes that
+                    cross a word boundary, and fills that fill one chunk with their piece or cross a chunk
+                    boundary with it.
 ``latency``         In-order segments on sessions with nothing held, without contention. It prints
                     ``FIGURE inorder_latency_cycles``, the worst case over the run.
 ``overlap``         Overlaps and retransmissions under both policies with conflict counts, back-to-back

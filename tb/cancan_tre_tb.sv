@@ -1502,6 +1502,12 @@ module cancan_tre_tb;
     return ctx.ivl_hi.size() > 0 ? ctx.ivl_hi[ctx.ivl_hi.size() - 1] : 0;
   endfunction
 
+  // Offset of a byte at a given place past the chunk boundary that lies step + 1 chunks above the release point
+  function automatic int chunk_offset(int s, int step, int past);
+    bit [31:0] boundary = ((rp_of(s) >> 6) + 32'(step + 1)) << 6;
+    return int'(boundary - rp_of(s)) + past;
+  endfunction
+
   // Release what a block still holds and close it
   task automatic close_block(int base);
     for (int i = 0; i < 64; i++) send_at(base + i, 0, held_end(base + i), -1, 1);
@@ -1550,6 +1556,11 @@ module cancan_tre_tb;
           end
         end
       end
+      "inorder_cross": begin
+        int s = base + step % 64;
+        int past = int'(rp_of(s) % 32);
+        send_at(s, 0, urange(past > 16 ? 16 : 33 - past, 32));
+      end
       "inorder_ten": send_at(base + step % 64, 0, 320);
       "inorder_mixed": send_at(base + step % 64, 0, urange(1, 1460));
       default: send_at(base + step % 64, 0, 32);
@@ -1568,7 +1579,7 @@ module cancan_tre_tb;
     note($sformatf("rates: %s", what));
     open_block(base, kind != "inorder_mixed" && !random_offsets);
 
-    // hold the bytes that the kind repeats
+    // hold the bytes that the kind repeats, or move the release point off a word boundary
     for (int i = 0; i < 64; i++) begin
       int s = base + i;
       case (kind)
@@ -1581,6 +1592,10 @@ module cancan_tre_tb;
           rate_length[i] = 320;
           rate_at[i] = urange(1, 1700);
           send_at(s, rate_at[i], 320);
+        end
+        "inorder_cross": begin
+          int shift = int'((32'(urange(1, 31)) - rp_of(s)) % 32);
+          if (shift > 0) send_at(s, 0, shift);
         end
         default: ;
       endcase
@@ -1617,17 +1632,27 @@ module cancan_tre_tb;
     longint cycles = 0;
     string port = "ingress";
     int rests_start = rests;
-    bit held_kind = kind == "held" || kind == "held_append";
+    bit held_kind = kind inside {"held", "held_append", "held_inside", "held_cross", "held_step100"};
+    bit fill_kind = kind inside {"fill_one", "fill_inside", "fill_cross"};
     int pieces = 8;
 
-    // Hold four pieces a session at random offsets, where a piece can take two chunks. Eight would hold
-    // up to 1,024 chunks, so the chunk check would refuse pieces or the testbench would wait for rest.
-    if (random_offsets && kind != "held_append") pieces = 4;
+    // Hold four pieces a session where a piece can take two chunks. Eight would hold up to 1,024 chunks,
+    // so the chunk check would refuse pieces or the testbench would wait for rest.
+    if (kind inside {"held_cross", "held_step100", "fill_cross"} || (random_offsets && kind inside {"held", "fill_one"}))
+      pieces = 4;
 
     if (kind == "long_runs") port = "egress";
     note($sformatf("rates: %s", what));
-    if (kind == "held" || kind == "fill_one") note($sformatf("rates: %0d pieces a session", pieces));
+    if (held_kind && kind != "held_append" || fill_kind) note($sformatf("rates: %0d pieces a session", pieces));
     open_block(base, !random_offsets);
+
+    // move the release point to a chunk boundary, or off one
+    for (int i = base; i < base + 64; i++) begin
+      int shift = 0;
+      if (kind == "fill_inside") shift = int'((32'h0 - rp_of(i)) % 64);
+      if (kind == "fill_cross") shift = int'((32'(urange(1, 63)) - rp_of(i)) % 64);
+      if (shift > 0) send_at(i, 0, shift);
+    end
     for (int round = 0; round < 8 && cycles < window; round++) begin
       int first_session = kind == "long_runs" ? base + 16 * (round % 4) : base;
       int sessions = kind == "long_runs" ? 16 : 64;
@@ -1641,7 +1666,7 @@ module cancan_tre_tb;
       for (int j = 0; j < pieces; j++) begin
         for (int i = first_session; i < first_session + sessions; i++) begin
           case (kind)
-            "fill_one": send_at(i, 32 + 64 * j, 32);
+            "fill_one", "fill_inside", "fill_cross": send_at(i, 32 + 64 * j, 32);
             "fill_ten": if (j == 0) send_at(i, 320, 640);
             "long_runs": if (j == 0) send_at(i, 1, 2047);
             default: ;
@@ -1657,8 +1682,11 @@ module cancan_tre_tb;
         for (int i = first_session; i < first_session + sessions; i++) begin
           case (kind)
             "held": if (j < pieces) send_at(i, 32 + 64 * j, 32);
+            "held_inside": if (j < pieces) send_at(i, chunk_offset(i, j, urange(1, 32)), 32);
+            "held_cross": if (j < pieces) send_at(i, chunk_offset(i, j, urange(33, 63)), 32);
+            "held_step100": if (j < pieces) send_at(i, 32 + 100 * j, 32);
             "held_append": send_at(i, 32 + 32 * j, 32);
-            "fill_one": if (j < pieces) send_at(i, 0, 32);
+            "fill_one", "fill_inside", "fill_cross": if (j < pieces) send_at(i, 0, 32);
             default: if (j == 0) send_at(i, 0, kind == "fill_ten" ? 320 : 1);
           endcase
         end
@@ -1674,8 +1702,10 @@ module cancan_tre_tb;
       note($sformatf("rates: round %0d, %0d ingress and %0d egress beats in %0d cycles", round,
                      ingress_transfers - in_start, egress_transfers - out_start, last - first + 1));
 
-      // release the held pieces
-      if (held_kind) for (int i = base; i < base + 64; i++) send_at(i, 0, kind == "held_append" ? 32 : held_end(i) + 32);
+      // release the held pieces, or open the block again, which frees them in fewer cycles
+      if (kind inside {"held", "held_append"})
+        for (int i = base; i < base + 64; i++) send_at(i, 0, kind == "held_append" ? 32 : held_end(i) + 32);
+      else if (held_kind) open_block(base, !random_offsets);
     end
     note($sformatf("rates: %0d %s beats in %0d cycles, %0d waits for rest", beats, port, cycles, rests - rests_start));
     $display("FIGURE rate_%s %0d", kind, rate_of(beats, cycles));
@@ -1722,6 +1752,16 @@ module cancan_tre_tb;
     rate_stream("inorder_mixed", 960, "in-order segments of 1 to 1,460 bytes at random offsets within a 32-byte word", window, rate);
     rate_stream("inorder", 832, "one-beat in-order segments of 32 bytes", window, rate);
     if (rate < min_headers) fail($sformatf("rates: %0d in-order beats per 1,000 cycles, below %0d", rate, min_headers));
+
+    // Run the kinds placed against the 64-byte chunks and 32-byte words only with +all_rates. They take
+    // some 46,000 cycles, which would take the default run past the watchdog's 200,000.
+    if (!$test$plusargs("all_rates")) return;
+    rate_rounds("held_inside", 0, "one-beat pieces that each lie inside one 64-byte chunk, each a new held interval", window);
+    rate_rounds("held_cross", 64, "one-beat pieces that each cross a 64-byte boundary, each a new held interval", window);
+    rate_rounds("held_step100", 128, "one-beat pieces at 100-byte steps, each a new held interval", window);
+    rate_stream("inorder_cross", 192, "one-beat in-order segments of 16 to 32 bytes that each cross a 32-byte boundary", window, rate);
+    rate_rounds("fill_inside", 256, "one-beat fills that each release one held 32-byte piece inside one 64-byte chunk", window);
+    rate_rounds("fill_cross", 320, "one-beat fills that each release one held 32-byte piece across a 64-byte boundary", window);
   endtask
 
   // First ingress beat to first egress beat of one in-order segment on an idle block
