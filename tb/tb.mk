@@ -224,3 +224,74 @@ finish-idle-bad: $(FINISH_BAD_BUILD)/obj/Vcancan_tre_tb
 	total=$$(cat $(foreach t,$(FINISH_BAD_TESTS),$(FINISH_BAD_BUILD)/$(t).log) | awk '/^finish idle: [0-9]+ cycles \(/ { total += $$3 } END { print total + 0 }'); \
 	if [ "$$total" -gt 0 ]; then echo "finish-idle-bad: the monitor found $$total idle cycles in the bad copy, as it must"; \
 	else echo "finish-idle-bad: the monitor found no idle cycle in the bad copy"; exit 1; fi
+
+# Rate table of every rate kind over seeds, with sessions on 64-byte boundaries and at random offsets, outside CI
+# Each run is the headers run with +all_rates, so the same runs give the worst headers phase of each seed. A run
+# with every kind takes some 220,000 cycles, so the watchdog limit is raised for these runs only.
+RATE_BUILD ?= build/rate_table
+RATE_SEEDS ?= $(shell seq 1 16)
+RATE_OFFSETS ?= aligned random
+RATE_JOBS ?= 6
+RATE_ARGS ?= +test=headers +all_rates +max_cycles=400000
+RATE_LOGS = $(foreach o,$(RATE_OFFSETS),$(foreach s,$(RATE_SEEDS),$(RATE_BUILD)/$(o)_$(s).log))
+
+# Gather the figures of every log, lowest and highest per kind and offset, and list the runs that did not pass
+define RATE_TABLE
+FNR == 1 {
+  runs++
+  name = FILENAME; sub(/^.*\//, "", name); sub(/\.log$$/, "", name)
+  split(name, part, "_"); offset = part[1]; seed = part[2]
+  if (!(offset in seen_offset)) { seen_offset[offset] = 1; offsets[++offset_count] = offset }
+  waits = 0
+}
+/^BENCH PASS$$/ { passed[FILENAME] = 1 }
+/^BENCH FAIL/ { failed[FILENAME] = 1; if (fails[FILENAME]++ < 3) message[FILENAME] = message[FILENAME] "\n    " $$0 }
+NF && !/^- / { last[FILENAME] = $$0 }
+/waits for rest$$/ { waits = $$(NF - 3) }
+/^FIGURE headers_per_kcycle / { headers[offset, seed] = $$3 }
+/^FIGURE rate_/ {
+  kind = substr($$2, 6); key = kind SUBSEP offset
+  if (!(kind in seen_kind)) { seen_kind[kind] = 1; kinds[++kind_count] = kind }
+  if (!(key in low) || $$3 < low[key]) low[key] = $$3
+  if (!(key in high) || $$3 > high[key]) high[key] = $$3
+  count[key]++; rests[key] += waits; waits = 0
+}
+END {
+  printf "%-16s %-8s %6s %8s %8s %6s\n", "kind", "offsets", "seeds", "lowest", "highest", "waits"
+  for (k = 1; k <= kind_count; k++)
+    for (o = 1; o <= offset_count; o++) {
+      key = kinds[k] SUBSEP offsets[o]
+      if (key in count) printf "%-16s %-8s %6d %8d %8d %6d\n", kinds[k], offsets[o], count[key], low[key], high[key], rests[key]
+    }
+  for (o = 1; o <= offset_count; o++) {
+    line = ""; worst = ""
+    for (s = 1; s <= 1000; s++)
+      if ((offsets[o], s) in headers) {
+        line = line " " s ":" headers[offsets[o], s]
+        if (worst == "" || headers[offsets[o], s] < worst) worst = headers[offsets[o], s]
+      }
+    printf "headers_per_kcycle %s, seed:figure%s, lowest %s\n", offsets[o], line, worst
+  }
+  bad = 0
+  missing = runs != ARGC - 1 || kind_count == 0
+  for (i = 1; i < ARGC; i++) {
+    f = ARGV[i]
+    if (!passed[f] || failed[f] || last[f] != "BENCH PASS") { printf "rate-table: %s did not pass%s\n", f, message[f]; bad++ }
+  }
+  if (missing) print "rate-table: a log is missing or empty, or no log holds a rate figure"
+  if (bad || missing) { printf "rate-table: FAIL, %d of %d runs did not pass\n", bad, ARGC - 1; exit 1 }
+  printf "rate-table: PASS, %d runs\n", ARGC - 1
+}
+endef
+export RATE_TABLE
+
+.PHONY: rate-table
+
+rate-table: $(TB_BIN)
+	@mkdir -p $(RATE_BUILD)
+	@rm -f $(RATE_BUILD)/*.log
+	@echo "rate-table: seeds $(firstword $(RATE_SEEDS)) to $(lastword $(RATE_SEEDS)) at $(RATE_OFFSETS) offsets, $(RATE_JOBS) runs at a time"
+	@for o in $(RATE_OFFSETS); do for s in $(RATE_SEEDS); do echo $$o $$s; done; done | \
+	  xargs -n 2 -P $(RATE_JOBS) sh -c '$(TB_BIN) $(RATE_ARGS) +session_offset=$$0 +seed=$$1 +period_ns=$(TB_PERIOD) \
+	    > $(RATE_BUILD)/$$0_$$1.log 2>&1; echo "rate-table: run $$0 seed $$1: $$(grep -c "^FIGURE rate_" $(RATE_BUILD)/$$0_$$1.log) rate figures"'
+	@awk "$$RATE_TABLE" $(RATE_LOGS) > $(RATE_BUILD)/table.txt; status=$$?; cat $(RATE_BUILD)/table.txt; exit $$status
