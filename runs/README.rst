@@ -763,6 +763,17 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 68,520
      - Finish steps with work and the layout of ``d5a932e``
+   * - Rates of every traffic kind over seeds 1 to 16, sessions on 64-byte boundaries and at random offsets,
+       910 to 1,000 for one-beat in-order segments across a word boundary
+     - ``8af942d``
+     - testbench only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Rates at random session offsets
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
