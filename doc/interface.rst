@@ -433,49 +433,93 @@ Throughput and latency
 Sessions are striped over four lanes by session index modulo 4, and each lane starts a loop every four
 cycles, so a lane takes at most one segment in any four cycles. When no lane receives more than one of any
 four consecutive headers, the block takes one segment header and one 32-byte beat per cycle, and sends one
-beat per cycle, for in-order segments of sessions with nothing held, for segments that store nothing
-(zero-length segments, segments wholly below the release point or past the window, refused segments and
-segments for a closed session) and for one-beat out-of-order segments that each start a new held interval.
-A 32-byte segment that starts at 16 modulo 32 writes two words, so such segments go in at 980 per 1,000
-cycles.
+beat per cycle, at every start offset measured, for:
+
+- segments that store nothing (zero-length segments, segments wholly below the release point or past the
+  window, refused segments and segments for a closed session),
+- one-beat out-of-order segments that each start a new held interval and lie inside one 64-byte chunk,
+- in-order segments of ten beats, and of 1 to 1,460 bytes, of sessions with nothing held.
+
+One-beat in-order segments of sessions with nothing held go in at one a cycle when they fill one 32-byte word.
+A one-beat segment that crosses a 32-byte boundary writes two words, and such segments go in at 910 to 1,000
+per 1,000 cycles. The rate varies with the start offsets of the sessions and from run to run.
 
 Other traffic takes the resolver more than a cycle a beat, because it reads, compares and writes back held
 words, reads a tail link to append, follows a chain of links, or takes finish steps to write links and free
-chunks. A release longer than its segment also needs more egress beats than the segment brings. The table
-gives the steady rates on 64 sessions in lane rotation, with ``ing_tvalid`` high whenever a beat is ready and
-``egr_tready`` always high, measured by the testbench's ``headers`` run (seed 1, at ``8af942d``). The rates below 1,000 are figures of the block, not limits, and they fall short of one header
-and one beat per cycle.
+chunks. A held piece that crosses a 64-byte boundary takes two chunks and a finish step. A release longer than
+its segment also needs more egress beats than the segment brings. The table gives the lowest steady rates
+seen, in ingress beats per 1,000 cycles, on 64 sessions in lane rotation, with ``ing_tvalid`` high whenever a
+beat is ready and ``egr_tready`` always high. They were measured by the testbench's ``headers`` run with every
+rate kind, seeds 1 to 16, at ``1fd1ca0`` (RTL of ``8af942d``), once with every session opened on a 64-byte
+boundary and once at random sequence numbers (runs record Rates at random session offsets). The rates below
+1,000 are figures of the block, not limits, and they fall short of one header and one beat per cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic
-     - Ingress beats per 1,000 cycles
-   * - In-order segments of 32 bytes, 320 bytes, and 1 to 1,460 bytes at random start offsets
+     - Sessions on 64-byte boundaries
+     - Sessions at random offsets
+   * - Segments that store nothing, of each kind above
      - 1,000
-   * - In-order segments of 32 bytes at 16 modulo 32
-     - 980
-   * - One-beat segments that store nothing, of each kind above
      - 1,000
-   * - One-beat out-of-order pieces, each a new held interval
+   * - In-order segments of ten beats, and of 1 to 1,460 bytes
      - 1,000
+     - 1,000
+   * - One-beat in-order segments of 32 bytes
+     - 1,000
+     - 954
+   * - One-beat in-order segments of 32 bytes at 16 modulo 32
+     - 921
+     - 921
+   * - One-beat in-order segments of 16 to 32 bytes, each across a 32-byte boundary
+     - 1,000
+     - 910
+   * - One-beat out-of-order pieces, each a new held interval, inside one 64-byte chunk
+     - 1,000
+     - 1,000
+   * - The same, each across a 64-byte boundary
+     - 514
+     - 514
+   * - The same at 64-byte steps from the release point
+     - 1,000
+     - 654
+   * - The same at 100-byte steps from the release point
+     - 805
+     - 664
    * - One-beat pieces appended to one held interval
      - 127
+     - 86
    * - One-beat segments that repeat 32 held bytes, with the same or other bytes
-     - 75 and 76
+     - 72 and 73
+     - 72 and 73
    * - Ten-beat segments that repeat held bytes
      - 166
-   * - One-beat in-order fills, each releasing one held 32-byte piece
+     - 166
+   * - One-beat in-order fills, each releasing one held 32-byte piece, where fill and piece make up one
+       64-byte chunk
      - 248
-   * - Ten-beat in-order fills, each releasing a held 640-byte piece
-     - 319 (each fill sends three times its own beats, so at most 333)
-   * - Pairs of one session sent later piece first, pieces of 1 to 32, 33 to 64, 200 to 400 and 600 to 1,000
-       bytes
-     - 228, 365, 758 and 886
+     - 248
+   * - The same, where fill and piece cross a 64-byte boundary
+     - 115
+     - 114
+   * - The same at 64-byte steps from the release point
+     - 248
+     - 115
+   * - Ten-beat in-order fills, each releasing a held 640-byte piece (each fill sends three times its own
+       beats, so at most 333)
+     - 319
+     - 316
+   * - Pairs of one session sent later piece first, pieces of 1 to 32, 33 to 64, 200 to 400 and 600 to
+       1,000 bytes
+     - 223, 360, 748 and 881
+     - 220, 360, 731 and 868
    * - Groups of three segments of 1 to 680 bytes, 30% of the groups shuffled, and all shuffled
-     - 926 and 767
+     - 862 and 713
+     - 829 and 716
    * - Runs of 2,048 held bytes, each released by a one-byte fill
      - 942 egress beats
+     - 923 egress beats
 
 On the workload of the ``workload`` run (20% of the segments out of order and 2% retransmitted) the block
 sustains 950 beats per 1,000 cycles, in and out.
