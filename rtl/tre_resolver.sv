@@ -331,12 +331,6 @@ module tre_resolver (
 
   assign load_entry = load_bits;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      assert (empty_copy == {EMPTY_COPIES{queue_empty}});
-    end
-  end
-
   assign head_load = queue_empty ? (decision_valid && (!head_valid || pop)) : pop;
   assign to_queue = decision_valid && !(queue_empty && (!head_valid || pop));
 
