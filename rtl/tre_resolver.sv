@@ -144,7 +144,6 @@ module tre_resolver (
   logic [3:0]  queue_count;
   logic        queue_empty;
   logic        to_queue;
-  logic [3:0]  queue_count_next;
   entry_t      incoming;
   // verilator lint_off UNUSEDSIGNAL
   entry_t      load_entry;
@@ -152,16 +151,6 @@ module tre_resolver (
   // verilator lint_on UNUSEDSIGNAL
   logic        head_load;
   logic        pop;
-
-  // load select copies
-  localparam int ENTRY_BITS = $bits(entry_t);
-  localparam int EMPTY_COPIES = 16;
-  localparam int SLICE_BITS = (ENTRY_BITS + EMPTY_COPIES - 1) / EMPTY_COPIES;
-
-  logic [EMPTY_COPIES-1:0] empty_copy;
-  logic [ENTRY_BITS-1:0]   incoming_bits;
-  logic [ENTRY_BITS-1:0]   queued_bits;
-  logic [ENTRY_BITS-1:0]   load_bits;
 
   // decision state
   logic [3:0]  state;
@@ -306,31 +295,7 @@ module tre_resolver (
   // pointer moves only when the decision stays in the queue.
   assign head = head_q;
   assign queue_empty = queue_count == 4'd0;
-  assign queue_count_next = queue_count + {3'd0, to_queue} - {3'd0, pop && !queue_empty};
-
-  // Select the load entry by slices, each from its own copy of the empty flag
-  // The select of the whole entry went from the count through its decode and a buffer tree five levels deep
-  // and bounded the head's interval bounds. The copies are registered from the next count, so each drives
-  // one slice of the entry directly.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      empty_copy <= '1;
-    end else begin
-      empty_copy <= {EMPTY_COPIES{queue_count_next == 4'd0}};
-    end
-  end
-
-  assign incoming_bits = incoming;
-  assign queued_bits = queue[queue_rd];
-
-  always_comb begin
-    for (int b = 0; b < ENTRY_BITS; b++) begin
-      load_bits[b] = empty_copy[b / SLICE_BITS] ? incoming_bits[b] : queued_bits[b];
-    end
-  end
-
-  assign load_entry = load_bits;
-
+  assign load_entry = queue_empty ? incoming : queue[queue_rd];
   assign head_load = queue_empty ? (decision_valid && (!head_valid || pop)) : pop;
   assign to_queue = decision_valid && !(queue_empty && (!head_valid || pop));
 
@@ -349,7 +314,7 @@ module tre_resolver (
       end
       queue_rd <= queue_rd + {2'd0, pop && !queue_empty};
       queue_wr <= queue_wr + {2'd0, to_queue};
-      queue_count <= queue_count_next;
+      queue_count <= queue_count + {3'd0, to_queue} - {3'd0, pop && !queue_empty};
       // count without the pop of this cycle, which errs on the safe side
       decision_space <= ({3'd0, head_valid} + queue_count + {3'd0, decision_valid}) <= 4'd4;
     end
