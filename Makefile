@@ -391,7 +391,7 @@ include model/model.mk
 # The project's own checks beside sign-off, each with the bad case that it must fail
 include checks/checks.mk
 .PHONY: own-checks
-own-checks: check-proof check-proof-bad finish-idle finish-idle-bad command-response command-response-bad checks checks-bad check-floorplan check-floorplan-bad density check-density-bad
+own-checks: check-proof check-proof-bad finish-idle finish-idle-bad checks checks-bad check-floorplan check-floorplan-bad density check-density-bad
 
 # Sign-off: the whole command on the routed design, then the project's own scripts, for the frozen design and the ECO
 # Every part always runs, and the target fails if any does.
@@ -424,8 +424,7 @@ LAYOUT_CHECKS := placement,macros,grid,routing,constrained,sdc,exceptions,slack
 ci: ci-function ci-flow
 
 ci-function:
-	$(MAKE) --no-print-directory check-proof check-proof-bad finish-idle finish-idle-bad command-response \
-	  command-response-bad
+	$(MAKE) --no-print-directory check-proof check-proof-bad finish-idle finish-idle-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/cancan_tre.function
 
 ci-flow:

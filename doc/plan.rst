@@ -325,12 +325,6 @@ waits at most one loop plus the crossing. Set class and policy reads the context
 changed word at E3. Read context reads it at E0 and returns the word at E1. The lane pulses ``cmd_done``
 after the command has taken effect, and the AXI4-Lite write response is sent only after that.
 
-Each lane registers its command response (``cmd_context``) from the context word while a command is in its
-decision stage, and holds it at zero otherwise. Only one command is in the block at a time, so the top
-merges the four responses with an OR and no select, and the response of an east lane crosses the row to the
-control unit from a register. ``make command-response`` checks that no other lane presents a context beside a
-response.
-
 Resolver
 --------
 

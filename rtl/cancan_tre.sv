@@ -257,8 +257,7 @@ module cancan_tre
   end
 
   // Merge the lanes' outputs, since at most one lane decides in a cycle
-  // A lane drives its decision, reservation and command response at zero unless it has one, so those need
-  // no gating here.
+  // A lane drives its decision and reservation at zero unless it has one, so those need no gating here.
   logic               head_take;
   logic               reserve_add_valid;
   logic [5:0]         reserve_add;
@@ -326,7 +325,7 @@ module cancan_tre
       reclaim_valid = reclaim_valid | lane_reclaim_valid[i];
       reclaim_bytes = reclaim_bytes | (lane_reclaim_valid[i] ? lane_reclaim[i] : '0);
       cmd_done = cmd_done | lane_cmd_done[i];
-      cmd_context = cmd_context | lane_cmd_context[i];
+      cmd_context = cmd_context | (lane_cmd_done[i] ? lane_cmd_context[i] : '0);
     end
   end
 

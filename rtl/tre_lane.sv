@@ -1232,23 +1232,11 @@ module tre_lane
     end
   end
 
-  // Register the command response, zero unless a command is in the loop
-  // The lanes' responses are merged by an OR alone, so that the response of an east lane crosses the row
-  // to the control unit without the done flag's fanout on its way. Only one command is in the block at a
-  // time, so the other lanes present zero. The loop holds p1_ctx from its decision stage to the next read,
-  // so the done cycle sees the context that the command read.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      cmd_context <= '0;
-    end else begin
-      cmd_context <= (stage2 && cmd_done_next) ? p1_ctx : '0;
-    end
-  end
-
   assign reserve_add = d_reserve_add;
   assign trim_below = p2_below_bytes;
   assign trim_window = p2_window_bytes;
   assign closed_drop = p1_len;
+  assign cmd_context = p1_ctx;
   assign limit_drop = d_refused ? limit_kept : 12'd0;
 
   // Check that headers and commands reach only their own lane

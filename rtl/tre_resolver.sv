@@ -144,12 +144,6 @@ module tre_resolver (
   logic [3:0]  queue_count;
   logic        queue_empty;
   logic        to_queue;
-  logic [3:0]  queue_count_next;
-  entry_t      queue_pending;
-  logic [2:0]  queue_pending_slot;
-  logic        queue_pending_valid;
-  logic        queue_forward;
-  entry_t      queued_entry;
   entry_t      incoming;
   // verilator lint_off UNUSEDSIGNAL
   entry_t      load_entry;
@@ -301,11 +295,9 @@ module tre_resolver (
   // pointer moves only when the decision stays in the queue.
   assign head = head_q;
   assign queue_empty = queue_count == 4'd0;
-  assign queued_entry = queue_forward ? queue_pending : queue[queue_rd];
-  assign load_entry = queue_empty ? incoming : queued_entry;
+  assign load_entry = queue_empty ? incoming : queue[queue_rd];
   assign head_load = queue_empty ? (decision_valid && (!head_valid || pop)) : pop;
   assign to_queue = decision_valid && !(queue_empty && (!head_valid || pop));
-  assign queue_count_next = queue_count + {3'd0, to_queue} - {3'd0, pop && !queue_empty};
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -313,7 +305,6 @@ module tre_resolver (
       queue_count <= 4'd0;
       queue_rd <= 3'd0;
       queue_wr <= 3'd0;
-      queue_forward <= 1'b0;
       decision_space <= 1'b1;
     end else begin
       if (head_load) begin
@@ -323,35 +314,15 @@ module tre_resolver (
       end
       queue_rd <= queue_rd + {2'd0, pop && !queue_empty};
       queue_wr <= queue_wr + {2'd0, to_queue};
-      queue_count <= queue_count_next;
-      queue_forward <= to_queue && (queue_count_next == 4'd1);
+      queue_count <= queue_count + {3'd0, to_queue} - {3'd0, pop && !queue_empty};
       // count without the pop of this cycle, which errs on the safe side
       decision_space <= ({3'd0, head_valid} + queue_count + {3'd0, decision_valid}) <= 4'd4;
     end
   end
 
-  // Write the queue a cycle after the decision, from a register of its own
-  // Written straight from the decision, each bit fanned out to eight entries spread along the row, and the
-  // merge of the lanes' decisions followed them away from the head registers. An entry read in the cycle
-  // after it was queued comes from the register.
   always_ff @(posedge clk) begin
     if (decision_valid) begin
-      queue_pending <= incoming;
-      queue_pending_slot <= queue_wr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      queue_pending_valid <= 1'b0;
-    end else begin
-      queue_pending_valid <= decision_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pending_valid) begin
-      queue[queue_pending_slot] <= queue_pending;
+      queue[queue_wr] <= incoming;
     end
     if (queue_take) begin
       queue[queue_rd].taken <= 1'b1;
@@ -841,11 +812,11 @@ module tre_resolver (
   // chunk in its entry.
   assign alloc_done = !head_valid || state == ST_FIN || state == ST_DROP
                       || ((state == ST_RUN || state == ST_MERGE) && (at_last || (nxt_valid && next_last)));
-  assign queue_take = alloc_done && !queue_empty && queued_entry.fresh_two && !queued_entry.taken
+  assign queue_take = alloc_done && !queue_empty && queue[queue_rd].fresh_two && !queue[queue_rd].taken
                       && alloc_valid && !res_take;
   assign alloc_take = res_take || queue_take || incoming.taken;
   assign alloc_reserved = res_take ? (used < head.d.reserved)
-                          : (queue_take ? queued_entry.reserving : incoming.reserving);
+                          : (queue_take ? queue[queue_rd].reserving : incoming.reserving);
   assign load_take = head_load && (load_entry.taken || queue_take);
   assign load_chunk = load_entry.taken ? load_entry.taken_chunk : alloc_chunk;
 
