@@ -774,6 +774,57 @@ slack of the routed design, with wires extracted by the kit's rules.
      - not run
      - not run
      - Rates at random session offsets
+   * - Trial: lanes' command response register loaded on the firing cycle, decision queue and head registers
+       in a placement region between the lanes
+     - ``9b7ed6c``
+     - global route
+     - -540.1
+     - -493.92
+     - +5.3
+     - 375,970 (lower bound)
+     - not run
+     - not recorded
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Trial: the same without the region
+     - ``9b7ed6c``
+     - global route
+     - -270.2
+     - -110.65
+     - -0.9
+     - 5,548
+     - not run
+     - not recorded
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Trial: response register loaded from the decision stage, load select from 16 copies of the empty flag
+     - ``a21acbc``
+     - detailed route
+     - -404.7
+     - -105.91
+     - -0.5
+     - 20,393
+     - 5,831
+     - 66,895
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Trial: response register loaded from the decision stage
+     - ``685bd48``, resolver of ``8af942d``
+     - repair ECO
+     - -252.9
+     - -88.81
+     - +8.1
+     - 15,382
+     - 0
+     - 67,907
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Trial: the same, with the decision queue written from a pending register
+     - ``4ad0abd``
+     - detailed route
+     - -228.1
+     - -60.78
+     - -2.4
+     - 7,297
+     - 0
+     - 67,392
+     - Cross-row paths into the control unit and the resolver's head load
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
