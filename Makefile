@@ -59,7 +59,7 @@ $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,tools/repair_settings.tcl tool
 $(eval $(call stage,9_groute,groute,$(FLOW)/8_cts.odb,tools/repair_settings.tcl tools/wire_estimate.tcl))
 # Detailed routing runs on eight threads, a fixed count so that its result repeats
 $(eval $(call stage,10_route,route,$(FLOW)/9_groute.odb,tools/router_commands.tcl,ROUTER_RUN_WIDE))
-$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,tools/router_commands.tcl tools/eco_repair_settings.tcl,ROUTER_RUN_WIDE))
+$(eval $(call stage,11_eco,eco,$(FLOW)/10_route.odb,flow/useful_skew.tcl tools/router_commands.tcl tools/eco_repair_settings.tcl,ROUTER_RUN_WIDE))
 
 # Committed pin order, written again only on request
 .PHONY: pin-order

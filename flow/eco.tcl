@@ -111,6 +111,9 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $fill_masters
 global_connect
 
+# Move the clock of the registers that still miss setup and have room after them
+source $flow_dir/useful_skew.tcl
+
 save_stage 11_eco
 
 # Write the final views for sign-off and the GDS merge
