@@ -7,9 +7,13 @@
 # clock shortens the hold of the paths into it, and the changed nets are routed again.
 
 # Margins and the chain cell
-# The margin is kept on both sides of the moved clock edge, into D against the miss and out of Q against the
-# room. BUFx2 is the lowest buffer drive, which the kit update bars, so the chains take BUFx3.
-set skew_margin 10.0
+# Sign-off's extraction read the context register's paths some 20 ps worse than the router's with a margin of
+# 10 ps on both sides, so the clock is moved 25 ps past the miss, and 10 ps is kept out of Q. Ends that only
+# nearly miss are left alone: with those within 15 ps of a miss taken as well, the chains of launching and
+# capturing registers added up, and the worst slack fell from -21.4 to -68.9 ps. BUFx2 is the lowest buffer
+# drive, which the kit update bars, so the chains take BUFx3.
+set skew_need_margin 25.0
+set skew_room_margin 10.0
 set skew_chain_cell BUFx3_ASAP7_75t_L
 set skew_chain_limit 8
 
@@ -29,6 +33,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the missing registers, their need and their room
+# A register with less room than it needs gets what room it has.
 set_case_analysis 0 [get_ports scan_en]
 set groups [dict create]
 set skipped 0
@@ -47,10 +52,10 @@ foreach pin [sta::endpoints] {
       set room [expr {min($room, [get_property [lindex $paths 0] slack])}]
     }
   }
-  set need [expr {-$slack + $skew_margin}]
-  set room [expr {$room - $skew_margin}]
-  if {$room < $need} {
-    puts [format "useful skew: %s needs %.1f ps and has %.1f ps, left" $register $need $room]
+  set need [expr {-$slack + $skew_need_margin}]
+  set room [expr {$room - $skew_room_margin}]
+  if {$room <= 0} {
+    puts [format "useful skew: %s needs %.1f ps and has no room, left" $register $need]
     incr skipped
     continue
   }
@@ -59,7 +64,7 @@ foreach pin [sta::endpoints] {
   dict lappend groups $leaf [list $clock_pin $need $room]
 }
 unset_case_analysis [get_ports scan_en]
-puts "useful skew: [dict size $groups] leaf nets, $skipped missing ends left"
+puts "useful skew: [dict size $groups] leaf nets, $skipped ends left"
 
 # Put a chain in front of each group's clock pins
 global_route -start_incremental
