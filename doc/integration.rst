@@ -9,11 +9,13 @@ Cancan-TRE interface, and the floorplan and clocks are derived in the Cancan-TRE
 
 Unless a figure says otherwise, it comes from the frozen design, the repaired routed database of the flow.
 Timing at the ports, the clock crossings and the model figures come from the hand-off views of that database as
-built at ``d5a932e`` (RTL of ``8af942d``), written by ``make views`` and timed by ``make views-timing``. The
-clock arrival and skew at the port registers and the setup, hold, drop and power figures come from the full
-sign-off of the same database. Figures marked as the kit update ECO's come from its own database, built from the
-frozen one at ``d5a932e``. Its views were timed by ``make kit-eco-views-timing``, and its sign-off figures come
-from its own full sign-off. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+built at ``dd1021b`` (RTL of ``8af942d``, layout up to detailed routing of ``d5a932e``), written by ``make views``
+and timed by ``make views-timing``. The setup, hold, drop and power figures come from the full sign-off of the
+same database, and the clock arrival and skew at the port registers from the full sign-off of ``d5a932e``,
+whose port registers the repair ECO's useful skew leaves alone. Figures marked as the kit update ECO's come from
+its own database, built from the frozen one at ``dd1021b``. Its views were timed by
+``make kit-eco-views-timing``. Its setup, hold and electrical figures come from sign-off's slack and electrical
+checks of that database, and its drop and power figures from its full sign-off at ``d5a932e``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
 typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -159,9 +161,9 @@ functional constraints and the wires extracted (``make views-timing`` and ``make
      - 40.7
    * - ``clk`` to ``axil_clk``
      - kit update ECO
-     - 94.7
-     - 83.8
-     - 49.2
+     - 92.0
+     - 81.7
+     - 47.9
    * - ``axil_clk`` to ``clk``
      - frozen
      - 104.4
@@ -169,14 +171,14 @@ functional constraints and the wires extracted (``make views-timing`` and ``make
      - 41.4
    * - ``axil_clk`` to ``clk``
      - kit update ECO
-     - 115.8
-     - 126.1
-     - 33.3
+     - 116.1
+     - 128.4
+     - 34.9
 
 The ``axil_clk`` edge must therefore arrive at the pins no more than 40.7 ps after the ``clk`` edge and no more
-than 33.3 ps before it. Both limits are set by hold at FF. A late ``axil_clk`` edge is bound by the frozen
-design's paths from ``clk`` to ``axil_clk`` (40.7 ps, 49.2 ps in the ECO). An early one is bound by the ECO's
-paths from ``axil_clk`` to ``clk`` (33.3 ps), and the frozen design alone would allow 41.4 ps on the same paths.
+than 34.9 ps before it. Both limits are set by hold at FF. A late ``axil_clk`` edge is bound by the frozen
+design's paths from ``clk`` to ``axil_clk`` (40.7 ps, 47.9 ps in the ECO). An early one is bound by the ECO's
+paths from ``axil_clk`` to ``clk`` (34.9 ps), and the frozen design alone would allow 41.4 ps on the same paths.
 That window belongs to the chip's clock tree and must also hold the skew that the chip adds between the two
 pins. The crossings were not timed in scan shift.
 
@@ -283,8 +285,10 @@ In scan shift every port has 3,000 ps of external delay on the 10 ns scan clock.
 group, timed by the router at SS on the written functional constraints with the extracted wires of each
 database, is given below with the hold slack at SS. At FF (``VIEWS_TIMING_CORNER=FF``) every port group meets
 hold too. The least slack is at the ``axil_*`` inputs, 13.1 ps in the frozen design and 12.3 ps in the ECO.
-Next come the ``ing_*`` inputs (17.5 ps) and ``egr_tready`` (17.9 ps) in the frozen design, and the ``egr_*``
-outputs (13.2 ps) and ``scan_out`` (16.3 ps) in the ECO.
+Next come the ``ing_*`` inputs (17.5 ps) and ``egr_tready`` (17.7 ps) in the frozen design, and the ``egr_*``
+outputs (19.3 ps) and ``scan_out`` (23.3 ps) in the ECO. In the ECO the router reads the scan input of lane 3's
+first chain flop 2.5 ps short of its port budget at SS, where sign-off's slack check lists its open setup
+misses.
 
 .. list-table:: Frozen design (``make views-timing``)
    :header-rows: 1
@@ -334,46 +338,46 @@ outputs (13.2 ps) and ``scan_out`` (16.3 ps) in the ECO.
      - Worst setup end
      - Hold slack (ps)
    * - ``ing_*`` inputs
-     - 42.9
-     - ``u_ingress.port_beat[138]``
-     - 45.8
+     - 50.9
+     - ``u_ingress.port_beat[128]``
+     - 67.4
    * - ``ing_tready``
-     - 210.8
+     - 212.1
      - ``ing_tready``
-     - 161.8
+     - 160.7
    * - ``egr_tready``
-     - 34.2
+     - 18.0
      - ``u_release.egr_tdata[245]``
-     - 33.9
+     - 55.4
    * - ``egr_*`` outputs
-     - 101.2
+     - 99.0
      - ``egr_session[6]``
-     - 66.6
+     - 63.2
    * - ``axil_*`` inputs
-     - 385.9
+     - 390.3
      - ``u_csr.axil_arready``
-     - 39.3
+     - 39.1
    * - ``axil_*`` outputs
-     - 506.3
+     - 497.8
      - ``axil_bvalid``
-     - 142.9
+     - 144.3
    * - ``rst_n``, ``scan_in``
-     - 5.0
+     - -2.5
      - ``g_lane[3].u_lane.p1_interval_limit[2]``, scan input
-     - 88.3
+     - 85.5
    * - ``scan_out``
-     - 15.7
+     - 17.0
      - ``scan_out[15]``
-     - 59.2
+     - 59.6
 
 Sign-off times the frozen design with its own extraction and need not agree with the router at every port. Its
-reports list only the five worst paths of each clock and corner. In the full sign-off of ``d5a932e`` no port
-path is among them for setup at SS and TT, where the worst ends lie inside the block. The path from
-``scan_in[15]`` into the scan input of the first flop of the east chain is the worst setup path at FF
-(161.2 ps), and the worst hold path at TT and FF runs from the input ``ing_tdata[28]`` into its port register
-(14.9 ps at TT and 3.4 ps at FF).
-Sign-off's figures are the ones that count. In the router's timing at SS every port group meets its share,
-the scan inputs by only 25.6 ps in the frozen design and 5.0 ps in the ECO.
+reports list only the five worst paths of each clock and corner. In the full sign-off of ``dd1021b`` no port
+path is among them for setup at SS, where the worst ends lie inside the block. The path from ``scan_in[15]``
+into the scan input of the first flop of the east chain is the worst setup path at TT and FF (112.4 and
+161.0 ps), and the worst hold paths at TT and FF lie inside the block (15.6 and 7.1 ps). In the kit update
+ECO's slack check that path misses setup at SS by 15.7 ps.
+Sign-off's figures are the ones that count. In the router's timing at SS every port group of the frozen design
+meets its share, the scan inputs by only 25.6 ps, and in the ECO the scan inputs miss theirs by 2.5 ps.
 
 Power
 -----
@@ -471,7 +475,7 @@ with the block.
 The models leave out the input drivers of the block's constraints, so that your own drivers are not counted
 twice. Written with the drivers, the SS and FF models of both databases were the same files. The memory views
 are typical only, so every arc through a memory and the minimum period of ``clk`` are estimates. That minimum
-period is 964.6 ps in the frozen design's SS model and 974.8 ps in the ECO's, above the 869 ps clock, which is
+period is 890.3 ps in the frozen design's SS model and 904.7 ps in the ECO's, above the 869 ps clock, which is
 the setup miss of `Open items`_.
 
 .. list-table::
@@ -485,23 +489,23 @@ the setup miss of `Open items`_.
    * - ``clk`` to ``egr_tvalid``, late rise
      - 623.9
      - 370.5
-     - 636.8
-     - 378.5
+     - 637.9
+     - 379.6
    * - ``ing_tvalid`` setup, rise
-     - -170.9
-     - -125.1
-     - -202.9
-     - -145.5
+     - -171.1
+     - -125.2
+     - -193.9
+     - -141.2
    * - ``ing_tvalid`` hold, rise
-     - 296.7
+     - 296.8
      - 197.3
-     - 327.6
-     - 218.3
+     - 320.0
+     - 214.8
    * - ``clk`` minimum period
-     - 964.6
-     - 661.7
-     - 974.8
-     - 679.6
+     - 890.3
+     - 648.0
+     - 904.7
+     - 655.2
 
 Kit update
 ----------
@@ -520,7 +524,7 @@ barred, legalizes, routes the changed nets and extracts again with the updated r
 on its routed wires, three at most, and goes on while slew misses remain. Each round places its new and
 resized cells with the others locked and routes again only the nets that it changed. The nets of pins still
 over the slew limit are then routed again from a new global route. Hold is repaired with 15 ps more
-uncertainty at the ingress skid registers than the constraints give. Built at ``d5a932e`` on the frozen
+uncertainty at the ingress skid registers than the constraints give. Built at ``dd1021b`` on the frozen
 database, its summary reads:
 
 .. list-table::
@@ -529,19 +533,19 @@ database, its summary reads:
    * - Change
      - Count
    * - Banned instances swapped
-     - 59,846
+     - 60,249
    * - Cells of another master after the swap and the first repair
-     - 59,914
+     - 60,393
    * - Cells added by the first repair
-     - 554
+     - 575
    * - Cells moved by legalization
-     - 40,888
+     - 41,389
    * - Rounds on the routed wires
-     - 3, with 513 cells resized, 1,379 added and 2,801 nets routed again
+     - 3, with 619 cells resized, 1,317 added and 2,827 nets routed again
    * - Nets of slew pins routed again after the rounds
-     - 3
+     - 0
    * - Nets routed again in all
-     - 124,595
+     - 125,406
    * - Router violations at the end
      - 0
 
@@ -555,37 +559,38 @@ database, its summary reads:
      - Hold FF (ps)
      - Pins over the slew limit
    * - Frozen design, kit's rules
-     - -95.6
-     - -3.8
+     - -21.0
+     - -0.1
      - +17.2
      - -4.5
      - 0
    * - Frozen design, updated rules
-     - -116.5
-     - -8.0
+     - -49.2
+     - -2.0
      - +17.3
      - -4.5
      - 16
    * - Routed, before the first round
-     - -148.4
-     - -22.2
-     - +12.4
-     - +0.2
-     - 4
+     - -71.1
+     - -7.8
+     - +19.4
+     - +2.7
+     - 8
    * - After the ECO, updated rules
-     - -105.8
-     - -21.9
-     - +24.5
-     - +5.7
+     - -35.7
+     - -6.0
+     - +28.9
+     - +5.8
      - 0
 
 The hold figures include the skid registers' extra uncertainty, which is why the frozen design reads -4.5 ps at
-FF here. All three rounds ran and left 3 pins over the slew limit, and one new route of their nets cleared
-them. The worst setup slack after the ECO, -105.8 ps, is 10.7 ps better than the frozen design's under the
-updated rules and 10.2 ps worse than under the kit's rules, and the total negative slack of the ECO is larger
-than the frozen design's with either set of rules. The outline, the
+FF here. All three rounds ran and left no pin over the slew limit. The worst setup slack after the ECO,
+-35.7 ps, is 13.5 ps better than the frozen design's under the updated rules and 14.7 ps worse than under the
+kit's rules, and the total negative slack of the ECO is larger than the frozen design's with either set of
+rules. The outline, the
 pins, the pin order and the grid do not change, but the netlist, the timing models and the SPEF do, and the
-ECO's views hold them (see `Hand-off views`_). The ECO's full sign-off reads SIGNOFF OPEN (see `Open items`_).
+ECO's views hold them (see `Hand-off views`_). The ECO's slack check reads its setup at SS open (see
+`Open items`_).
 
 Open items
 ----------
@@ -593,18 +598,19 @@ Open items
 The open items of the block that reach the integrator are listed below. The full list is in the README,
 section What is open.
 
-- Setup misses at SS by 110.7 ps on 177 of 59,514 ends, 4.54 ns in all, in the full sign-off of the frozen
-  design at ``d5a932e``, which reads SIGNOFF OPEN. The worst ends lie inside the block, at the control unit's
-  ``context_q`` register (from lane 2's command-done flag) and the resolver's ``ivl_lo`` and ``ivl_hi``
-  registers. Setup at TT and FF and hold at every corner are met, hold at FF by 3.4 ps. The SS model of ``d5a932e`` still gives a minimum period above
-  the clock period (964.6 ps).
-- In the router's timing at SS every port group meets its setup share, but the scan inputs only by 25.6 ps in
-  the frozen design and by 5.0 ps in the kit update ECO.
-- The clock crossings leave 40.7 ps for a late ``axil_clk`` edge and 33.3 ps for an early one against the
+- Setup misses at SS by 17.9 ps on 50 of 59,514 ends, 0.24 ns in all, in the full sign-off of the frozen
+  design at ``dd1021b``, which reads SIGNOFF OPEN. The worst ends lie inside the block, at the resolver's
+  ``ivl_lo`` registers and the control unit's ``context_q`` register. Setup at TT and FF and hold at every
+  corner are met, hold at FF by 7.1 ps. The SS model still gives a minimum period above the clock period
+  (890.3 ps).
+- In the router's timing at SS every port group of the frozen design meets its setup share, the scan inputs
+  only by 25.6 ps. In the kit update ECO the scan inputs miss theirs by 2.5 ps in the router's timing and by
+  15.7 ps in sign-off's.
+- The clock crossings leave 40.7 ps for a late ``axil_clk`` edge and 34.9 ps for an early one against the
   ``clk`` edge at the pins (see `Clocks`_).
 - The block takes 1.67% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.33% for the chip's grid above it. The kit update ECO takes 1.66%, which leaves 1.34%.
-- The kit update ECO is built and its views are written, and its full sign-off reads SIGNOFF OPEN. It misses
-  setup at SS by 117.6 ps on 791 ends (20.07 ns in all) at the raised capacitance, on the same paths as the
-  frozen design. Its hold (+3.5 ps at FF) and slew are met.
+  1.33% for the chip's grid above it. The kit update ECO took 1.66% at ``d5a932e``, which leaves 1.34%.
+- The kit update ECO is built and its views are written. Sign-off's slack and electrical checks of it read
+  setup at SS missed by 47.7 ps on 512 ends (6.62 ns in all) at the raised capacitance, with hold (+5.2 ps at
+  FF) and slew met. Its full sign-off was not run on the database of ``dd1021b``.
 - The memory views are typical only, so every timing and power figure is an estimate.

@@ -586,10 +586,16 @@ The ``clk`` tree runs as a trunk on M6 and M7 from the west pin to the middle of
 is balanced from there, so that the port registers along both long edges are clocked within 30 ps of
 the mean. The flow does not steer the trunk to the middle of the row, because the tree that the tree builder
 makes already meets that rule: the clock tree check measured the port registers of each long edge within
-11.2 ps of their mean at SS and 16.1 ps at FF on the repaired database of ``d5a932e``, whose tree is built under
+11.2 ps of their mean at SS and 16.1 ps at FF on the repaired database of ``dd1021b``, whose tree is built under
 a skew bound of 120 ps so that it stays shallow (runs record Clock tree depth and skew). For both clocks the flow
 keeps the builder's trunk, the chain of single buffers from the clock pin to the first branch, on M6 and
 M7. The SRAM clock pins are sinks of the same tree as the registers and are balanced with them.
+
+After routing, the repair ECO delays the clock of each register that still misses setup, by a chain of
+``BUFx3`` cells that the missing registers of one leaf net share, as far as the register's outgoing paths
+keep 10 ps. At ``dd1021b`` it put 164 buffers on 55 leaf nets, most of them behind the context register's gate
+and at the resolver's interval bounds, and no port register is among their loads (flow guide, section Repair
+ECO).
 
 The ``axil_clk`` tree is small, so its root is delayed by a chain of at most 80 buffers beside the pin.
 Buffers are added until the gap to the ``clk`` insertion delay at the control registers, averaged over the

@@ -825,6 +825,36 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 67,392
      - Cross-row paths into the control unit and the resolver's head load
+   * - Repair ECO with useful skew on the routed database of ``d5a932e``, first form (``6712096``)
+     - ``8af942d``
+     - repair ECO
+     - -21.4
+     - -0.08
+     - +9.6
+     - 10,566
+     - 0
+     - not recorded
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Repair ECO with useful skew, 25 ps past each miss, each register given its room (``dd1021b``)
+     - ``8af942d``
+     - repair ECO
+     - -21.4
+     - -0.08
+     - +9.6
+     - 10,566
+     - 0
+     - 67,302
+     - Cross-row paths into the control unit and the resolver's head load
+   * - Kit update ECO on the repaired database of ``dd1021b``, wires extracted by the updated rules
+     - ``8af942d``
+     - kit update ECO
+     - -35.7
+     - -6.02
+     - +5.8
+     - not recorded
+     - 0
+     - 68,587
+     - Cross-row paths into the control unit and the resolver's head load
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.

@@ -110,8 +110,8 @@ pointer, and the payload's resolver read at -178.7 ps. None ended near the layou
 returned to ``8af942d`` (``3bf9762``) and the layout of ``d5a932e`` stays the design's. The trial RTL runs at
 ``4ad0abd``.
 
-Useful skew on the layout of record
------------------------------------
+Useful skew in the repair ECO
+-----------------------------
 
 On the repaired database of ``d5a932e`` with sign-off's SS parasitics, the worst slack into and out of each
 group of the capture registers is:
@@ -148,11 +148,97 @@ group of the capture registers is:
      - -14.4
      - +284.0
 
-A clock delayed by some 150 ps at the context register, and by some 60 ps at the first and last heads, would
-close those groups with room on their outgoing paths. The interval bounds and the head register have too
-little room out of Q for a delay of the group, so they would need it register by register. No such ECO was run.
+Register by register, 179 of the 181 missing ends had more room out of Q than they missed by. The repair ECO
+now ends with ``flow/useful_skew.tcl``: each missing register gets its clock later by a chain of ``BUFx3``
+cells in front of its clock pin, shared by the missing registers of its leaf net, and hold is repaired again
+with the scan enable free. Without that repair, the later clocks left hold at FF at -48.8 ps, on the paths
+into the context register from lane 1 and from its scan neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Chains
+     - Cells added
+     - Router, SS (ps, TNS ns)
+     - Hold, FF (ps)
+   * - None (layout of record)
+     - none
+     - none
+     - -95.6, -3.83
+     - +9.7
+   * - Clock moved 10 ps past each miss, 10 ps kept out of Q, a register without room for its whole need left
+       (``6712096``)
+     - 119 on 54 leaf nets
+     - 580
+     - -21.4, -0.079
+     - +9.6
+   * - The ends within 15 ps of a miss taken too, 25 ps past each miss, 15 ps kept
+     - 197 on 94 leaf nets
+     - 799
+     - -68.9, -0.399
+     - +9.6
+   * - Only missing ends, 25 ps past each miss, 10 ps kept, a register without room for its whole need left
+     - 160 on 53 leaf nets
+     - 720
+     - -68.8, -0.316
+     - +9.6
+   * - The same, a register given what room it has (``dd1021b``)
+     - 164 on 55 leaf nets
+     - 726
+     - -21.4, -0.077
+     - +9.6
+
+Sign-off's slack check of the first form read setup at SS -19.2 ps on 58 ends (0.30 ns), against -110.7 ps on
+177 ends, with hold and the electrical check passing. Eighteen of those ends were the context register, which
+sign-off read 15 to 20 ps worse than the router, so the clock now moves 25 ps past each miss. With the near
+misses taken too, a chain at a launching register and one at its capturing register added up, and lane 3's
+sequence register fell to -68.9 ps. Leaving a register that has less room than it needs did the same at that
+register, which the first form had moved by its room. The last form gives every missing register what room it
+has. Two registers have none, an interval bound and the resolver's current position, whose outgoing paths are
+themselves near a miss.
+
+Sign-off of the last form
+-------------------------
+
+.. code-block:: text
+
+   frozen design, make signoff-command SIGNOFF_FLAGS=--record
+   OPEN  slack  35 of 36 items passed
+     fail setup/func/SS: -0.0179 ns (at least 0), g_lane[3].u_lane.d_release_point[3]$_DFF_P_/QN to
+     u_resolver.ivl_lo[6][5]$_DFFE_PP_/D; 50 of 59514 endpoints miss, by 0.2365 ns in all
+
+   kit update ECO, signoff run --only slack,electrical
+   OPEN  slack  35 of 36 items passed
+     fail setup/func/SS: -0.047709 ns (at least 0), g_lane[2].u_lane.cmd_done$_DFF_P_/QN to
+     u_csr.context_q[16]$_DFF_P_/D; 512 of 59514 endpoints miss, by 6.616 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, SS setup
+     - Frozen design
+     - Kit update ECO
+   * - Layout of ``d283e7f``, before the finish-step changes
+     - -32.2 ps, 5 ends, 0.09 ns
+     - -60.7 ps, 566 ends, 6.85 ns
+   * - Layout of ``d5a932e``
+     - -110.7 ps, 177 ends, 4.54 ns
+     - -117.6 ps, 791 ends, 20.07 ns
+   * - Repair ECO with useful skew (``dd1021b``)
+     - -17.9 ps, 50 ends, 0.24 ns
+     - -47.7 ps, 512 ends, 6.62 ns
+
+The frozen design's hold at FF is +7.1 ps (was +3.4 ps), TT setup +112.4 ps and FF +161.0 ps. The kit update
+ECO reads hold +5.2 ps at FF on an ingress skid scan path, TT +88.6 ps and FF +140.2 ps, and no pin over an
+electrical limit. In the kit update ECO the later clocks stay, and the raised capacitance takes back part of
+their gain on the same paths, with the resolver's junction frees into the reclaim queue and the ingress's
+second-word flag into the release unit added.
 
 What was not run
 ----------------
 
-No trial reached sign-off, the kit update ECO or the views. Placement was judged on one placer seed a trial.
+No RTL trial reached sign-off, the kit update ECO or the views. Placement was judged on one placer seed a
+trial. The middle two forms of the useful skew were judged by the router alone, and the first by sign-off's
+slack and electrical checks alone. The kit update ECO of the last form went through sign-off's slack and
+electrical checks only, so its DRC, LVS, routing, drop, power, clock and frozen-table checks were not run.

@@ -22,18 +22,18 @@ cancan_tre,bench_rate_repeat_same,75
 cancan_tre,bench_rate_repeat_ten,166
 cancan_tre,bench_window_end_ns,28922
 cancan_tre,bench_window_start_ns,2852
-cancan_tre,cell_area_um2,26128.1
+cancan_tre,cell_area_um2,26188.1
 cancan_tre,core_area_um2,94568.6
 cancan_tre,die_area_um2,98182.1
 cancan_tre,excepted_endpoints,0
 cancan_tre,exceptions,2
-cancan_tre,hold_slack_ns,0.003379
+cancan_tre,hold_slack_ns,0.007117
 cancan_tre,period_ns,0.869
-cancan_tre,power_mw,305.654
-cancan_tre,setup_slack_ns,-0.110739
+cancan_tre,power_mw,305.947
+cancan_tre,setup_slack_ns,-0.0179
 cancan_tre,synth_cells,135052
 cancan_tre,timed_endpoints,119808
-cancan_tre,wire_length_um,3.12295e+06
+cancan_tre,wire_length_um,3.12404e+06
 cancan_tre_eco,bench_beats_per_kcycle,950
 cancan_tre_eco,bench_cycles,34304
 cancan_tre_eco,bench_headers_per_kcycle,980
