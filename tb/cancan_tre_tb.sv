@@ -1481,6 +1481,7 @@ module cancan_tre_tb;
   int rate_at[64];
   int rate_length[64];
   bit random_offsets;
+  bit [31:0] listed_offsets[$];
 
   function automatic int rate_of(longint count, longint cycles);
     return cycles > 0 ? int'(count * 1000 / cycles) : 0;
@@ -1490,8 +1491,10 @@ module cancan_tre_tb;
   // fill whole chunks
   task automatic open_block(int base, bit aligned = 1);
     for (int i = 0; i < 64; i++) begin
+      bit [31:0] start = aligned ? rand32() & ~32'h3F : rand32();
+      if (listed_offsets.size() == 64) start = listed_offsets[i];
       stim.stream_epoch[base + i]++;
-      emit(stim.segment(base + i, aligned ? rand32() & ~32'h3F : rand32(), 0, 1));
+      emit(stim.segment(base + i, start, 0, 1));
     end
     wait_idle(20);
   endtask
@@ -1633,6 +1636,7 @@ module cancan_tre_tb;
     string port = "ingress";
     int rests_start = rests;
     bit held_kind = kind inside {"held", "held_append", "held_inside", "held_cross", "held_step100"};
+    bit ingress_counted = held_kind || kind == "inorder_sixteen";
     bit fill_kind = kind inside {"fill_one", "fill_inside", "fill_cross"};
     int pieces = 8;
 
@@ -1646,11 +1650,12 @@ module cancan_tre_tb;
     if (held_kind && kind != "held_append" || fill_kind) note($sformatf("rates: %0d pieces a session", pieces));
     open_block(base, !random_offsets);
 
-    // move the release point to a chunk boundary, or off one
+    // move the release point to a chunk boundary, off one, or to the middle of a 32-byte word
     for (int i = base; i < base + 64; i++) begin
       int shift = 0;
       if (kind == "fill_inside") shift = int'((32'h0 - rp_of(i)) % 64);
       if (kind == "fill_cross") shift = int'((32'(urange(1, 63)) - rp_of(i)) % 64);
+      if (kind == "inorder_sixteen") shift = 48 - int'(rp_of(i) % 32);
       if (shift > 0) send_at(i, 0, shift);
     end
     for (int round = 0; round < 8 && cycles < window; round++) begin
@@ -1686,6 +1691,7 @@ module cancan_tre_tb;
             "held_cross": if (j < pieces) send_at(i, chunk_offset(i, j, urange(33, 63)), 32);
             "held_step100": if (j < pieces) send_at(i, 32 + 100 * j, 32);
             "held_append": send_at(i, 32 + 32 * j, 32);
+            "inorder_sixteen": if (j < 12) send_at(i, 0, 32);
             "fill_one", "fill_inside", "fill_cross": if (j < pieces) send_at(i, 0, 32);
             default: if (j == 0) send_at(i, 0, kind == "fill_ten" ? 320 : 1);
           endcase
@@ -1696,7 +1702,7 @@ module cancan_tre_tb;
         if (first == 0 && kind != "long_runs" && ingress_transfers > in_start) first = last_ingress_edge;
         if (first == 0 && kind == "long_runs" && egress_transfers > out_start) first = last_egress_edge;
       end
-      last = held_kind ? last_ingress_edge : last_egress_edge;
+      last = ingress_counted ? last_ingress_edge : last_egress_edge;
       beats += kind == "long_runs" ? egress_transfers - out_start : ingress_transfers - in_start;
       cycles += last - first + 1;
       note($sformatf("rates: round %0d, %0d ingress and %0d egress beats in %0d cycles", round,
@@ -1762,6 +1768,28 @@ module cancan_tre_tb;
     rate_stream("inorder_cross", 192, "one-beat in-order segments of 16 to 32 bytes that each cross a 32-byte boundary", window, rate);
     rate_rounds("fill_inside", 256, "one-beat fills that each release one held 32-byte piece inside one 64-byte chunk", window);
     rate_rounds("fill_cross", 320, "one-beat fills that each release one held 32-byte piece across a 64-byte boundary", window);
+    rate_rounds("inorder_sixteen", 384, "one-beat in-order segments of 32 bytes at 16 modulo 32, 12 a session a round", window);
+  endtask
+
+  // One-beat in-order segments at 16 modulo 32 on sessions 0 to 63, opened at the sequence numbers listed in
+  // a file, as the only traffic after reset so that chunk allocation starts from the reset free list
+  task automatic test_listed_rate(string path);
+    int file = $fopen(path, "r");
+    bit [31:0] start;
+    egress_ready_percent = 100;
+    if (file == 0) begin
+      fail($sformatf("rates: cannot read %s", path));
+      return;
+    end
+    while ($fscanf(file, "%h", start) == 1) listed_offsets.push_back(start);
+    $fclose(file);
+    if (listed_offsets.size() != 64) begin
+      fail($sformatf("rates: %s holds %0d sequence numbers, not 64", path, listed_offsets.size()));
+      return;
+    end
+    random_offsets = 1;
+    note($sformatf("rates: sessions opened at the sequence numbers in %s", path));
+    rate_rounds("inorder_sixteen", 0, "one-beat in-order segments of 32 bytes at 16 modulo 32, 12 a session a round", 2500);
   endtask
 
   // First ingress beat to first egress beat of one in-order segment on an idle block
@@ -3397,8 +3425,13 @@ module cancan_tre_tb;
   initial begin : run_headers
     wait (test_start);
     if (test_name == "headers") begin
-      test_headers();
-      test_rates();
+      string path;
+      if ($value$plusargs("offset_list=%s", path)) begin
+        test_listed_rate(path);
+      end else begin
+        test_headers();
+        test_rates();
+      end
       test_finished = 1;
     end
   end

@@ -229,11 +229,12 @@ finish-idle-bad: $(FINISH_BAD_BUILD)/obj/Vcancan_tre_tb
 # Each run is the headers run with +all_rates, so the same runs give the worst headers phase of each seed. A run
 # with every kind takes some 220,000 cycles, so the watchdog limit is raised for these runs only.
 RATE_BUILD ?= build/rate_table
-RATE_SEEDS ?= $(shell seq 1 16)
+RATE_SEEDS ?= $(shell seq 1 64)
 RATE_OFFSETS ?= aligned random
 RATE_JOBS ?= 6
 RATE_ARGS ?= +test=headers +all_rates +max_cycles=400000
-RATE_LOGS = $(foreach o,$(RATE_OFFSETS),$(foreach s,$(RATE_SEEDS),$(RATE_BUILD)/$(o)_$(s).log))
+RATE_LISTED ?= tests/cases/rate_listed_offsets.txt
+RATE_LOGS = $(foreach o,$(RATE_OFFSETS),$(foreach s,$(RATE_SEEDS),$(RATE_BUILD)/$(o)_$(s).log)) $(RATE_BUILD)/listed_1.log
 
 # Gather the figures of every log, lowest and highest per kind and offset, and list the runs that did not pass
 define RATE_TABLE
@@ -270,7 +271,7 @@ END {
         line = line " " s ":" headers[offsets[o], s]
         if (worst == "" || headers[offsets[o], s] < worst) worst = headers[offsets[o], s]
       }
-    printf "headers_per_kcycle %s, seed:figure%s, lowest %s\n", offsets[o], line, worst
+    if (line != "") printf "headers_per_kcycle %s, seed:figure%s, lowest %s\n", offsets[o], line, worst
   }
   bad = 0
   missing = runs != ARGC - 1 || kind_count == 0
@@ -294,4 +295,6 @@ rate-table: $(TB_BIN)
 	@for o in $(RATE_OFFSETS); do for s in $(RATE_SEEDS); do echo $$o $$s; done; done | \
 	  xargs -n 2 -P $(RATE_JOBS) sh -c '$(TB_BIN) $(RATE_ARGS) +session_offset=$$0 +seed=$$1 +period_ns=$(TB_PERIOD) \
 	    > $(RATE_BUILD)/$$0_$$1.log 2>&1; echo "rate-table: run $$0 seed $$1: $$(grep -c "^FIGURE rate_" $(RATE_BUILD)/$$0_$$1.log) rate figures"'
+	@echo "rate-table: sessions opened at the sequence numbers in $(RATE_LISTED)"
+	@$(TB_BIN) +test=headers +seed=1 +offset_list=$(RATE_LISTED) +period_ns=$(TB_PERIOD) > $(RATE_BUILD)/listed_1.log 2>&1 || true
 	@awk "$$RATE_TABLE" $(RATE_LOGS) > $(RATE_BUILD)/table.txt; status=$$?; cat $(RATE_BUILD)/table.txt; exit $$status
