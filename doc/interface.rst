@@ -440,19 +440,25 @@ beat per cycle, at every start offset measured, for:
 - one-beat out-of-order segments that each start a new held interval and lie inside one 64-byte chunk,
 - in-order segments of ten beats, and of 1 to 1,460 bytes, of sessions with nothing held.
 
-One-beat in-order segments of sessions with nothing held go in at one a cycle when they fill one 32-byte word.
-A one-beat segment that crosses a 32-byte boundary writes two words, and such segments go in at 910 to 1,000
-per 1,000 cycles. The rate varies with the start offsets of the sessions and from run to run.
+One-beat in-order segments of sessions with nothing held go in at one a cycle when each fills one 32-byte
+word. A one-beat segment that crosses a 32-byte boundary writes two words. The rate of such segments depends
+on the sessions' start offsets and on where their chunks lie in the payload banks, and no lower bound is
+given for it. The table gives the lowest rates seen in the runs named below.
 
 Other traffic takes the resolver more than a cycle a beat, because it reads, compares and writes back held
 words, reads a tail link to append, follows a chain of links, or takes finish steps to write links and free
-chunks. A held piece that crosses a 64-byte boundary takes two chunks and a finish step. A release longer than
-its segment also needs more egress beats than the segment brings. The table gives the lowest steady rates
-seen, in ingress beats per 1,000 cycles, on 64 sessions in lane rotation, with ``ing_tvalid`` high whenever a
-beat is ready and ``egr_tready`` always high. They were measured by the testbench's ``headers`` run with every
-rate kind, seeds 1 to 16, at ``1fd1ca0`` (RTL of ``8af942d``), once with every session opened on a 64-byte
-boundary and once at random sequence numbers (runs record Rates at random session offsets). The rates below
-1,000 are figures of the block, not limits, and they fall short of one header and one beat per cycle.
+chunks. A held piece that crosses a 64-byte boundary takes two chunks and a finish step, so held pieces and
+fills at fixed steps from the release point go in at a rate set by the share of them that cross a 64-byte
+boundary. A release longer than its segment also needs more egress beats than the segment brings.
+
+The table gives rates in ingress beats per 1,000 cycles, on 64 sessions in lane rotation, with
+``ing_tvalid`` high whenever a beat is ready and ``egr_tready`` always high. They were measured by ``make
+rate-table`` at ``9776cc9`` (RTL of ``8af942d``): the testbench's ``headers`` run with every rate kind, seeds
+1 to 64, once with every session opened on a 64-byte boundary and once at random sequence numbers, and one run
+of 32-byte segments at 16 modulo 32 from reset with sessions 0 to 63 opened at the sequence numbers in
+``tests/cases/rate_listed_offsets.txt`` (runs record Rates over 64 seeds and at listed offsets). Each figure
+is the lowest seen. Rates below 1,000 are figures of the block, not limits, and they fall short of one
+header and one beat per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +474,10 @@ boundary and once at random sequence numbers (runs record Rates at random sessio
      - 1,000
    * - One-beat in-order segments of 32 bytes
      - 1,000
-     - 954
+     - 928
    * - One-beat in-order segments of 32 bytes at 16 modulo 32
-     - 921
-     - 921
+     - 1,000
+     - 897 (listed offsets), 921 (seeds 1 to 64)
    * - One-beat in-order segments of 16 to 32 bytes, each across a 32-byte boundary
      - 1,000
      - 910
@@ -481,18 +487,15 @@ boundary and once at random sequence numbers (runs record Rates at random sessio
    * - The same, each across a 64-byte boundary
      - 514
      - 514
-   * - The same at 64-byte steps from the release point
-     - 1,000
-     - 654
-   * - The same at 100-byte steps from the release point
-     - 805
-     - 664
+   * - The same at 64-byte or 100-byte steps from the release point
+     - 514 to 1,000, by the share of pieces that cross a 64-byte boundary (805 at 100-byte steps)
+     - 514 to 1,000, by the share of pieces that cross a 64-byte boundary
    * - One-beat pieces appended to one held interval
      - 127
      - 86
    * - One-beat segments that repeat 32 held bytes, with the same or other bytes
-     - 72 and 73
-     - 72 and 73
+     - 72 and 72
+     - 72 and 72
    * - Ten-beat segments that repeat held bytes
      - 166
      - 166
@@ -501,25 +504,25 @@ boundary and once at random sequence numbers (runs record Rates at random sessio
      - 248
      - 248
    * - The same, where fill and piece cross a 64-byte boundary
-     - 115
+     - 114
      - 114
    * - The same at 64-byte steps from the release point
-     - 248
-     - 115
+     - 114 to 248, by the share of fills whose piece crosses a 64-byte boundary
+     - 114 to 248, by the share of fills whose piece crosses a 64-byte boundary
    * - Ten-beat in-order fills, each releasing a held 640-byte piece (each fill sends three times its own
        beats, so at most 333)
      - 319
      - 316
    * - Pairs of one session sent later piece first, pieces of 1 to 32, 33 to 64, 200 to 400 and 600 to
        1,000 bytes
-     - 223, 360, 748 and 881
-     - 220, 360, 731 and 868
+     - 222, 359, 744 and 881
+     - 219, 359, 729 and 862
    * - Groups of three segments of 1 to 680 bytes, 30% of the groups shuffled, and all shuffled
-     - 862 and 713
-     - 829 and 716
+     - 837 and 703
+     - 826 and 690
    * - Runs of 2,048 held bytes, each released by a one-byte fill
      - 942 egress beats
-     - 923 egress beats
+     - 921 egress beats
 
 On the workload of the ``workload`` run (20% of the segments out of order and 2% retransmitted) the block
 sustains 950 beats per 1,000 cycles, in and out.

@@ -855,6 +855,17 @@ slack of the routed design, with wires extracted by the kit's rules.
      - 0
      - 68,587
      - Cross-row paths into the control unit and the resolver's head load
+   * - Rates of every traffic kind over seeds 1 to 64 and at listed offsets, 897 for one-beat in-order
+       segments at 16 modulo 32
+     - ``8af942d``
+     - testbench only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Rates over 64 seeds and at listed offsets
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.
