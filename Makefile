@@ -316,7 +316,11 @@ KIT_ECO_SCRIPTS := eco/kit_eco.tcl tools/router_commands.tcl eco/kit_update.py e
   tools/eco_repair_settings.tcl
 .PHONY: kit-eco kit-eco-gds kit-eco-checks check-banned check-banned-bad check-extraction-bad kit-eco-equivalence
 
-$(KIT_ECO)/12_kit_eco.odb: $(KIT_ECO_START) $(KIT_ECO_PLACED) $(KIT_ECO_SCRIPTS) $(CONSTRAINTS)
+# The sum lies outside the ECO's folder, which every run empties.
+$(FLOW)/sums/kit_eco: $(KIT_ECO_START) $(KIT_ECO_PLACED) $(KIT_ECO_SCRIPTS) $(CONSTRAINTS) FORCE
+	$(content_sum)
+
+$(KIT_ECO)/12_kit_eco.odb: $(FLOW)/sums/kit_eco
 	rm -rf $(KIT_ECO) && mkdir -p $(KIT_ECO)/frozen $(KIT_ECO)/placed $(KIT_ECO)/logs
 	cp $(KIT_ECO_START) $(KIT_ECO)/frozen/11_eco.odb
 	cp $(KIT_ECO_START:.odb=.def) $(KIT_ECO)/frozen/11_eco.def
