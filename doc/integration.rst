@@ -14,8 +14,8 @@ and timed by ``make views-timing``. The setup, hold, drop and power figures come
 same database, and the clock arrival and skew at the port registers from the full sign-off of ``d5a932e``,
 whose port registers the repair ECO's useful skew leaves alone. Figures marked as the kit update ECO's come from
 its own database, built from the frozen one at ``dd1021b``. Its views were timed by
-``make kit-eco-views-timing``. Its setup, hold and electrical figures come from sign-off's slack and electrical
-checks of that database, and its drop and power figures from its full sign-off at ``d5a932e``. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
+``make kit-eco-views-timing``, and its setup, hold, clock, drop and power figures come from its own full
+sign-off. The block is not signed off (see `Open items`_). Every timing and power figure rests on the
 typical-only SRAM views, so each one is an estimate.
 
 Outline and pins
@@ -206,8 +206,8 @@ read 147.0 ps instead of 638.6 ps, and the setup slack of ``ing_tvalid`` moved f
 
 The same check found every port register of ``clk`` within 24.9 ps of the mean at SS (17.7 ps at TT and 14.7 ps
 at FF), against its limit of 43.5 ps (5% of the ``clk`` period), and every port register of ``axil_clk`` within
-0.6 ps at SS and 1.3 ps at FF. In the kit update ECO the ``clk`` port registers lie within 28.9 ps of their
-mean at SS (19.6 ps at TT and 15.8 ps at FF), with a mean of 488.1 ps at SS.
+0.6 ps at SS and 1.3 ps at FF. In the kit update ECO the ``clk`` port registers lie within 30.2 ps of their
+mean at SS (20.6 ps at TT and 16.7 ps at FF), with a mean of 485.5 ps at SS.
 
 Resets
 ------
@@ -421,8 +421,8 @@ comes from a simulation without cell delays, so glitch power is left out.
 The static drop is analysed at 0.7 V with the power above and with ideal supplies along the whole length of
 every M9 strap. Any drop between the bumps and the straps adds to the figures above. The block takes 1.67%
 of the 3% per rail, and the chip's grid above the straps must keep its own share within the remaining 1.33%.
-The kit update ECO upsizes cells. Its sign-off reads 308.8 mW on the same workload and a drop of 1.66% on
-``VDD`` (11.6 mV) and 1.08% on ``VSS``, so it takes 1.66% of the 3% and leaves 1.34% for the chip's grid.
+The kit update ECO upsizes cells. Its sign-off reads 309.0 mW on the same workload and a drop of 1.72% on
+``VDD`` (12.1 mV) and 1.02% on ``VSS``, so it takes 1.72% of the 3% and leaves 1.28% for the chip's grid.
 
 Hand-off views
 --------------
@@ -609,8 +609,8 @@ section What is open.
 - The clock crossings leave 40.7 ps for a late ``axil_clk`` edge and 34.9 ps for an early one against the
   ``clk`` edge at the pins (see `Clocks`_).
 - The block takes 1.67% of the 3% drop limit on ``VDD`` with ideal supplies along its M9 straps, which leaves
-  1.33% for the chip's grid above it. The kit update ECO took 1.66% at ``d5a932e``, which leaves 1.34%.
-- The kit update ECO is built and its views are written. Sign-off's slack and electrical checks of it read
-  setup at SS missed by 47.7 ps on 512 ends (6.62 ns in all) at the raised capacitance, with hold (+5.2 ps at
-  FF) and slew met. Its full sign-off was not run on the database of ``dd1021b``.
+  1.33% for the chip's grid above it. The kit update ECO takes 1.72%, which leaves 1.28%.
+- The kit update ECO is built and its views are written. Its full sign-off reads SIGNOFF OPEN with setup at
+  SS missed by 47.7 ps on 512 ends (6.62 ns in all) at the raised capacitance. Every other group passes, with
+  hold met by 5.2 ps at FF.
 - The memory views are typical only, so every timing and power figure is an estimate.

@@ -866,6 +866,17 @@ slack of the routed design, with wires extracted by the kit's rules.
      - not run
      - not run
      - Rates over 64 seeds and at listed offsets
+   * - Kit update ECO rebuilt on the database of ``dd1021b`` and signed off in full, SIGNOFF OPEN on setup at
+       SS alone (-47.7 ps)
+     - ``8af942d``
+     - kit update ECO
+     - -35.7
+     - -6.02
+     - +5.8
+     - not recorded
+     - 0
+     - 68,587
+     - Full sign-off of the kit update ECO with useful skew
 
 The area column counts standard cells and the 40,730 um2 of macros. The first row's figures are synthesis's own,
 with ideal clocks and wires estimated by fan-out.

@@ -57,15 +57,15 @@ cancan_tre_eco,bench_rate_repeat_same,75
 cancan_tre_eco,bench_rate_repeat_ten,166
 cancan_tre_eco,bench_window_end_ns,28922
 cancan_tre_eco,bench_window_start_ns,2852
-cancan_tre_eco,cell_area_um2,27406.9
+cancan_tre_eco,cell_area_um2,27473.6
 cancan_tre_eco,core_area_um2,94568.6
 cancan_tre_eco,die_area_um2,98182.1
 cancan_tre_eco,excepted_endpoints,0
 cancan_tre_eco,exceptions,2
-cancan_tre_eco,hold_slack_ns,0.003535
+cancan_tre_eco,hold_slack_ns,0.005245
 cancan_tre_eco,period_ns,0.869
-cancan_tre_eco,power_mw,308.782
-cancan_tre_eco,setup_slack_ns,-0.117583
+cancan_tre_eco,power_mw,309.024
+cancan_tre_eco,setup_slack_ns,-0.047709
 cancan_tre_eco,synth_cells,135052
 cancan_tre_eco,timed_endpoints,119808
-cancan_tre_eco,wire_length_um,3.11834e+06
+cancan_tre_eco,wire_length_um,3.13145e+06
